@@ -371,9 +371,12 @@ Window and patches
 
 Patch j = 6r + c (r, c from 0 to 5) covers rows r to r+2 and columns c to c+2.
 Every cycle the block evaluates all 36 patches at each of ``POSITIONS``
-window positions (8, a parameter of ``trg`` that may also be 4). Position i
-ends at bin e(i) = 8(i+1)/POSITIONS - 1, so with 8 positions every bin is an
-end bin. The window of length L (``TRIG_WINDOW``, 2 to 8) at position i covers
+window positions. ``POSITIONS`` is a parameter of ``trg`` that may be 4 or 8.
+The first synthesis set it to 4, the value nearer the planned cell count
+(runs/ has the figures). Position i ends at bin e(i) = 8(i+1)/POSITIONS - 1,
+so with 4 positions the end bins are 1, 3, 5 and 7, and with 8 every bin is
+an end bin. A burst that completes in bin 6 is thus seen at position 3 (bin 7)
+of the same cycle. The window of length L (``TRIG_WINDOW``, 2 to 8) at position i covers
 the aligned bins from 8n+e(i)-L+1 to 8n+e(i), which can reach into cycle n-1.
 The patch count is the number of aligned hit flags in the window over the
 patch's nine pixels. The patch fires when its count is at least

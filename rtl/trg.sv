@@ -1,6 +1,6 @@
 // Liardel-TRG: sliding-window photon-count trigger with ToT histograms and dark-rate servo
 module trg #(
-    parameter int POSITIONS = 8
+    parameter int POSITIONS = 4
 ) (
     // north: front end
     input  logic [511:0] fe_thermo,
