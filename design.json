@@ -70,8 +70,8 @@
     "inc": [],
     "data": [
       "tests/cases/trigger_directed.cfg",
-      "tests/cases/trigger_directed.hex",
-      "tests/cases/trigger_directed.expect"
+      "tests/cases/trigger_directed.expect",
+      "tests/cases/trigger_directed.hex"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

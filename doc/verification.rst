@@ -1,0 +1,213 @@
+Liardel-TRG verification
+========================
+
+The block is verified at the top level by the self-checking testbench
+``trg_tb`` (``tb/trg_tb.sv`` with the register map and encoder functions in
+``tb/trg_tb_pkg.sv``). It was written from the interface specification
+(Liardel-TRG interface) and the requirements, not from the RTL. The bench
+holds its own cycle model of the trigger path, the histogram bookkeeping and
+the servo walk, and compares the ports against it in every cycle. The Python
+model (``model/trg_model.py``) follows the same specification. It is the
+reference that produced the directed trigger case in ``tests/cases/``, and the
+bench checks its own model against that case before it trusts it.
+
+How the bench drives and samples
+--------------------------------
+
+The bench drives ``fe_thermo`` and ``ser_ready`` 1 ns after each rising edge
+of ``fe_clk``, as the front end does, and samples ``ser_*`` and ``fe_dac_*`` on
+the falling edge of ``fe_clk``. APB inputs change 1 ns after ``pclk`` rises
+and ``PREADY``, ``PRDATA`` and ``PSLVERR`` are sampled while ``pclk`` is low.
+Nothing is judged before the first core reset has been released, so the same
+bench can run on netlists that start from random state. The bench counts
+``fe_clk`` rising edges, and the word driven after edge N-1 is the word that
+the input register captures on edge N. A stopped or switched core clock
+therefore needs no special handling.
+
+Stimulus comes from a ring of future words per pixel. Generators write pulses
+into it 12 cycles ahead (long ToT pulses start up to 8 cycles before they end)
+and the driver pops one word per pixel each cycle. The model sees exactly the
+words that the block sees.
+
+The model checks, per cycle:
+
+* ``ser_valid`` and ``ser_data`` against the output register and skid entry
+  of the specification, with ``ser_ready`` as driven. A direct load is 6 edges
+  after capture and a load from the skid entry 7 edges after it.
+* every ``fe_dac_valid`` strobe against an ordered list of expected updates
+  (64 codes of 0x80 after each core reset, four codes after each
+  ``DAC_CODE`` write, the servo walks), including "one per cycle" where the
+  specification asks for it.
+* every ``fe_clk`` high and low phase is at least 3.4 ns.
+* ``ser_valid`` and ``fe_dac_valid`` are low while the core is in reset.
+
+Histogram counts are read over APB after each load. Where the load keeps
+every pixel inside the lossless spacing of the specification, every word must
+equal the events offered to it and ``BANK_LOST`` and ``BANK_SKIPPED`` must be
+zero. Otherwise each bank must account for every offered event as written,
+lost or skipped, and no word may hold more than was offered to it.
+
+Runs
+----
+
+Every run is one plusargs entry (``+test=NAME``). The signoff command adds
+``+period_ns=7.5`` for ``clk_bp``. ``clk_loc`` runs at 10 ns, ``pclk`` at 20 ns
+and ``scan_clk`` at 40 ns. ``+positions=8`` tells the bench that ``trg`` was
+built with 8 window positions (4 by default, as the specification now states).
+``+seed=N`` changes the random stimulus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Every bank gets exactly one ToT event per cycle (each pixel every 8
+       cycles, staggered by column) for 2,400 cycles at 7.5 ns, with
+       triggers enabled and 8% of cycles back-pressured.
+     - Every histogram word exact, no loss, every trigger word. Prints
+       ``FIGURE hist_updates_per_cycle``, ``FIGURE trigger_latency_cycles`` and
+       ``FIGURE cycles``.
+     - throughput, latency bound, power activity
+   * - ``trigger``
+     - A bin-7 coincidence, one across a cycle boundary, random clusters at
+       window lengths 2 to 8 with various thresholds and hold-offs, random
+       delays, threshold 36, and the directed case from the reference model.
+     - Trigger words cycle by cycle, latency 6 for the bin-7 case, bench model
+       against the reference model's expected candidates.
+     - R13, window and patch rules, hold-off, delay correction
+   * - ``backpressure``
+     - Dense triggers under long stalls (up to 25 cycles), short frequent
+       stalls, and hold-off against the skid entry.
+     - Skid and drop table, ``TRIG_COUNT``, ``TRIG_DROPPED``, latency at
+       most 7.
+     - R9
+   * - ``hist_hazard``
+     - Pairs of events of one pixel at gaps 1, 2 and 3 on the same or
+       another word in all banks, eight events in one cycle with a ninth 3
+       cycles later, one word every cycle, and every pixel of bank 7 every
+       cycle.
+     - Exact counts for the lossless loads, accounting and a minimum
+       ``BANK_LOST`` for the overload, ``BANK_LOST`` clears on write.
+     - R1, R14, queue-full loss
+   * - ``hist_read``
+     - APB reads of one word with event pairs placed 0 to 13 cycles around
+       each read, then a clear of bank 3 under a lossless load on every bank,
+       a second clear during it, and a read during the clear.
+     - Each read lies between the events that must and that may precede its
+       slot and never decreases. After the clear, bank 3 holds only events
+       that came in after it and ``BANK_SKIPPED`` matches the closed window.
+     - R2, R3, the specification's rules for reads and clears
+   * - ``servo``
+     - Stationary hit rates under, inside and over the band, two stuck-high
+       pixels, random delays, narrow code limits, then an APB code write, a
+       core reset during a walk and a second servo period.
+     - Every DAC update in order, codes read back, refused code writes, 64
+       codes after the reset, ``SERVO_CTRL`` back to its reset value.
+     - R19, R20
+   * - ``apb``
+     - Every register's reset value, holes, read-only registers, field
+       ranges at and beyond their limits, write-to-clear registers.
+     - ``PSLVERR`` where the specification asks for it and no change behind
+       it, at least one wait state per access.
+     - register map
+   * - ``reset_core``
+     - ``core_rst_n`` for 2 cycles in mid-traffic with an access in the
+       first ``pclk`` cycle after it, then a core reset at each of 16 cycle
+       offsets into a core write.
+     - Immediate ``PSLVERR`` during the reset, registers back to reset
+       values, no repeated write, next accesses carry their own data, 64
+       codes each time, histograms after a clear.
+     - R6, R7
+   * - ``reset_apb``
+     - ``presetn`` for 2 cycles in mid-traffic with an access in the first
+       cycle after it, then at each of 7 ``pclk`` offsets into a core write.
+     - Core state kept, the write either took effect or not, the bridge
+       answers again, no loss.
+     - R6
+   * - ``reset_both``
+     - Both resets together at their minimum lengths, as above.
+     - As for ``reset_core``.
+     - R6, R7
+   * - ``clock``
+     - Three switches each way under lossless load, a switch to a stopped
+       ``clk_loc``, ``clk_bp`` stopping while it drives the core, a core
+       access and a core reset while it is stopped, a switch away from it and
+       its return.
+     - Periods after each switch, skipped events only inside the drain
+       windows and no loss, refusal, the 256-cycle timeout, the busy rule,
+       the late acknowledge, the stopped-source clear and a reset that is
+       taken once the clock runs.
+     - R5, R8, R18
+   * - ``clock_nobp``
+     - Start-up without ``clk_bp``, triggers on ``clk_loc``, the backplane
+       arriving, a switch to it, ``presetn``, then ``test_mode`` with
+       ``scan_clk``.
+     - ``clk_loc`` chosen and reported, refused switch to the absent source,
+       ``clk_bp`` kept after ``presetn``, ``clk_core`` at 40 ns in test mode.
+     - R8
+
+Figures
+-------
+
+``hist_updates_per_cycle`` is the sum of all histogram words after the
+workload, divided by the number of cycles in which events were offered. Every
+bank is offered exactly one event per cycle, so the figure reaches 8.0 only if
+no event is lost, and any bubble in the increment pipeline shows up as a loss
+because the queues hold only two events per pixel. ``trigger_latency_cycles``
+is the worst delivered trigger, counted from the capture edge to the output
+register load, both included, with the cycle of each word taken from its own
+coarse time.
+
+Reference model
+---------------
+
+``python3 model/trg_model.py selftest`` checks the encoder against the
+examples of the specification and the former against the skid table.
+``make-directed STEM`` writes the directed trigger case (``.hex`` words,
+``.cfg`` settings, ``.expect`` candidates) and ``triggers STEM`` prints the
+expected candidates of any case in the same format. ``histogram``, ``servo``
+and ``encode`` give offered events, servo walks and single words. The
+directed case must be written again when the window position count changes.
+
+Ambiguities and how the bench treats them
+-----------------------------------------
+
+* Coarse time zero is "the end of the core reset", which the pins fix only
+  to within the synchronizer. The bench takes the offset from the first
+  trigger after each core reset, requires it within 28 to 44 edges after
+  ``core_rst_n`` rises, and then checks every later word exactly.
+* An access to an APB-domain register in the first cycle after ``presetn``
+  meets the slave still in its reset synchronizer. The bench accepts either
+  the correct data or ``PSLVERR``.
+* A write ended by a reset "may still take effect". The bench reads such a
+  register back as either the old or the new value after ``presetn``, and as
+  its reset value after a core reset, since that reset also clears the core
+  half of the bridge.
+* The bench treats its own APB transfer as aborted when ``presetn`` falls,
+  because the master shares that reset.
+* After ``presetn`` the clock control starts ``clk_bp`` again, and the
+  specification does not say whether clk_core pauses meanwhile. The bench
+  counts edges, so a pause costs it nothing, and it waits until
+  ``CLK_STATUS`` shows neither a switch nor a core reset before it judges
+  the bridge. Every pause over 100 ns is printed in the log.
+* The specification promises no loss for bursts of two per pixel. The bench
+  counts an event as safe when it is 9 cycles after the pixel's previous
+  event or 20 cycles after the one before that (8 and 18 while no histogram
+  read is issued). Loads outside that rule are checked by accounting only.
+* A servo gate of exactly 2^G cycles cannot be aligned from the pins. The
+  servo run uses hit patterns whose count over any 256 consecutive cycles is
+  fixed and stays clear of the band edges.
+
+Not covered
+-----------
+
+The timed switch simulation (20 switches each way, clk_core pulse widths with
+delays), scan shift through the chains and the four-state reset simulation
+are separate scripts. This bench checks clock phases at zero delay only, does
+not preload SRAM words near saturation (no backdoor is allowed), does not
+reach count saturation of ``BANK_LOST``, ``TRIG_DROPPED`` or the 12-bit rate
+counters, does not check the ``CLK_SELECT`` write during a switch, and does not
+drive gates longer than 2^8 cycles.
