@@ -42,6 +42,50 @@ module trg_slice #(
     output logic                         response_error
 );
 
+    // local copies
+    // Each slice keeps its own registered copy of the reset, the configuration
+    // and the requests addressed to its bank, so no path from the west end
+    // crosses the strip in the same cycle as the logic behind it. The copies
+    // are kept apart, or synthesis would merge the eight into one flop.
+    logic        reset_local;
+    logic [31:0] delays_local;
+    logic [3:0]  window_length_local;
+    logic [5:0]  threshold_local;
+
+    (* keep *) always_ff @(posedge clk) begin
+        reset_local <= reset;
+        delays_local <= delays;
+        window_length_local <= window_length;
+        threshold_local <= threshold;
+    end
+
+    localparam logic [9:0] BANK_REGISTERS = 10'h040 + 10'(ROW);
+    localparam logic [3:0] BANK_WORDS = 4'h8 + 4'(ROW);
+
+    logic        bank_hit;
+    logic        bank_request;
+    logic        bank_write;
+    logic [13:0] bank_address;
+    logic [31:0] bank_wdata;
+
+    assign bank_hit = bus_address[13:4] == BANK_REGISTERS || bus_address[13:10] == BANK_WORDS;
+
+    always_ff @(posedge clk) begin
+        if (reset_local) begin
+            bank_request <= 1'b0;
+        end else begin
+            bank_request <= bus_request & bank_hit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (bus_request && bank_hit) begin
+            bank_write <= bus_write;
+            bank_address <= bus_address;
+            bank_wdata <= bus_wdata;
+        end
+    end
+
     logic [63:0] hits;
     logic [7:0]  all_high;
     logic [7:0]  tot_valid;
@@ -51,9 +95,9 @@ module trg_slice #(
     for (genvar pixel = 0; pixel < 8; pixel++) begin : g_pixel
         trg_edge_encoder u_encoder (
             .clk       (clk),
-            .reset     (reset),
+            .reset     (reset_local),
             .thermo    (thermo[8*pixel +: 8]),
-            .delay     (delays[4*pixel +: 4]),
+            .delay     (delays_local[4*pixel +: 4]),
             .hits      (hits[8*pixel +: 8]),
             .all_high  (all_high[pixel]),
             .tot_valid (tot_valid[pixel]),
@@ -66,9 +110,9 @@ module trg_slice #(
         .POSITIONS (POSITIONS)
     ) u_row_sum (
         .clk           (clk),
-        .reset         (reset),
+        .reset         (reset_local),
         .hits          (hits),
-        .window_length (window_length),
+        .window_length (window_length_local),
         .sums          (sums)
     );
 
@@ -78,11 +122,11 @@ module trg_slice #(
             .POSITIONS (POSITIONS)
         ) u_patch_sum (
             .clk         (clk),
-            .reset       (reset),
+            .reset       (reset_local),
             .sums_above  (sums_above),
             .sums_middle (sums),
             .sums_below  (sums_below),
-            .threshold   (threshold),
+            .threshold   (threshold_local),
             .fire        (fire)
         );
     end else begin : g_no_patch
@@ -94,14 +138,14 @@ module trg_slice #(
 
     trg_clock_gate u_rate_gate (
         .clk         (clk),
-        .enable      (rate_clock_request | reset),
+        .enable      (rate_clock_request | reset_local),
         .test_enable (scan_en),
         .gated_clock (rate_clk)
     );
 
     trg_rate_counter u_rate (
         .clk          (rate_clk),
-        .reset        (reset),
+        .reset        (reset_local),
         .hits         (hits),
         .all_high     (all_high),
         .count_enable (rate_count_enable),
@@ -116,7 +160,7 @@ module trg_slice #(
 
     trg_clock_gate u_bank_gate (
         .clk         (clk),
-        .enable      (bank_clock_request | reset),
+        .enable      (bank_clock_request | reset_local),
         .test_enable (scan_en),
         .gated_clock (bank_clk)
     );
@@ -125,14 +169,14 @@ module trg_slice #(
         .BANK (ROW)
     ) u_bank (
         .clk            (bank_clk),
-        .reset          (reset),
+        .reset          (reset_local),
         .tot_valid      (tot_valid),
         .tot_value      (tot_value),
         .intake_close   (intake_close),
-        .bus_request    (bus_request),
-        .bus_write      (bus_write),
-        .bus_address    (bus_address),
-        .bus_wdata      (bus_wdata),
+        .bus_request    (bank_request),
+        .bus_write      (bank_write),
+        .bus_address    (bank_address),
+        .bus_wdata      (bank_wdata),
         .response_valid (response_valid),
         .response_rdata (response_rdata),
         .response_error (response_error),
