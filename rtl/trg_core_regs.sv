@@ -131,8 +131,13 @@ module trg_core_regs (
       if (is_holdoff) begin
         holdoff <= bus_wdata[7:0];
       end
-      if (is_delay) begin
-        delays[32*delay_index +: 32] <= bus_wdata;
+      // Each DELAY word is written under its own compare. Yosys lowers a
+      // write through a variable part-select to a shift by a negative offset,
+      // and the simulator reads that netlist as a shift by zero.
+      for (int k = 0; k < 8; k++) begin
+        if (is_delay && delay_index == 3'(k)) begin
+          delays[32*k +: 32] <= bus_wdata;
+        end
       end
     end
   end
