@@ -10,8 +10,10 @@ questions. The fixes below are part of the plan and of Liardel-TRG
 interface.
 
 The last column names the bench run (by its plusargs), script or sign-off
-check that covers each finding. None of them has run yet. Their results will
-be recorded in runs/ and in the sign-off reports.
+check that covers each finding. Every bench run named here passes on the RTL
+(``signoff run signoff/trg.toml --only lock,design,bench``). The scripts and
+the layout checks are recorded in runs/ as they run, and a row whose check
+has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +32,14 @@ be recorded in runs/ and in the sign-off reports.
      - Two-entry queue per pixel. No loss while a pixel's events are at least 8
        cycles apart (9 while histogram reads run). The switch simulation stays
        inside that load and requires ``BANK_LOST`` to stay at zero.
-     - test=hist_hazards, timed switch simulation
+     - test=hist_hazard, timed switch simulation
    * - R2
      - An increment writes word X on port B on the edge where an APB read of X
        samples port A. A carry from 0x0000FFFF can then read as 0x0001FFFF.
      - serious
      - APB reads take an arbiter slot and use the increment's forwarding. The
        SRAM model drives X on a same-edge collision.
-     - test=hist_hazards
+     - test=hist_read
    * - R3
      - A clear writes 0 to word 0 at edge n+2 and an increment issued at n then
        writes 1001 at n+4. Queued events also compete with the clear for
@@ -46,7 +48,7 @@ be recorded in runs/ and in the sign-off reports.
      - The clear closes intake, counts queued events as skipped, waits 4
        cycles, drops the forwarding entries and walks port B with the arbiter
        stopped.
-     - test=hist_hazards
+     - test=hist_read
    * - R4
      - E1 to E3 need 610 to 660 scan flip-flops per slice, 55 to 60% of a
        440 x 160 um band before any logic, and near 100% with it, while the
@@ -65,7 +67,7 @@ be recorded in runs/ and in the sign-off reports.
        stopped source, also clears its select synchronizer and holds both until
        that source is selected again.
      - timed switch simulation with a source that stops and returns,
-       test=clock_switch
+       test=clock
    * - R6
      - After an odd number of transfers, ``core_rst_n`` alone returns the core
        half's toggle to 0, so the last write repeats and the next access can
@@ -75,7 +77,7 @@ be recorded in runs/ and in the sign-off reports.
      - Each reset clears both bridge halves. The APB half answers PSLVERR until
        the core half has taken the reset. After a timeout the bridge stays
        busy until the late acknowledge or a reset.
-     - test=resets, test=apb_errors
+     - test=reset_core, test=reset_apb, test=reset_both, test=apb
    * - R7
      - The servo is off after reset, so its gate gives its flip-flops no edge
        and ``fe_dac_valid`` can stay high through reset from a random start.
@@ -91,7 +93,7 @@ be recorded in runs/ and in the sign-off reports.
      - A switch to a stopped source is refused. After ``presetn`` clk_bp starts
        if it runs and clk_loc otherwise. A reset pulse is held until clk_core
        runs.
-     - test=clock_switch (no clk_bp from power-up, reset while stopped)
+     - test=clock_nobp (no clk_bp from power-up), test=clock (reset while stopped)
    * - R9
      - T1 waits in the output register for 10 cycles and T2 waits in a
        four-entry queue, then loads 12 or more edges after E1, too late for the
@@ -140,7 +142,7 @@ be recorded in runs/ and in the sign-off reports.
      - minor
      - Forwarding from the write register and two delayed copies, newest
        first.
-     - test=hist_hazards (gaps of 1, 2 and 3 cycles)
+     - test=hist_hazard (gaps of 1, 2 and 3 cycles)
    * - R15
      - The SRAM hold figure left out ``ADDR``, which needs up to 1.38 ns at the
        slow corner.
@@ -167,7 +169,7 @@ be recorded in runs/ and in the sign-off reports.
        which then completed the next transfer.
      - minor
      - Longer timeout (now 256 cycles, see S4) and the busy rule of R6.
-     - test=apb_errors (timeout during a stopped-source switch)
+     - test=clock (an access times out on a stopped source, then the stopped-source switch)
    * - R19
      - ``core_rst_n`` clears the servo's codes while the front end keeps its
        DACs.
@@ -203,7 +205,7 @@ be recorded in runs/ and in the sign-off reports.
      - serious
      - Each source is divided by 16 before its crossing, and a source is
        stopped after 32 pclk cycles without a change.
-     - test=clock_switch, timed switch simulation
+     - test=clock, timed switch simulation
    * - S2
      - Resets that assert asynchronously reach synchronous reset logic, clock
        gate enables and SRAM controls, so one edge can capture a half-applied
@@ -211,7 +213,7 @@ be recorded in runs/ and in the sign-off reports.
      - serious
      - Each pin is captured asynchronously, then passes through two ordinary
        flip-flops in each domain. The core stays in reset 32 more cycles.
-     - test=resets (minimum length, alone and together), sign-off crossings
+     - test=reset_core, test=reset_apb, test=reset_both (minimum length, alone and together), sign-off crossings
        check
    * - S3
      - The front end and serializer have clk_core ports but no clk_core. Across
@@ -219,7 +221,7 @@ be recorded in runs/ and in the sign-off reports.
        have no phase relation to their neighbours.
      - serious
      - ``fe_clk`` and ``ser_clk`` carry clk_core from the balanced tree (A1).
-     - test=clock_switch (triggers taken across switches), clock report
+     - test=clock (triggers taken across switches), clock report
        script
    * - S4
      - A histogram read waiting for a clear outlasts the 128-cycle APB timeout
@@ -227,7 +229,7 @@ be recorded in runs/ and in the sign-off reports.
      - serious
      - Timeout of 256 pclk cycles (5,120 ns). A clear write is acknowledged at
        its start.
-     - test=hist_hazards (read during a clear on clk_loc)
+     - test=hist_read (read waiting behind a clear, on clk_bp only)
    * - S5
      - In scan capture both domains run on scan_clk, and paths from the APB
        flip-flops into the core have hold races that no sign-off mode times.
@@ -242,7 +244,7 @@ be recorded in runs/ and in the sign-off reports.
      - serious
      - The read is the ninth requester. The lossless spacing is 9 cycles per
        pixel while reads are issued.
-     - test=hist_hazards (reads under sustained load, ``BANK_LOST`` zero)
+     - test=hist_hazard (reads under sustained load, ``BANK_LOST`` zero)
    * - A1
      - Adding ``fe_clk`` and ``ser_clk`` raises three questions. At a
        hand-over the neighbours see clk_core's stretched low phase. A forwarded
