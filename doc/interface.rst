@@ -231,8 +231,9 @@ these steps:
    old enable is seen low through a synchronizer.
 4. The clock control ends the drain request once it sees the new enable high.
    Histogram intake reopens 16 clk_core cycles after the core sees that, which
-   is 24 to 32 clk_core cycles after the new source's enable has risen. The
-   drain window ends there.
+   is between 16 and 32 clk_core cycles after the new source's enable has
+   risen, depending on the phases of the clocks. The drain window ends
+   there.
 
 clk_core thus carries only whole high and low phases of one source, and the
 shortest high or low phase on it is the shorter phase of the two sources. During

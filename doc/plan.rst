@@ -273,8 +273,8 @@ drain. The old enable then falls on the old clock's falling edge, and the new
 enable rises on the new clock's falling edge once the old enable is seen low
 through a synchronizer. clk_core thus carries only whole phases of one source
 and stays low for up to about three cycles of each source. Intake reopens 16
-clk_core cycles after the new enable rises, and that is the end of the drain
-window.
+clk_core cycles after the core sees the drain request end, between 16 and 32
+cycles after the new enable rises, and that is the end of the drain window.
 
 The shortest phase on clk_core is the shorter phase of the two sources. At 50%
 duty that is 3.75 ns from clk_bp, so 0.35 ns remains for duty-cycle

@@ -86,12 +86,16 @@ built with 8 window positions (4 by default, as the specification now states).
      - R9
    * - ``hist_hazard``
      - Pairs of events of one pixel at gaps 1, 2 and 3 on the same or
-       another word in all banks, eight events in one cycle with a ninth 3
-       cycles later, one word every cycle, and every pixel of bank 7 every
-       cycle.
+       another word in all banks, two events on every pixel at once (both
+       queue entries waiting), word 0 after idle cycles, eight events in one
+       cycle with a ninth 3 cycles later, one word every cycle, every pixel
+       of bank 7 every cycle, and finally every pixel of every bank every
+       cycle while each bank is cleared.
      - Exact counts for the lossless loads, accounting and a minimum
-       ``BANK_LOST`` for the overload, ``BANK_LOST`` clears on write.
-     - R1, R14, queue-full loss
+       ``BANK_LOST`` for the overload, ``BANK_LOST`` clears on write, and
+       ``BANK_SKIPPED`` of each clear under the full load (the full queues
+       plus eight events per closed cycle).
+     - R1, R3, R14, queue-full loss
    * - ``hist_read``
      - APB reads of one word with event pairs placed 0 to 13 cycles around
        each read, then a clear of bank 3 under a lossless load on every bank,
@@ -132,14 +136,17 @@ built with 8 window positions (4 by default, as the specification now states).
      - As for ``reset_core``.
      - R6, R7
    * - ``clock``
-     - Three switches each way under lossless load, a switch to a stopped
-       ``clk_loc``, ``clk_bp`` stopping while it drives the core, a core
-       access and a core reset while it is stopped, a switch away from it and
-       its return.
+     - Three switches each way under lossless load, one switch each way with
+       hits only after the new clock starts, a switch to a stopped
+       ``clk_loc``, ``clk_loc`` stopping while it drives the core and the
+       switch away from it, ``clk_bp`` stopping likewise, a core access and a
+       core reset while it is stopped, a switch away from it and its return.
      - Periods after each switch, skipped events only inside the drain
-       windows and no loss, refusal, the 256-cycle timeout, the busy rule,
-       the late acknowledge, the stopped-source clear and a reset that is
-       taken once the clock runs.
+       windows and no loss, the cycle at which each drain window ends,
+       refusal, the 256-cycle timeout, the busy rule, the late acknowledge,
+       the stopped-source clear of each source, the sticky ``CLK_STATUS``
+       bits and their write-1-to-clear, and a reset that is taken once the
+       clock runs.
      - R5, R8, R18
    * - ``clock_nobp``
      - Start-up without ``clk_bp``, triggers on ``clk_loc``, the backplane
@@ -197,6 +204,18 @@ Ambiguities and how the bench treats them
   counts an event as safe when it is 9 cycles after the pixel's previous
   event or 20 cycles after the one before that (8 and 18 while no histogram
   read is issued). Loads outside that rule are checked by accounting only.
+* A clear under a full load skips the queued events and eight events per
+  closed cycle. The specification says neither whether a push into a full
+  queue is taken on the edge that pops its head nor whether the cycle of the
+  clearing write is closed, so the bench accepts 15 or 16 queued events and
+  260 or 261 closed cycles. A queue count that is off by two or more still
+  falls outside that set.
+* The end of a drain window is given in clk_core cycles after the new
+  enable rises, which happens half a cycle before the first edge of the new
+  clock. The specification does not give the latency from the pins to the
+  queues. The bench takes it as 2 or 3 edges from the capture of a word (E1
+  and E2 in the Liardel-TRG plan, then the queue), so the last skipped word
+  must lie 20 to 28 cycles after that first edge.
 * A servo gate of exactly 2^G cycles cannot be aligned from the pins. The
   servo run uses hit patterns whose count over any 256 consecutive cycles is
   fixed and stays clear of the band edges.
@@ -210,4 +229,6 @@ are separate scripts. This bench checks clock phases at zero delay only, does
 not preload SRAM words near saturation (no backdoor is allowed), does not
 reach count saturation of ``BANK_LOST``, ``TRIG_DROPPED`` or the 12-bit rate
 counters, does not check the ``CLK_SELECT`` write during a switch, and does not
-drive gates longer than 2^8 cycles.
+drive gates longer than 2^8 cycles. The phase of each source's divider is not
+visible at the ports, since the monitor only asks whether the divided clock
+has changed within 32 ``pclk`` cycles.

@@ -134,11 +134,16 @@ module trg_tb;
   // Stimulus ring and generators
   // ---------------------------------------------------------------------
 
-  typedef enum int {GEN_IDLE, GEN_WORKLOAD, GEN_RANDOM, GEN_SERVO, GEN_FILE} generator_mode_t;
+  typedef enum int {GEN_IDLE, GEN_WORKLOAD, GEN_RANDOM, GEN_SERVO, GEN_FILE, GEN_FLOOD} generator_mode_t;
 
   generator_mode_t generator;
   int edge_index = 0;
   logic [7:0] ring [64][RING];
+
+  // First rising edge after a pause of clk_core, which is the first edge of
+  // the new source after a switch
+  bit resume_seen = 1'b0;
+  int resume_edge = 0;
 
   // workload generator: pixel column j ends a pulse when cycle % period == j
   int workload_period;
@@ -231,6 +236,10 @@ module trg_tb;
         if (cycle >= file_start && cycle < file_start + file_length)
           for (int p = 0; p < pixel_total; p++)
             ring[p][cycle % RING] = ring[p][cycle % RING] | file_words[cycle - file_start][8 * p +: 8];
+      end
+      GEN_FLOOD: begin
+        for (int p = 0; p < pixel_total; p++)
+          ring[p][cycle % RING] = ring[p][cycle % RING] | 8'h01;
       end
       default: ;
     endcase
@@ -502,6 +511,10 @@ module trg_tb;
     logic [511:0] words;
     bit ready;
     cycle = edge_index + 1;
+    if (resume_seen) begin
+      resume_seen = 1'b0;
+      resume_edge = edge_index;
+    end
     generate_cycle(cycle + LOOKAHEAD);
     for (int p = 0; p < pixel_total; p++) begin
       words[8 * p +: 8] = ring[p][cycle % RING];
@@ -557,6 +570,8 @@ module trg_tb;
       fail($sformatf("clk_core phase of %0.3f ns at fe_clk", $realtime - fe_clk_last_edge));
     if (judge && $realtime - fe_clk_last_edge > 100.0)
       $display("clk_core stopped from %0.1f to %0.1f ns", fe_clk_last_edge, $realtime);
+    if (fe_clk === 1'b1 && $realtime - fe_clk_last_edge > 12.0)
+      resume_seen = 1'b1;
     fe_clk_last_edge = $realtime;
   end
 
@@ -1118,6 +1133,7 @@ module trg_tb;
   task automatic run_hist_hazard();
     longint written;
     logic [31:0] lost;
+    logic [31:0] skipped;
     startup(1'b1);
     clear_banks();
     lossless_spacing = 9;
@@ -1137,6 +1153,36 @@ module trg_tb;
           pair_of_events(pixel, edge_index + 4 + $urandom_range(3), gap, tot, tot);
       end
       cycles(26);
+    end
+    go_quiet();
+
+    // two events on every pixel at once, on different words, so that both
+    // entries of every queue wait for the arbiter
+    for (int round = 0; round < 4; round++) begin
+      int start;
+      start = edge_index + 4;
+      for (int p = 0; p < pixel_total; p++) begin
+        int tot_first;
+        int tot_second;
+        tot_first = 2 + $urandom_range(4);
+        do
+          tot_second = 2 + $urandom_range(4);
+        while (tot_second / 2 == tot_first / 2);
+        pair_of_events(p, start, 1 + round % 2, tot_first, tot_second);
+      end
+      cycles(30);
+    end
+
+    // word 0 after idle cycles, with another word's count last read on port A
+    for (int i = 0; i < 3; i++) begin
+      for (int b = 0; b < bank_total; b++)
+        pulse(8 * b + 1, 8 * longint'(edge_index + 4) + 2, 1);
+      cycles(12);
+    end
+    for (int i = 0; i < 2; i++) begin
+      for (int b = 0; b < bank_total; b++)
+        pulse(8 * b, 8 * longint'(edge_index + 4) + 5, 1);
+      cycles(12);
     end
     go_quiet();
 
@@ -1180,6 +1226,30 @@ module trg_tb;
       verify_bank(b, written);
     write_ok(bank_lost_address(7), 32'h0);
     expect_read(bank_lost_address(7), 32'h0);
+
+    // Every pixel ends a pulse in every cycle while each bank is cleared, so
+    // the queues are full when a clear starts and each closed cycle skips
+    // eight events. We accept 15 or 16 queued events and a closed window of
+    // 260 or 261 cycles, since the specification fixes neither a push into a
+    // full queue on the edge that pops it nor whether the write's own cycle
+    // is closed.
+    for (int b = 0; b < bank_total; b++) begin
+      write_ok(bank_skipped_address(b), 32'h0);
+      write_ok(bank_lost_address(b), 32'h0);
+    end
+    generator = GEN_FLOOD;
+    cycles(40);
+    for (int b = 0; b < bank_total; b++)
+      write_ok(bank_clear_address(b), 32'h1);
+    cycles(300);
+    go_quiet();
+    cycles(20);
+    for (int b = 0; b < bank_total; b++) begin
+      bank_exact[b] = 1'b0;
+      read_ok(bank_skipped_address(b), skipped);
+      if (!(skipped inside {8 * 260 + 15, 8 * 260 + 16, 8 * 261 + 15, 8 * 261 + 16}))
+        fail($sformatf("bank %0d skipped %0d events in a clear under a full load", b, skipped));
+    end
   endtask
 
   // Histogram reads against increments in flight, and clears during traffic
@@ -1694,6 +1764,44 @@ module trg_tb;
     window_end = edge_index;
   endtask
 
+  // A switch with hits only from shortly after the new clock's first edge, one
+  // event per bank and cycle, so that each bank's skipped count gives the
+  // cycle at which intake reopened. The new enable rises half a cycle before
+  // that first edge, and a word reaches the queues 2 or 3 edges after its
+  // capture, so the last skipped word lies 20 to 28 cycles after the edge.
+  task automatic switch_and_time_drain(int source);
+    logic [31:0] skipped_before [8];
+    logic [31:0] skipped;
+    int start;
+    int lowest;
+    int highest;
+    go_quiet();
+    for (int b = 0; b < bank_total; b++)
+      read_ok(bank_skipped_address(b), skipped_before[b]);
+    start = edge_index;
+    workload_period = 8;
+    fork
+      write_ok(ADDR_CLK_SELECT, source);
+      begin
+        wait (resume_edge > start);
+        generator = GEN_WORKLOAD;
+      end
+    join
+    cycles(60);
+    go_quiet();
+    measure_core_period(source == 0 ? bp_period : loc_period);
+    for (int b = 0; b < bank_total; b++) begin
+      read_ok(bank_skipped_address(b), skipped);
+      skipped = skipped - skipped_before[b];
+      lowest = bank_events_between(b, start, resume_edge + 20);
+      highest = bank_events_between(b, start, resume_edge + 28);
+      if (skipped < lowest || skipped > highest)
+        fail($sformatf("bank %0d skipped %0d events after the switch to source %0d, %0d to %0d expected",
+                       b, skipped, source, lowest, highest));
+    end
+    workload_period = 9;
+  endtask
+
   task automatic measure_core_period(real expected);
     real start;
     @(posedge fe_clk);
@@ -1748,6 +1856,12 @@ module trg_tb;
       verify_bank(b, written);
     end
 
+    // where each drain window ends
+    switch_and_time_drain(1);
+    switch_and_time_drain(0);
+    for (int b = 0; b < bank_total; b++)
+      expect_read(bank_lost_address(b), 32'h0);
+
     // a switch to a stopped source is refused
     loc_running = 1'b0;
     pclk_cycles(60);
@@ -1762,6 +1876,27 @@ module trg_tb;
     loc_running = 1'b1;
     pclk_cycles(60);
     expect_read(ADDR_CLK_STATUS, 32'h0000000C, 32'h0000001F);
+
+    // clk_loc stops while it drives the core and is cleared on the switch
+    // away from it. Each sticky bit clears only on a write of 1 to itself.
+    switch_clock(1, window_start[0], window_end[0]);
+    loc_running = 1'b0;
+    pclk_cycles(60);
+    expect_read(ADDR_CLK_STATUS, 32'h00000005, 32'h0000005F);
+    write_ok(ADDR_CLK_SELECT, 32'h0);
+    do begin
+      read_ok(ADDR_CLK_STATUS, data);
+    end while (data[STATUS_SWITCH] || data[STATUS_ACTIVE]);
+    if (data[6:0] != 7'h44)
+      fail($sformatf("CLK_STATUS %h after the switch away from a stopped clk_loc", data));
+    measure_core_period(bp_period);
+    write_ok(ADDR_CLK_STATUS, 32'h00000010);
+    expect_read(ADDR_CLK_STATUS, 32'h00000044, 32'h0000005F);
+    write_ok(ADDR_CLK_STATUS, 32'h00000040);
+    expect_read(ADDR_CLK_STATUS, 32'h00000004, 32'h0000005F);
+    loc_running = 1'b1;
+    pclk_cycles(60);
+    expect_read(ADDR_CLK_STATUS, 32'h0000000C, 32'h0000005F);
 
     // the active source stops: core accesses time out, then the bridge stays busy
     write_ok(ADDR_TRIG_WINDOW, 32'd5);
@@ -1814,6 +1949,7 @@ module trg_tb;
     write_ok(ADDR_BRIDGE_STATUS, 32'h0);
     expect_read(ADDR_BRIDGE_STATUS, 32'h0);
     write_ok(ADDR_CLK_STATUS, 32'h00000040);
+    expect_read(ADDR_CLK_STATUS, 32'h00000009, 32'h0000005D);
 
     // the source returns and takes over again
     bp_running = 1'b1;
@@ -1929,6 +2065,8 @@ module trg_tb;
     judge = 1'b0;
     pulse_check = 1'b0;
     fe_clk_last_edge = 0.0;
+    resume_seen = 1'b0;
+    resume_edge = 0;
     dut_valid_previous = 1'b0;
     observed_taken = 0;
     delivered = 0;
