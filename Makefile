@@ -1,0 +1,203 @@
+# Liardel-TRG build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all rtl-lint synth floorplan pdn place cts route finish clock-report check-floorplan check-floorplan-case \
+        ci ci-function ci-place ci-early FORCE
+
+all: place
+
+# Design and kit
+export DESIGN_TOP := trg
+export BUILD ?= build/trg
+export REPORT_DIR := $(BUILD)/reports
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_CELL := RM_IHPSG13_2P_256x32_c2_bm_bist
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM_CELL).lef
+export LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_SLOW := $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+export SRAM_LIB_FAST := $(SRAM_DIR)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export THREADS ?= 8
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -no_init -no_splash -exit -threads $(THREADS) -python
+
+# Synthesis
+export POSITIONS ?= 4
+export CLOCK_PERIOD_PS := 7500
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
+export AREA_NEEDED_MM2 := 0.73
+
+# Floorplan
+export CORE_UTILIZATION := 0.48
+export CORE_ASPECT := 4
+export CORE_MIN_HEIGHT_UM := 880
+export CORE_MARGIN_UM := 10
+export WEST_END_UM := 150
+export SLICES := 8
+export MACRO_HALO_UM := 20
+export SCAN_EXCLUDE := u_system.u_clock_mux.*
+export KEEP_INSTANCES := *.u_cell
+export CLOCK_ROOT_CELLS := u_system.u_clock_mux.*.u_cell
+export WEST_END_CELLS :=
+export MIN_ROUTING_LAYER := Metal1
+export MAX_ROUTING_LAYER := TopMetal1
+
+# Power grid
+export SUPPLY_LAYER := TopMetal2
+export TM2_WIDTH_UM := 4.0
+export TM2_PITCH_UM := 91.0
+export TM1_WIDTH_UM := 2.2
+export TM1_PITCH_UM := 75.6
+export M5_WIDTH_UM := 1.6
+export M5_PITCH_UM := 30.24
+
+# Placement and timing
+export PLACE_DENSITY := 0.60
+export PLACE_ROUTABILITY ?= 0
+export FORWARDED_CLOCKS := fe_clk ser_clk
+export SDC_FAST ?= constraints/func_fast.sdc
+export SDC_SLOW ?= constraints/func_slow.sdc
+
+# Clock tree
+export CTS_ROOT_PIN := u_system.u_clock_mux.u_core_bypass.u_cell/X
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_BUFFER := sg13g2_buf_8
+export CTS_CLUSTER_SIZE := 8
+export CTS_TRUNK_SPACING_UM := 1000
+export INSERTION_LIMIT_NS := 2.7
+export SKEW_LIMIT_NS := 0.6
+
+# Content stamps: a stage reruns when the hash of its inputs and settings changes.
+define stamp
+	@mkdir -p $(@D) $(REPORT_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Lint
+#
+# The cell and SRAM models only stand in for the macros, so their own warnings are switched off.
+rtl-lint:
+	@mkdir -p $(BUILD)
+	printf '`verilator_config\nlint_off -file "%s"\nlint_off -file "%s"\n' \
+	  $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v tb/models/$(SRAM_CELL).v > $(BUILD)/kit_cells.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ns/1ps -Wno-SPECIFYIGN --top-module $(DESIGN_TOP) \
+	  $(BUILD)/kit_cells.vlt -v $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v -v tb/models/$(SRAM_CELL).v $(RTL_FILES)
+
+# Synthesis
+$(BUILD)/1.hash: $(RTL_FILES) flow/synth.tcl flow/synth_report.py FORCE
+	$(call stamp,POSITIONS CLOCK_PERIOD_PS DONT_USE_CELLS LIB_SLOW SRAM_LIB_SLOW)
+
+$(BUILD)/1_synth.v: $(BUILD)/1.hash
+	yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+	python3 flow/synth_report.py $(BUILD)/synth_stat.json | tee $(REPORT_DIR)/synth_area.txt
+
+synth: $(BUILD)/1_synth.v
+
+# Floorplan, macros, pins and scan flops
+$(BUILD)/2.hash: $(BUILD)/1.hash flow/floorplan.py flow/common.tcl FORCE
+	$(call stamp,CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT_UM CORE_MARGIN_UM WEST_END_UM SLICES \
+	  MACRO_HALO_UM SCAN_EXCLUDE KEEP_INSTANCES CLOCK_ROOT_CELLS WEST_END_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2.hash | $(BUILD)/1_synth.v
+	$(OPENROAD_PYTHON) flow/floorplan.py 2>&1 | tee $(BUILD)/2_floorplan.log
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# Power grid
+$(BUILD)/3.hash: $(BUILD)/2.hash flow/pdn.tcl flow/common.tcl FORCE
+	$(call stamp,SUPPLY_LAYER TM2_WIDTH_UM TM2_PITCH_UM TM1_WIDTH_UM TM1_PITCH_UM M5_WIDTH_UM M5_PITCH_UM)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3.hash | $(BUILD)/2_floorplan.odb
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/3_pdn.log
+
+pdn: $(BUILD)/3_pdn.odb
+
+# Placement
+$(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/common.tcl $(SDC_FAST) $(SDC_SLOW) FORCE
+	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY THREADS)
+
+$(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log \
+	  || { if [ -f $@ ]; then mv $@ $(BUILD)/4_place.failed.odb; fi; exit 1; }
+	$(OPENROAD_PYTHON) flow/picture.py $@ $(REPORT_DIR)/place.png > $(BUILD)/4_picture.log 2>&1
+	python3 flow/place_summary.py $(BUILD)/4_place.log | tee $(REPORT_DIR)/place_summary.txt
+
+place: $(BUILD)/4_place.odb
+
+# Trial clock tree
+$(BUILD)/5.hash: $(BUILD)/4.hash flow/cts.tcl flow/common.tcl FORCE
+	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM)
+
+$(BUILD)/5_cts.odb: $(BUILD)/5.hash | $(BUILD)/4_place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
+
+cts: $(BUILD)/5_cts.odb
+
+CLOCK_DB ?= $(BUILD)/5_cts.odb
+
+clock-report: $(CLOCK_DB)
+	@failed=0; \
+	for mode in func_fast func_slow; do \
+	  sdc=$$(if [ $$mode = func_fast ]; then echo $(SDC_FAST); else echo $(SDC_SLOW); fi); \
+	  for corner in slow fast; do \
+	    CLOCK_DB=$(CLOCK_DB) MODE=$$mode MODE_SDC=$$sdc CORNER=$$corner \
+	      openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/clock_$$mode.$$corner.log 2>&1 \
+	      || failed=1; \
+	    grep -E '^(PASS|FAIL) ' $(BUILD)/clock_$$mode.$$corner.log || { echo "FAIL $$mode $$corner: no figures"; failed=1; }; \
+	  done; \
+	done | tee $(REPORT_DIR)/clock_report.txt; \
+	! grep -q '^FAIL' $(REPORT_DIR)/clock_report.txt
+
+# Later stages
+route finish:
+	@echo "make $@: not written yet"; exit 1
+
+# Floorplan and scan targets on the placed design
+CHECK_DB ?= $(BUILD)/4_place.odb
+
+check-floorplan: $(CHECK_DB)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DB) 2>&1 | grep -v '^swig/python detected'
+
+# The check must fail on a turned SRAM
+CASE_DIR := $(BUILD)/cases/floorplan_sram_turned
+
+check-floorplan-case: $(BUILD)/4_place.odb
+	$(OPENROAD_PYTHON) tests/cases/floorplan_sram_turned.py $(BUILD)/4_place.odb $(CASE_DIR) > /dev/null 2>&1
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CASE_DIR)/4_place.odb > $(CASE_DIR)/check.log 2>&1
+	while read -r line; do grep -qF "$$line" $(CASE_DIR)/check.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/floorplan_sram_turned.expect
+
+# Continuous integration
+ci-function:
+	signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants
+
+ci-place: $(BUILD)/4_place.odb
+	python3 flow/place_summary.py --strict $(BUILD)/4_place.log
+
+ci-early: $(BUILD)/4_place.odb
+	signoff run signoff/trg.toml --early $(BUILD)/4_place.odb
+
+CI_CHECKS := ci-function ci-place ci-early check-floorplan check-floorplan-case
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:
+
+print-%:
+	@echo '$($*)'

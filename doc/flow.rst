@@ -1,0 +1,391 @@
+Liardel-TRG physical flow
+=========================
+
+The block is built by our own OpenROAD stages under make. Synthesis runs in
+Yosys, the floorplan is a Python script on OpenDB, and the power grid, placement
+and clock tree are OpenROAD Tcl scripts. Each stage reads the database of the
+stage before it and writes its own into ``build/trg/``. The kit's files (LEF,
+Liberty, ``setRC.tcl``, ``abc_area.script``, the Kogge-Stone adder map) are
+used where they lie in ``$PDK_ROOT`` and ``$FLOW_HOME``, and none is copied into
+the repository.
+
+Running it
+----------
+
+``make place`` runs synthesis, floorplan, power grid and placement. Each stage
+has its own target, and later ones are added as they are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes
+     - What it does
+   * - ``make rtl-lint``
+     -
+     - Verilator lint of ``rtl/``
+   * - ``make synth``
+     - ``1_synth.v``
+     - Flat Yosys synthesis at the slow corner
+   * - ``make floorplan``
+     - ``2_floorplan.odb``
+     - Scan flops, outline, SRAM strips, pins, tracks
+   * - ``make pdn``
+     - ``3_pdn.odb``
+     - Power grid
+   * - ``make place``
+     - ``4_place.odb``
+     - Placement, electrical repair, timing report, picture
+   * - ``make cts``
+     - ``5_cts.odb``
+     - Trial clock tree
+   * - ``make clock-report``
+     -
+     - clk_core insertion delay and skew in both functional modes
+   * - ``make check-floorplan``
+     -
+     - Floorplan and scan targets on the placed database
+   * - ``make ci``
+     -
+     - Everything that CI runs
+   * - ``make route``, ``make finish``
+     -
+     - Not written yet, and they fail
+
+A stage is redone when the content of its inputs changes, not their dates. Each
+stage writes a SHA-256 of its scripts, its input files, its settings and the
+previous stage's hash into ``build/trg/N.hash``, and the file is only replaced
+when the hash differs. A fresh checkout therefore rebuilds everything once, and a
+``touch`` rebuilds nothing. Placement runs with 8 threads, fixed in the Makefile,
+so two runs of the same inputs give the same database.
+
+The stages took these times on the full design (POSITIONS = 8, about 108,000
+placed cells), on 8 threads where the tool uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 3 min 24 s
+   * - Floorplan
+     - 12 s
+   * - Power grid
+     - under 10 s
+   * - Placement (global 4 min, ``repair_design`` 8 min)
+     - 19 min 17 s
+   * - Trial clock tree
+     - 6 min 38 s
+   * - Clock report, four sessions
+     - about 6 min
+   * - ``signoff run --early``
+     - about 5 min
+
+From a clean checkout CI therefore needed about 30 minutes, over its aim of
+20. The later netlist (4 positions, about 90,000 placed cells) went from
+synthesis through the clock report in 14 minutes.
+
+All settings stand at the top of the Makefile, grouped by stage. For a trial on
+other inputs, override them on the command line (for example ``make place
+BUILD=build/flow_scratch/trg RTL_FILES=...``).
+
+Synthesis
+---------
+
+``flow/synth.tcl`` reads ``rtl/*.sv`` with ``read_slang`` and flattens the
+design. ``POSITIONS`` keeps the RTL's own value unless the make command names
+one (for example ``make synth POSITIONS=8 BUILD=build/flow_scratch/p8``). Register names are kept (``splitnets`` and ``rename -wire`` before
+flip-flop mapping), so that equivalence and the scan scripts find the RTL's
+names. Logic is mapped by ABC with the flow's ``abc_area.script``, which in
+spite of its name maps for delay. On IHP the default script gives slow logic.
+Adders go through the Kogge-Stone carry map, because the histogram increment is
+a 32-bit add in a loop that no pipelining removes.
+
+The SRAM macros and the kit cells in the RTL's wrappers (clock gates, clock
+multiplexers, forwarded-clock buffers) are black boxes and pass through
+untouched. The platform's ``DONT_USE_CELLS`` list and the pad cells are barred.
+
+``build/trg/reports/synth_area.txt`` gives the cell count and area without
+buffers and ties, and the area with every flop swapped for its scan twin. The
+floorplan needs at least 0.73 mm2 of cells (see below), and the report says
+whether synthesis reaches it.
+
+Floorplan
+---------
+
+``flow/floorplan.py`` runs in ``openroad -python`` and works in this order.
+
+1. Every plain flop becomes its scan twin (``sg13g2_dfrbpq_1`` to
+   ``sg13g2_sdfrbpq_1``), with ``SCE`` on ``scan_en`` and ``SCD`` on its own
+   ``Q``. The clock multiplexer's flops stay plain. We swap by OpenDB here
+   because ``scan_replace`` crashes on IHP once the power grid exists. An
+   unstitched scan flop holds its value in shift, so the netlist stays usable
+   until the chains are stitched after placement.
+2. Buffers from synthesis are removed, except the kit cells of the wrappers,
+   which are held with ``dont_touch`` for that step.
+3. Ties are added, one for each load. Every flop of the kit has a reset pin,
+   so each flop without a reset gets a tie of its own (about 11,000 here), and
+   they are counted before the core is sized.
+4. The core is sized so that cells and macros fill 48% at an aspect of 4:1.
+5. The eight SRAMs, the pins, the clock multiplexer's cells and the
+   forwarded-clock buffers are placed.
+
+Outline
+~~~~~~~
+
+The core area is (cells + macros) / 0.48. With the plan's 0.84 mm2 of cells
+and 8 x 0.0963 mm2 of macros, that is 3.35 mm2, so a 4:1 core is 3.66 mm wide
+and 0.915 mm tall. The die adds a margin of about 10 um on each side for the
+pins, and there is no ring because the TopMetal2 straps carry the supply to the
+block edge.
+
+The current netlist (POSITIONS = 4) has 1.33 mm2 of cells at the floorplan,
+scan flops and ties included, so the core comes out at 4188.5 x 1047.1 um and
+the die at 4208.6 x 1069.7 um. That gives slices of 504.8 um, a band 324.2 um
+tall and channels 327.8 um wide.
+
+The height has a floor. An upright SRAM is 703 um tall, the band above it needs
+about 150 um for the input and aligned-hit registers, and the clock trunk runs
+in the halo between them. That is 880 um, which at 4:1 and 48% needs
+0.73 mm2 of cells. If synthesis gives less, the script keeps the 880 um and the
+utilization falls below 48%, which the floorplan check reports.
+
+Slices
+~~~~~~
+
+The west end is 150 um wide and holds the clock multiplexer, the APB slave, the
+bridge, the core registers and the servo. Eight slices of (W - 150) / 8 follow,
+one per sensor row, which is 439 um at the planned width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size at the planned core
+     - Contents
+   * - West end
+     - 150 um x full height
+     - Clock multiplexer, APB, bridge, core registers, servo
+   * - SRAM strip
+     - 137 x 703 um, against the south edge
+     - Histogram bank b in slice b
+   * - Halo
+     - 20 um round each strip
+     - No cells
+   * - Band
+     - slice width x 192 um
+     - E1 and E2 of the slice's eight pixels
+   * - Channel
+     - 262 x 723 um
+     - E3 and E4, bank logic, rate counters, delay cells at the SRAM pins
+
+Each SRAM is turned to an R90-family orientation, chosen by the script so that
+its pin edge (the macro's south edge in R0) faces east into the slice's
+channel. It stands flush with the south core edge at the west side of its
+slice, 20 um in from the slice boundary. The script finds the bank number as
+the first index in the instance name and checks that the orientation really
+puts ``A_CLK`` on the east edge. Rows under each strip and its halo are cut,
+so no cell can land there.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``fe_thermo[511:0]``
+     - north
+     - Metal4
+     - Bit 0 westmost, the 64 bits of row r spread evenly over slice r
+   * - ``fe_clk``, ``fe_dac_*``
+     - north
+     - Metal4
+     - Spread over the west end
+   * - ``ser_clk``, ``ser_valid``, ``ser_ready``, ``ser_data``
+     - south
+     - Metal4
+     - 1.92 um pitch about the core centre, inside slice 3's channel
+   * - Clocks, resets, ``test_mode``, ``scan_en``, APB, scan
+     - west
+     - Metal3
+     - 4.2 um pitch, clocks first, starting at the height of the trunk
+
+The cells named in ``WEST_END_CELLS`` are held in the west end by an
+inclusive region. The list is empty for now. Left free, the placer spreads the
+servo's count registers along the whole strip beside the rate counters they
+read, and the servo's one gate then drives a clock tree 4 mm wide. But held in
+the west end, the servo's 55,000 um2 left detailed placement without room,
+at 150 um and at 200 um (see the run records), so the servo has to shrink or
+move behind the slices' rate gates first.
+
+The clock multiplexer's kit cells are placed by the script in one row at the
+west edge beside the clock pins. Left to the placer, the root of a net with
+thousands of sinks can end up anywhere, and its wire then adds nanoseconds of
+insertion delay.
+
+Tracks use a pitch of 0.48 um in x and 0.42 um in y on Metal1 to Metal5, which
+is the cells' own grid. The kit's tracks miss it, and routing took three times
+as long with them. Signals may use Metal1 to TopMetal1, and the block records
+that range. TopMetal2 carries the supply only.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one core grid and one macro grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width / pitch
+     - Where
+   * - Metal1
+     - east-west
+     - 0.44 um, every row
+     - Cell rails
+   * - Metal5
+     - east-west
+     - 1.6 / 30.24 um
+     - Over the logic only
+   * - TopMetal1
+     - north-south
+     - 2.2 / 75.6 um
+     - Everywhere
+   * - TopMetal2
+     - east-west
+     - 4.0 / 91 um
+     - Everywhere, with the block's supply pins at the east and west edges
+
+Once turned, the SRAM's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!`` on
+Metal4) run east to west, so the TopMetal1 straps of the macro grid cross them
+and reach them through stacked vias. The macro grid has a 20 um halo, which
+also keeps the core grid's Metal5 straps off the strips, where Metal5 is the
+only east-west signal layer. The TopMetal2 straps are 4 um wide, below the
+5 um at which the kit's TM2.bR spacing rule starts to apply.
+
+The stage fails when any supply pin of any instance is left off its net. The
+grid's connectivity is checked after placement (``check_power_grid``), because
+the check counts unplaced cells as unconnected.
+
+Placement
+---------
+
+``flow/place.tcl`` reads ``constraints/func_fast.sdc``, runs ``check_setup``
+before touching anything, and then buffers the ports, places globally at a
+target density of 0.60, repairs slew, capacitance and fanout, places in detail
+and checks the placement and the grid. The forwarded
+clocks ``fe_clk`` and ``ser_clk`` already leave through the RTL's own buffers
+and get no port buffer. A second buffer there would hang on the clock root net
+and stop the tree builder, which skips a net that already has a clock buffer.
+
+Routability mode is off by default (``PLACE_ROUTABILITY=0``). On the first
+full-size placement it ran 523 extra iterations over about half an hour and
+moved the router's congestion estimate only from 1.086 to 1.081, which CI's
+20 minutes cannot afford (see the run record). It can be turned on for a
+single run with ``make place PLACE_ROUTABILITY=1``.
+
+The global router's layer adjustment is left at the kit's 0.05 during
+placement, because the placer reads it too and inflates cells when it is high.
+The heavier per-layer adjustments are for the global routing stage.
+
+The timing report is taken at the slow corner in ``func_fast`` with ideal
+clocks and the SDC's 5% derates, and is written to
+``build/trg/reports/place_setup.txt``. ``flow/picture.py`` then draws the
+placed block as a small PNG (``build/trg/reports/place.png``), with the cell
+density in 16 um squares in grey and the macros in green. A full-resolution
+screenshot of 100,000 cells is about a megabyte.
+
+Trial clock tree
+----------------
+
+``flow/cts.tcl`` builds the plan's trunk and taps on the placed database and
+lets the tree builder fill in below the taps.
+
+The root is the clock multiplexer's test bypass at the west edge. From there a
+chain of ``sg13g2_buf_16`` runs east in the first row above the strips' halo,
+one about every millimetre, up to a buffer at the centre of the slices. The
+centre drives a binary trunk (two branches, then four, then the eight taps at
+the slice centres), so every tap is the same number of buffers and the same
+length of wire from the root. The taps are therefore delay matched by
+construction, and nothing has to be tuned per slice. The west end's tap hangs
+on the branch that feeds slices 0 and 1. The trunk nets get a non-default rule
+of double width and spacing on Metal5.
+
+Below each tap the slice's clock gates sit directly on the tap net, and each
+gate drives one ``sg13g2_buf_8`` beside it. The slice's free flops get one
+``sg13g2_buf_8`` on the tap net in place of a gate, so gated and free branches
+start at the same depth. The tree builder then builds a tree on each gate's
+buffer net and on each free net (``-clk_nets``), with clusters of at most 8
+sinks, because the kit's fanout limit of 8 binds the clock too. Our own
+buffers are held ``FIRM`` while it runs, since it otherwise moves a gate's
+buffer towards the SRAMs behind it.
+
+The buffers of ``fe_clk`` and ``ser_clk`` stand next to their pins (placed by
+the floorplan). They leave the root net while the tree is built and then join
+the nearest tree net that has room under the fanout limit, so the forwarded
+clocks arrive at about the registers' mean.
+
+``scripts/clock_report.tcl`` then measures clk_core in each functional mode at
+each corner, one OpenROAD session per corner (with two corners loaded, the
+timer mixes their latencies). Insertion delay is the latest arrival, from the
+block's clock pin, at any register or SRAM clock pin behind clk_core. Skew is
+that latest late arrival less the earliest early arrival, so it includes the
+5% derates. Clock gates are left out of both, since their gating checks judge
+them. The limits are 2.7 ns and 0.6 ns. Note that the figures rest on the
+kit's estimate of clock wires (2.49 ohm/um), which is several times the
+resistance of a double-width Metal5 trunk, so the trunk reads slow until the
+tree is routed and extracted.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed database and the Makefile's
+settings to the floorplan and scan targets, one line per check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Utilization
+     - Cells and macros of ``2_floorplan.odb`` fill 48% of the core, within 1 point
+   * - Outline
+     - Core width over height is 4, within 1%, and the core is at least 880 um tall
+   * - Region density
+     - Placed cell area over row area is at most 60% in the west end, each band and each channel
+   * - West end
+     - Every cell named in ``WEST_END_CELLS`` lies in the west end
+   * - SRAMs
+     - Eight, R90 family, pins facing the channel, flush with the south core edge, one per slice, fixed, with a halo that no cell enters
+   * - Pins
+     - Sides and order as in the pin table above, every port placed
+   * - Layers
+     - The router's top signal layer is TopMetal1, no signal on TopMetal2, supply pins on TopMetal2 only
+   * - TopMetal2 spacing
+     - 5 um between parallel lines wider than 5 um that run side by side for over 50 um
+   * - Scan
+     - Every flop outside the clock multiplexer is a scan flop, and once stitched there are 8 chains
+
+``tests/cases/floorplan_sram_turned.py`` turns one SRAM back to R0 and lifts it
+off the south edge, and ``make check-floorplan-case`` requires the check to
+fail on exactly those rules.
+
+CI
+--
+
+``.ci/run`` installs the few Debian packages it uses and runs ``make ci``,
+which counts each of these as one check and ends with ``N passed, N failed``.
+
+1. ``signoff run signoff/trg.toml --only lock,design,bench``
+2. The flow through placement. It fails on an unconstrained endpoint or
+   unclocked register, on an SDC name that matches nothing, on an illegal
+   placement or macro, and on an unconnected supply pin.
+3. ``signoff run signoff/trg.toml --early build/trg/4_place.odb``
+4. ``make check-floorplan``
+5. ``make check-floorplan-case``

@@ -1,0 +1,9 @@
+run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+synth_first,synthesis,,,,,,1406000,synth_first.rst
+place_routability,placement (grid check failed),,,,,,,place_routability.rst
+place_first,placement,-14.401,-46650.098,-0.378,,,2338850,place_first.rst
+cts_trial,trial clock tree,-14.137,,-2.768,,,,cts_trial.rst
+place_servo_region_150,placement (detailed placement failed),,,,,,,place_servo_region.rst
+place_servo_region_200,placement (detailed placement failed),,,,,,,place_servo_region.rst
+place_positions4,placement,-8.313,-7083.837,-0.404,,,2156110,place_first.rst
+cts_positions4,trial clock tree,-8.479,,-2.904,,,,cts_trial.rst
