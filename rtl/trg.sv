@@ -218,13 +218,32 @@ module trg #(
     assign hist_idle = &bank_idle;
 
     // responses, at most one at a time
+    // The banks answer from up to 4 mm away, so the merged response is registered
+    // here before the bridge takes it.
+    logic        merged_valid;
+    logic        merged_error;
+    logic [31:0] merged_rdata;
+
     always_comb begin
-        response_valid = regs_valid | servo_valid | (|bank_valid);
-        response_error = regs_error | servo_error | (|bank_error);
-        response_rdata = regs_rdata | servo_rdata;
+        merged_valid = regs_valid | servo_valid | (|bank_valid);
+        merged_error = regs_error | servo_error | (|bank_error);
+        merged_rdata = regs_rdata | servo_rdata;
         for (int row = 0; row < 8; row++) begin
-            response_rdata = response_rdata | bank_rdata[row];
+            merged_rdata = merged_rdata | bank_rdata[row];
         end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (reset) begin
+            response_valid <= 1'b0;
+        end else begin
+            response_valid <= merged_valid;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        response_error <= merged_error;
+        response_rdata <= merged_rdata;
     end
 
     // patch rows 0 to 5 sit in slices 1 to 6

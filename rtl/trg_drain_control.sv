@@ -10,6 +10,7 @@ module trg_drain_control (
 
   logic       requested;
   logic [3:0] tail;
+  logic [1:0] closed_for;
 
   trg_sync u_request_sync (
     .clk      (clk),
@@ -20,13 +21,23 @@ module trg_drain_control (
 
   // Intake stays closed for 16 cycles after the request falls, which the clock control
   // does once the new source's enable is seen high.
+  // The slices register intake_close once more before the banks see it, so the banks'
+  // idle is trusted only two cycles after intake closed.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed_for <= '0;
+    end else begin
+      closed_for <= {closed_for[0], intake_close};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       intake_close <= 1'b0;
       tail <= '0;
       drained <= 1'b0;
     end else begin
-      drained <= requested && intake_close && hist_idle;
+      drained <= requested && intake_close && closed_for[1] && hist_idle;
       if (requested) begin
         intake_close <= 1'b1;
         tail <= '0;

@@ -48,12 +48,14 @@ module trg_slice #(
     // crosses the strip in the same cycle as the logic behind it. The copies
     // are kept apart, or synthesis would merge the eight into one flop.
     logic        reset_local;
+    logic        intake_close_local;
     logic [31:0] delays_local;
     logic [3:0]  window_length_local;
     logic [5:0]  threshold_local;
 
     (* keep *) always_ff @(posedge clk) begin
         reset_local <= reset;
+        intake_close_local <= intake_close;
         delays_local <= delays;
         window_length_local <= window_length;
         threshold_local <= threshold;
@@ -172,7 +174,7 @@ module trg_slice #(
         .reset          (reset_local),
         .tot_valid      (tot_valid),
         .tot_value      (tot_value),
-        .intake_close   (intake_close),
+        .intake_close   (intake_close_local),
         .bus_request    (bank_request),
         .bus_write      (bank_write),
         .bus_address    (bank_address),
