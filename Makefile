@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint synth floorplan pdn place cts route finish clock-report check-floorplan check-floorplan-case \
+.PHONY: all rtl-lint synth floorplan pdn place scan cts route finish clock-report check-floorplan check-floorplan-case \
+        check-scan check-scan-case place-timing \
         ci ci-function ci-place ci-early FORCE
 
 all: place
@@ -42,10 +43,11 @@ export CORE_MARGIN_UM := 10
 export WEST_END_UM := 150
 export SLICES := 8
 export MACRO_HALO_UM := 20
-export SCAN_EXCLUDE := u_system.u_clock_mux.*
+export SCAN_EXCLUDE := u_system.u_clock_mux.* u_system.enable_* u_system.divider_*
 export KEEP_INSTANCES := *.u_cell
 export CLOCK_ROOT_CELLS := u_system.u_clock_mux.*.u_cell
 export WEST_END_CELLS :=
+export WEST_END_REGION_UM := 150
 export MIN_ROUTING_LAYER := Metal1
 export MAX_ROUTING_LAYER := TopMetal1
 
@@ -62,6 +64,7 @@ export M5_PITCH_UM := 30.24
 export PLACE_DENSITY := 0.60
 export PLACE_ROUTABILITY ?= 0
 export FORWARDED_CLOCKS := fe_clk ser_clk
+export SDC_FLOW ?= constraints/flow.sdc
 export SDC_FAST ?= constraints/func_fast.sdc
 export SDC_SLOW ?= constraints/func_slow.sdc
 
@@ -71,8 +74,11 @@ export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_BUFFER := sg13g2_buf_8
 export CTS_CLUSTER_SIZE := 8
 export CTS_TRUNK_SPACING_UM := 1000
+export CTS_SLICES_PER_BRANCH := 4
+export CTS_JOIN_RADIUS_UM := 400
 export INSERTION_LIMIT_NS := 2.7
 export SKEW_LIMIT_NS := 0.6
+export FORWARDED_OFFSET_NS := 0.3
 
 # Content stamps: a stage reruns when the hash of its inputs and settings changes.
 define stamp
@@ -104,7 +110,8 @@ synth: $(BUILD)/1_synth.v
 # Floorplan, macros, pins and scan flops
 $(BUILD)/2.hash: $(BUILD)/1.hash flow/floorplan.py flow/common.tcl FORCE
 	$(call stamp,CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT_UM CORE_MARGIN_UM WEST_END_UM SLICES \
-	  MACRO_HALO_UM SCAN_EXCLUDE KEEP_INSTANCES CLOCK_ROOT_CELLS WEST_END_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	  MACRO_HALO_UM SCAN_EXCLUDE KEEP_INSTANCES CLOCK_ROOT_CELLS WEST_END_CELLS WEST_END_REGION_UM MIN_ROUTING_LAYER \
+	  MAX_ROUTING_LAYER)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2.hash | $(BUILD)/1_synth.v
 	$(OPENROAD_PYTHON) flow/floorplan.py 2>&1 | tee $(BUILD)/2_floorplan.log
@@ -121,7 +128,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3.hash | $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 
 # Placement
-$(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/common.tcl $(SDC_FAST) $(SDC_SLOW) FORCE
+$(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/common.tcl $(wildcard constraints/*) FORCE
 	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY THREADS)
 
 $(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
@@ -134,7 +141,8 @@ place: $(BUILD)/4_place.odb
 
 # Trial clock tree
 $(BUILD)/5.hash: $(BUILD)/4.hash flow/cts.tcl flow/common.tcl FORCE
-	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM)
+	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
+	  CTS_JOIN_RADIUS_UM)
 
 $(BUILD)/5_cts.odb: $(BUILD)/5.hash | $(BUILD)/4_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
@@ -160,8 +168,36 @@ clock-report: $(CLOCK_DB)
 route finish:
 	@echo "make $@: not written yet"; exit 1
 
-# Floorplan and scan targets on the placed design
-CHECK_DB ?= $(BUILD)/4_place.odb
+# Scan chains, stitched by location on the placed design
+$(BUILD)/4_scan.hash: $(BUILD)/4.hash flow/scan_stitch.py FORCE
+	$(call stamp,SCAN_EXCLUDE)
+
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.hash | $(BUILD)/4_place.odb
+	$(OPENROAD_PYTHON) flow/scan_stitch.py $(BUILD)/4_place.odb $@ $(BUILD)/scan_chains.txt 2>&1 | tee $(BUILD)/4_scan.log
+
+scan: $(BUILD)/4_scan.odb
+
+# Scan shift through every chain, and its failure on a cut link
+SCAN_CASE_DIR := $(BUILD)/cases/scan_broken_link
+
+check-scan: $(BUILD)/4_scan.odb
+	python3 scripts/scan_shift.py --db $< --chains $(BUILD)/scan_chains.txt --out $(BUILD)/checks/scan_shift
+
+check-scan-case: $(BUILD)/4_scan.odb
+	@mkdir -p $(SCAN_CASE_DIR)
+	$(OPENROAD_PYTHON) tests/cases/scan_broken_link.py $< $(BUILD)/scan_chains.txt $(SCAN_CASE_DIR) > /dev/null 2>&1
+	! python3 scripts/scan_shift.py --db $(SCAN_CASE_DIR)/4_scan.odb --chains $(BUILD)/scan_chains.txt \
+	  --out $(SCAN_CASE_DIR)/sim > $(SCAN_CASE_DIR)/check.log 2>&1
+	while read -r line; do grep -qF "$$line" $(SCAN_CASE_DIR)/check.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/scan_broken_link.expect
+
+# Setup at placement with the sign-off constraints of each functional mode
+place-timing: $(BUILD)/4_place.odb
+	for mode in func_fast func_slow; do MODE=$$mode $(OPENROAD) scripts/place_timing.tcl; done 2>&1 \
+	  | tee $(REPORT_DIR)/place_timing.txt
+
+# Floorplan and scan targets on the placed and stitched design
+CHECK_DB ?= $(BUILD)/4_scan.odb
 
 check-floorplan: $(CHECK_DB)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DB) 2>&1 | grep -v '^swig/python detected'
@@ -196,6 +232,8 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include tests/checks.mk
 
 FORCE:
 

@@ -17,3 +17,13 @@ set_multicycle_path 5 -setup -from $scan_inputs
 set_multicycle_path 4 -hold -from $scan_inputs
 set_multicycle_path 5 -setup -to $scan_outputs
 set_multicycle_path 4 -hold -to $scan_outputs
+
+# scan_en also reaches the APB flip-flops, whose crossing bound from clk_core (7.5 ns) would
+# otherwise apply to a port that the functional modes hold at 0. The scan_shift constraints
+# time these paths with both domains on scan_clk.
+set_false_path -from $scan_inputs -to [get_clocks pclk]
+
+# Repair target
+# The Liberty limit lets repair_design leave 1.5 ns edges on long nets, which cost more than
+# a buffer at the slow corner. The flow repairs to a tighter slew; sign-off keeps Liberty's.
+set_max_transition 0.75 [current_design]

@@ -36,6 +36,9 @@ has its own target, and later ones are added as they are written.
    * - ``make place``
      - ``4_place.odb``
      - Placement, electrical repair, timing report, picture
+   * - ``make scan``
+     - ``4_scan.odb``
+     - Scan chains stitched by location, chain list
    * - ``make cts``
      - ``5_cts.odb``
      - Trial clock tree
@@ -45,6 +48,9 @@ has its own target, and later ones are added as they are written.
    * - ``make check-floorplan``
      -
      - Floorplan and scan targets on the placed database
+   * - ``make check-scan``
+     -
+     - Shift simulation through every chain
    * - ``make ci``
      -
      - Everything that CI runs
@@ -301,6 +307,142 @@ placed block as a small PNG (``build/trg/reports/place.png``), with the cell
 density in 16 um squares in grey and the macros in green. A full-resolution
 screenshot of 100,000 cells is about a megabyte.
 
+Scan chains
+-----------
+
+The floorplan has already made every flop outside the clock multiplexer a
+scan flop, each holding its own value in shift. ``flow/scan_stitch.py`` then
+stitches them on the placed database into 8 chains by location and writes
+``4_scan.odb`` and the chain list ``scan_chains.txt``. It runs in ``openroad
+-python`` and finishes with ``detailed_placement`` and ``check_placement``, so
+the cells it adds are legal. In the final flow it belongs between global and
+detailed placement, where ``repair_design`` will also buffer the new nets.
+
+Each flop is given the clock domain that its clock pin reaches through
+buffers and clock gates. That is clk_core for the core test bypass
+(``u_core_bypass``) and the APB domain for the APB test bypass
+(``u_apb_bypass``, which passes ``pclk`` or ``scan_clk``). Flops named in
+``SCAN_EXCLUDE`` stay off the chains, and so does any flop that reaches
+neither bypass or sees an inverted clock. The log lists each of them.
+
+The chains are cut west to east into runs of equal flop count, so chain 0
+holds the west end and chain 7 the east end of the strip. Within its stretch
+a chain runs east through the northern half of its flops and back west
+through the southern half, each half in a serpentine of 20 um stripes. Both
+ends of a chain thus lie at the west side of its stretch, nearest the scan
+ports on the west edge. A synchronizer's capture and first stages are always
+followed by the stage that they feed. Their outputs then gain no extra load,
+and no chain can end on a first stage.
+
+Every chain starts and ends on clk_core flops. In scan shift the APB flops
+are clocked about 1.5 ns before the mean clk_core arrival, so they are
+gathered into one run in the middle of the chain that holds the west end.
+A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` on a tie of its own) is
+placed at each change of domain. It is clocked by the launching flop's clock
+and is open while that clock is low, so the bit reaches the capturing flop
+half a cycle after launch whatever the skew between the two domains. A
+latch adds no shift cycle.
+
+``scan_in[c]`` drives the first flop of chain c, from the port buffer where
+there is one. The last flop drives ``scan_out[c]`` through an
+``sg13g2_and2_1`` with ``scan_en``, which replaces the RTL's tie. The output
+is then low in the functional modes, where it has no budget.
+
+On the placed database of the 4-position netlist the script took 8 s
+and gave these chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - APB flops
+     - Lockups
+     - Stretch (um)
+   * - 0
+     - 1,306
+     - 165
+     - 2
+     - 21 to 597
+   * - 1
+     - 1,307
+     - 0
+     - 0
+     - 597 to 1,068
+   * - 2
+     - 1,306
+     - 0
+     - 0
+     - 1,068 to 1,555
+   * - 3
+     - 1,307
+     - 0
+     - 0
+     - 1,555 to 2,045
+   * - 4
+     - 1,306
+     - 0
+     - 0
+     - 2,045 to 2,601
+   * - 5
+     - 1,307
+     - 0
+     - 0
+     - 2,601 to 3,102
+   * - 6
+     - 1,306
+     - 0
+     - 0
+     - 3,102 to 3,589
+   * - 7
+     - 1,307
+     - 0
+     - 0
+     - 3,589 to 4,184
+
+The hops between neighbours average 22 um. Together with the port nets the
+scan wiring is about 272 mm by half-perimeter, against 4,944 mm for the whole
+placed design. The longest nets are the port nets of the eastern chains
+(3.9 mm to the start of chain 7), which the repair step must buffer.
+
+Each line of ``scan_chains.txt`` gives the chain, the position, the kind
+(``flop`` or ``lockup``), the clock domain and the instance, and every chain
+starts with a header line that gives its length, for example::
+
+   chain 0 length 1306 lockups 2 in scan_in[0] out scan_out[0]
+   0 0 flop clk_core bus_address\[4\]$_DFFE_PP_
+   0 1 lockup clk_core scan_lockup_0_0
+   0 2 flop apb u_system.held_wdata\[25\]$_DFFE_PP_
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+Sign-off does not trace chains, so ``scripts/scan_shift.py`` shifts through
+them on the stitched netlist. It writes the netlist from the database, takes
+the cell models from the slow Liberty through Yosys ``read_liberty`` (with a
+model of its own for the clock gate, which ``read_liberty`` leaves out, and a
+black box for the SRAM) and builds ``tests/scan_shift_tb.sv`` in Verilator.
+The bench holds ``test_mode`` and ``scan_en`` high and the resets released,
+runs ``scan_clk`` at 40 ns, and applies a random bit to every ``scan_in`` in
+each cycle for the longest chain plus 300 cycles. A chain passes when
+``scan_out`` repeats its input delayed by exactly its length in
+``scan_chains.txt``, over every bit after the first full chain. Finally
+``scan_en`` falls and ``scan_out`` must read zero. A failing chain is reported
+with the delay at which the pattern does arrive, or with the value that
+``scan_out`` sticks at.
+
+On the database above the check took 4 min 10 s, nearly all of it the
+Verilator build, and passed on all 8 chains. ``tests/cases/scan_broken_link.py``
+cuts chain 3 halfway and ties the cut flop's scan input low, and the check
+must then fail on chain 3 alone (``tests/cases/scan_broken_link.expect``).
+
+The simulation has no delays, so it shows the connections and the lockups'
+phases but not hold on the shift paths. That is judged by sign-off's timing
+in ``scan_shift`` once the tree is built. On the trial tree the two lockups
+had about 19 ns of hold slack, while 219 hops inside clk_core, most of them
+into the servo's late gated branch, missed hold by up to 1.2 ns and need the
+flow's hold repair.
+
 Trial clock tree
 ----------------
 
@@ -310,12 +452,14 @@ lets the tree builder fill in below the taps.
 The root is the clock multiplexer's test bypass at the west edge. From there a
 chain of ``sg13g2_buf_16`` runs east in the first row above the strips' halo,
 one about every millimetre, up to a buffer at the centre of the slices. The
-centre drives a binary trunk (two branches, then four, then the eight taps at
-the slice centres), so every tap is the same number of buffers and the same
-length of wire from the root. The taps are therefore delay matched by
-construction, and nothing has to be tuned per slice. The west end's tap hangs
-on the branch that feeds slices 0 and 1. The trunk nets get a non-default rule
-of double width and spacing on Metal5.
+centre drives one branch buffer for each half of the slices, and each branch
+drives the taps of its four slices directly (``CTS_SLICES_PER_BRANCH``). Every
+tap is therefore the same number of buffers from the root, with the same wire
+from the centre to each branch, and nothing is tuned per slice. We dropped the
+second branch level of the first trial because each ``buf_16`` stage costs
+about 0.2 ns at the slow corner. The west end's tap hangs on the western
+branch. The trunk nets get a non-default rule of double width and spacing on
+Metal5.
 
 Below each tap the slice's clock gates sit directly on the tap net, and each
 gate drives one ``sg13g2_buf_8`` beside it. The slice's free flops get one
@@ -326,21 +470,36 @@ sinks, because the kit's fanout limit of 8 binds the clock too. Our own
 buffers are held ``FIRM`` while it runs, since it otherwise moves a gate's
 buffer towards the SRAMs behind it.
 
-The buffers of ``fe_clk`` and ``ser_clk`` stand next to their pins (placed by
-the floorplan). They leave the root net while the tree is built and then join
-the nearest tree net that has room under the fanout limit, so the forwarded
-clocks arrive at about the registers' mean.
+Some pins are held off the tree while it is built and join a leaf afterwards.
+
+* A bank's SRAM clock pins. Left on the gate's buffer net, the tree builder
+  gives them a net of their own at the top of the branch, and they arrived
+  about 0.6 ns ahead of the bank's registers.
+* The buffers of ``fe_clk`` and ``ser_clk``, which stand next to their pins.
+
+Each held pin joins the leaf whose clock arrives closest to the mean register
+arrival, among the leaves that still have room under the fanout limit. An SRAM
+pin takes a leaf of its own bank's tree. A leaf within ``CTS_JOIN_RADIUS_UM``
+(400 um) of the pin is preferred.
 
 ``scripts/clock_report.tcl`` then measures clk_core in each functional mode at
 each corner, one OpenROAD session per corner (with two corners loaded, the
 timer mixes their latencies). Insertion delay is the latest arrival, from the
 block's clock pin, at any register or SRAM clock pin behind clk_core. Skew is
 that latest late arrival less the earliest early arrival, so it includes the
-5% derates. Clock gates are left out of both, since their gating checks judge
-them. The limits are 2.7 ns and 0.6 ns. Note that the figures rest on the
-kit's estimate of clock wires (2.49 ohm/um), which is several times the
-resistance of a double-width Metal5 trunk, so the trunk reads slow until the
-tree is routed and extracted.
+5% derates on the whole path, the shared trunk too. Clock gates are left out of
+both, since their gating checks judge them. The limits are 2.7 ns and 0.6 ns.
+The script also prints the arrival at each tap, the earliest, median and latest
+arrival of each branch, and the offset of each forwarded clock from the mean
+register arrival, which must stay within 0.3 ns.
+
+Leaf wires are estimated with the kit's clock wire (2.49 ohm/um). The trunk
+would read several times too slow with it, so the script gives each trunk net
+its own pi model and Elmore delays from Metal5's resistance and capacitance in
+the technology LEF at double width (0.342 ohm/um, 0.171 fF/um), taken over a
+star of Manhattan runs from the driver. Neither the router's layer choice for
+the trunk nor the double spacing is checked yet, so these figures hold only
+until the tree is routed and extracted.
 
 Checks
 ------
@@ -370,7 +529,12 @@ settings to the floorplan and scan targets, one line per check.
    * - TopMetal2 spacing
      - 5 um between parallel lines wider than 5 um that run side by side for over 50 um
    * - Scan
-     - Every flop outside the clock multiplexer is a scan flop, and once stitched there are 8 chains
+     - Every flop outside ``SCAN_EXCLUDE`` is a scan flop. Once stitched, 8
+       chains run from ``scan_in`` to ``scan_out``, each starting and ending on
+       clk_core flops and not ending on a synchronizer stage, with a lockup on
+       the launching clock at every change of domain and ``scan_out`` gated by
+       ``scan_en``. Lengths differ by at most 1%, and every scan flop outside
+       ``SCAN_EXCLUDE`` is on a chain
 
 ``tests/cases/floorplan_sram_turned.py`` turns one SRAM back to R0 and lifts it
 off the south edge, and ``make check-floorplan-case`` requires the check to

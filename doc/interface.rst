@@ -243,7 +243,9 @@ If the old source has stopped, step 2 cannot finish on its clock. The clock
 control then clears the old source's enable and its select synchronizer
 asynchronously and holds both clear until that source is selected again. This
 is the block's only asynchronous control, and it acts only on a source that is
-seen stopped.
+seen stopped. The banks finish their queued events on the new clock instead,
+so intake reopens later, at most 48 clk_core cycles after the new source's
+enable has risen, and the drain window ends there.
 
 After ``presetn`` the clock control starts ``clk_bp`` if it runs and
 ``clk_loc`` otherwise, and reports which one in ``CLK_STATUS``. A module without

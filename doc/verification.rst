@@ -232,3 +232,197 @@ counters, does not check the ``CLK_SELECT`` write during a switch, and does not
 drive gates longer than 2^8 cycles. The phase of each source's divider is not
 visible at the ports, since the monitor only asks whether the divided clock
 has changed within 32 ``pclk`` cycles.
+
+Own simulation checks
+---------------------
+
+Two checks that the signoff command does not make run from
+``tests/checks.mk``. Each has a bad input in ``tests/cases/``, and a second
+make target passes only when the check fails on it with the expected lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``check-reset-x``
+     - ``tests/reset_xcheck_tb.sv`` in Icarus on the RTL, or with
+       ``NETLIST=build/trg/1_synth.v`` on a netlist
+   * - ``check-reset-x-case``
+     - the same on the RTL with ``tests/cases/reset_x_valid_unreset.patch``,
+       which drops the reset of ``ser_valid``
+   * - ``check-switch``
+     - ``tests/clock_switch_tb.sv`` in Verilator on the RTL
+       (``SWITCH_SEED`` picks the random phases, 1 by default)
+   * - ``check-switch-case``
+     - the same with ``tests/cases/clock_switch_early_enable.patch``, which
+       lets each enable of the clock multiplexer rise without waiting for the
+       other to fall
+
+Both benches use only the ports, the PDK's cell models and the SRAM model in
+``tb/models/``.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+Icarus starts every register and SRAM word at X. The bench runs all four
+clocks at their nominal periods for 200 ns, then pulls both reset pins low on
+one ``pclk`` edge, ``core_rst_n`` for 15 ns (two ``clk_bp`` cycles) and
+``presetn`` for 40 ns (two ``pclk`` cycles), the minimum lengths of the
+specification. A pin passes a capture flip-flop and two plain flip-flops, so
+a register with a synchronous reset is known after the third edge of its
+clock. From the edges below on, any X or Z fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Known from
+   * - ``apb_pready``, ``apb_pslverr``
+     - the third ``pclk`` rising edge after ``presetn`` falls
+   * - ``fe_clk``, ``ser_clk``
+     - the fourth ``pclk`` rising edge after ``presetn`` falls, because the
+       clears of the clock control are known after the third and each source
+       then has a falling edge that clears its enable
+   * - ``ser_valid``, ``fe_dac_valid``, ``scan_out``
+     - the falling edge after the third clean rising edge of ``fe_clk`` after
+       ``core_rst_n`` falls
+
+clk_core starts only after the clock control has watched the sources for 32
+``pclk`` cycles, so the core outputs are armed about 0.8 us after the pins
+fall. ``ser_valid`` and ``fe_dac_valid`` must also stay low up to the 32nd
+edge, while the core is held in reset. ``ser_ready`` is held low until then,
+so that a valid bit without its reset cannot clear itself through a
+handshake.
+
+The bench then idles for 300 cycles and expects the 64 DAC updates of the
+reset. It reads ``ID``, ``CLK_STATUS`` and ``TRIG_WINDOW``, writes and reads
+back ``TRIG_WINDOW``, writes ``TRIG_CTRL`` and a ``DAC_CODE`` word (four DAC
+updates), reads ``BANK_STATUS`` and one histogram word, and then applies
+``core_rst_n`` alone and ``presetn`` alone at their minimum lengths. Data
+outputs are not judged, but unknown bits at the end are printed.
+``ser_data`` stays unknown until the first trigger, which is allowed.
+
+Note that the RTL run is optimistic, because Icarus takes the else branch of
+an ``if`` on X and treats a clock that goes from 0 to X as a rising edge. The
+netlist run does not have that weakness. In Icarus the PDK's flip-flops have
+no clock-to-output delay, so a flip-flop behind a clock gate or buffer takes
+data that changed on the same edge. The script therefore runs a copy of the
+netlist in which every flip-flop output reaches its net through a 0.1 ns
+assignment. SDF would do the same, but with an SDF file for the 10,500
+instances Icarus had not reached the first reset after a minute, and the
+whole run with assignments takes five.
+
+Timed clock switch
+~~~~~~~~~~~~~~~~~~
+
+The sources run with fixed offsets (``clk_bp`` +150 ppm, ``clk_loc``
+-120 ppm, ``pclk`` +60 ppm) from random start phases, so the phase between
+``clk_bp`` and ``clk_loc`` slides through every value during the run. Every
+pixel ends a pulse every 9 to 12 cycles, inside the lossless spacing of the
+specification, and the front end is driven from ``fe_clk``. Each switch is
+made as software would make it: a write of ``CLK_SELECT``, then reads of
+``CLK_STATUS`` until no switch is in progress and the asked source is
+active. There are 20 switches each way, 0.8 to 3.2 us apart. Then
+``clk_bp`` stops low while it drives the core, the core is switched to
+``clk_loc``, ``clk_bp`` returns and the core is switched back. The same
+follows with ``clk_loc`` stopping high. At the end every histogram word,
+``BANK_LOST`` and ``BANK_SKIPPED`` are read over APB.
+
+The check fails on any of these:
+
+* a high or low phase of ``fe_clk`` under 3.4 ns
+* ``BANK_LOST`` other than 0
+* a bank whose words and ``BANK_SKIPPED`` do not add up to the events offered
+  to it, or that skipped more events than came inside drain windows
+* an event offered outside a drain window that is not counted
+* a switch that is refused or leaves no gap on ``fe_clk``
+
+A drain window opens on the ``pclk`` edge that starts the access phase of the
+``CLK_SELECT`` write. It closes on the 32nd rising edge of the new clock,
+counting the first edge after the hand-over gap (the first low phase over
+6 ns) as the first, because the new enable rises half a cycle before it. An
+event counts as offered on the edge that captures its word at the pins. The
+two or three edges from there to the queues are slack in the design's favour.
+
+``BANK_SKIPPED`` is a count per bank, so on its own it cannot show which
+events were skipped. The bench therefore makes the events of a window
+distinguishable. Pulses that may end inside a window are 32 to 55 bins long
+and land in words 16 to 27 of their pixel, and all others are 1 to 24 bins
+long and land in words 0 to 12. Long pulses start 12 cycles before the
+``CLK_SELECT`` write, or before a source is stopped, and short ones return
+from the window's end edge, which the bench knows once it has seen the gap.
+Words 0 to 12 must then hold exactly the events offered to them. For example,
+a skipped event of pixel 4 of row 1 with ToT 17 shows as word 136 of bank 1
+holding one count less than was offered.
+
+The RTL's assertions stay on and are counted as failures, but they do not
+stop the run. The check uses Verilator because the SRAM model marks a
+same-edge collision from its own records of both ports, and Icarus can
+evaluate that between the updates of one port's time and address. Icarus
+then reports false collisions (X counts) on words that were read one cycle
+after a write.
+
+Results
+~~~~~~~
+
+Runs on the RTL of the commit that registers each slice's intake close, and
+on the netlist that ``make synth`` wrote before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``check-reset-x``
+     - pass, outputs known from the edges above, 64 DAC updates after each
+       core reset
+     - 2 s
+   * - ``check-reset-x`` with ``NETLIST=build/trg/1_synth.v``
+     - fails: the core reset is lost and the core outputs stay X
+     - 5 min
+   * - ``check-reset-x-case``
+     - fails as it must: ``ser_valid`` is X from the arming edge on
+     - 2 s
+   * - ``check-switch``
+     - fails: 46 switches, no phase under 3.4 ns (shortest 3.750 ns), no
+       loss, but events are skipped after the window in both stopped-source
+       switches
+     - 33 s
+   * - ``check-switch`` without the stopped-source switches (``+stops=0``),
+       seeds 1 to 5
+     - pass
+     - 30 s each
+   * - ``check-switch-case``
+     - fails as it must: low phases down to 0.075 ns, no gap at the switches,
+       and the multiplexer's own assertion
+     - 34 s
+
+In a switch away from a stopped source the core sees the drain request only
+once the new clock runs, so the drain starts after the hand-over. Intake then
+reopens at the banks on edge 35 and edge 38 of the new clock, against 23 to 26
+after an ordinary switch, and the events captured between the 32nd edge and
+then are counted as skipped. Either the specification gives the
+stopped-source switch a longer window, or the drain must finish sooner. The
+check stays failed until one of them changes.
+
+On the netlist, ``core_rst_n`` rises 15 ns after it fell, while clk_core is
+still unknown because ``presetn`` has not yet cleared the multiplexer's
+enables. The next unknown clock edge takes the capture flip-flop of the core
+reset synchronizer from 0 to X, so the pulse never reaches the two flip-flops
+behind it, and the hold counter, which is cleared only while the second stage
+is low, stays X for good. The RTL run passes only because it takes the
+unknown edge as a real one. Held until 60 ns after ``presetn`` rises, the
+same pulse reaches the core on the netlist. In silicon the enables start at
+random, so clk_core can pass a few edges of either source before ``presetn``
+stops it, and a short core reset applied with ``presetn`` at power-up can be
+taken by those edges and end with the hold counter at a random value. The
+minimum length of ``core_rst_n`` in the specification does not cover this
+case. With the longer pulse the netlist run still fails on the bridge, whose
+reset handshake passes through synchronizers without a reset in both
+domains and keeps an unknown value (see the run record).
+
+The switch check runs at zero delay, with the PDK models' zero delays, so it
+shows the order of enable and clock edges but not the pulse that a gate delay
+could add. It does not run on a netlist.

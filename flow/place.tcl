@@ -1,7 +1,7 @@
 # Placement
 read_db $::env(BUILD)/3_pdn.odb
 source flow/common.tcl
-read_sdc $::env(SDC_FAST)
+read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
 
@@ -26,6 +26,7 @@ set placement_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_righ
 if { $::env(PLACE_ROUTABILITY) } {
   lappend placement_options -routability_driven
 }
+lappend placement_options -timing_driven
 global_placement {*}$placement_options
 estimate_parasitics -placement
 
@@ -33,6 +34,10 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+
+# Setup repair on the placed netlist
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
 
 # Detailed placement
 detailed_placement

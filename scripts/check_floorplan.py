@@ -255,13 +255,126 @@ plain = [inst.getName() for inst in flops
          and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in excluded)]
 check("every flop a scan flop", not plain, f"{len(plain)} plain, e.g. {', '.join(plain[:3])}" if plain else
       f"{len(flops)} flops")
-stitched = [name for name in ports("scan_in[[]*")
-            if block.findBTerm(name).getNet() and any(iterm.getMTerm().getName() == "SCD"
-                                                     for iterm in block.findBTerm(name).getNet().getITerms())]
-if stitched:
-    check("scan chains: 8 stitched", len(stitched) == 8, f"{len(stitched)}")
-else:
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None) if net else None
+
+
+buffer_cells = ("sg13g2_buf", "sg13g2_dlygate")
+sources = {}
+
+
+def through_buffers(net):
+    if net is None:
+        return None
+    if net.getName() not in sources:
+        source = driver(net)
+        if source and source.getInst().getMaster().getName().startswith(buffer_cells):
+            sources[net.getName()] = through_buffers(source.getInst().findITerm("A").getNet())
+        else:
+            sources[net.getName()] = net
+    return sources[net.getName()]
+
+
+clock_domains = {}
+
+
+def clock_domain(net):
+    """clk_core or apb for a clock net behind the core or APB test bypass, through buffers and gates."""
+    if net.getName() not in clock_domains:
+        source = driver(net)
+        cell = source.getInst() if source else None
+        name = cell.getMaster().getName() if cell else ""
+        if cell is None:
+            found = None
+        elif cell.getName().endswith("u_core_bypass.u_cell"):
+            found = "clk_core"
+        elif cell.getName().endswith("u_apb_bypass.u_cell"):
+            found = "apb"
+        elif name.startswith(("sg13g2_buf", "sg13g2_slgcp")):
+            found = clock_domain(cell.findITerm("CLK" if name.startswith("sg13g2_slgcp") else "A").getNet())
+        else:
+            found = None
+        clock_domains[net.getName()] = found
+    return clock_domains[net.getName()]
+
+
+def flop_domain(inst):
+    return clock_domain(inst.findITerm("CLK").getNet())
+
+
+def scan_successor(net, depth=0):
+    """The next scan element on a net: a scan input, a lockup latch, an output gate, or one behind buffers."""
+    for iterm in net.getITerms():
+        pin, inst = iterm.getMTerm().getName(), iterm.getInst()
+        name = inst.getMaster().getName()
+        if (pin == "SCD" or (pin == "D" and name.startswith("sg13g2_dllrq"))
+                or (pin == "A" and inst.getName().startswith("scan_out_gate"))):
+            return inst
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and depth < 4 and inst.getMaster().getName().startswith(buffer_cells):
+            found = scan_successor(inst.findITerm("X").getNet(), depth + 1)
+            if found:
+                return found
+    return None
+
+
+scan_enable = block.findBTerm("scan_en").getNet()
+sync_stage = re.compile(r"\.(captured|first_stage)(\\?\[\d+\\?\])?\$")
+chains = []
+for index in range(8):
+    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    chain, problems = [], []
+    element = scan_successor(net) if net else None
+    lockup_domain = None
+    while element is not None and not element.getName().startswith("scan_out_gate"):
+        if element.getMaster().getName().startswith("sg13g2_dllrq"):
+            lockup_domain = clock_domain(element.findITerm("GATE_N").getNet())
+        else:
+            if chain and flop_domain(chain[-1]) != flop_domain(element) and lockup_domain != flop_domain(chain[-1]):
+                problems.append(f"{chain[-1].getName()} to {element.getName()} without a lockup on its clock")
+            if through_buffers(element.findITerm("SCE").getNet()) != scan_enable:
+                problems.append(f"{element.getName()} SCE not on scan_en")
+            chain.append(element)
+            lockup_domain = None
+            if len(chain) > len(flops):
+                problems.append("loop")
+                break
+        element = scan_successor(element.findITerm("Q").getNet())
+    if element is None:
+        problems.append("no scan_out gate at the end")
+    else:
+        if through_buffers(block.findBTerm(f"scan_out[{index}]").getNet()) != element.findITerm("X").getNet():
+            problems.append(f"gate does not drive scan_out[{index}]")
+        if through_buffers(element.findITerm("B").getNet()) != scan_enable:
+            problems.append("scan_out not gated by scan_en")
+    chains.append((chain, problems))
+
+if not any(chain for chain, _ in chains):
     print("NOTE  scan chains are not stitched yet")
+else:
+    for index, (chain, problems) in enumerate(chains):
+        ends = chain[:1] + chain[-1:]
+        if not chain:
+            problems.append("empty")
+        elif any(flop_domain(inst) != "clk_core" for inst in ends):
+            problems.append("an end outside clk_core")
+        elif sync_stage.search(chain[-1].getName()):
+            problems.append(f"ends on synchronizer stage {chain[-1].getName()}")
+        apb = sum(1 for inst in chain if flop_domain(inst) == "apb")
+        check(f"scan chain {index}", not problems,
+              "; ".join(problems[:3]) if problems else f"{len(chain)} flops, {apb} in the APB domain")
+    lengths = [len(chain) for chain, _ in chains]
+    check("scan chains balanced", max(lengths) - min(lengths) <= 0.01 * sum(lengths) / len(lengths),
+          f"{min(lengths)} to {max(lengths)} flops")
+    on_chain = {inst.getName() for chain, _ in chains for inst in chain}
+    off_chain = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")
+                 and inst.getName() not in on_chain
+                 and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in excluded)]
+    check("every scan flop on a chain", not off_chain,
+          f"{len(off_chain)} off, e.g. {', '.join(off_chain[:3])}" if off_chain else f"{len(on_chain)} flops")
 
 print(f"check_floorplan: {sum(results)} passed, {len(results) - sum(results)} failed")
 sys.exit(0 if all(results) else 1)

@@ -29,7 +29,12 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and until then scan_in is unread and scan_out tied low"
+reason = "the chains are stitched by location after placement, so the RTL leaves scan_in unread and scan_out tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters and leaves the APB domain"
 
 # Reset pins
 [[crossing]]
