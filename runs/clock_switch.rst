@@ -110,3 +110,21 @@ first and gave false X counts, because the SRAM model in ``tb/models/``
 evaluates its collision check between the updates of one port's time and
 address. The probe showed ``ra 73 wa 73`` with equal times on an edge whose
 final addresses were 136 and 195. That is why the check uses Verilator.
+
+Rerun with the stopped-source window
+------------------------------------
+
+After this run the specification gave the switch from a stopped source its
+own bound, because the banks can only drain on the new clock there: intake
+reopens at most 48 clk_core cycles after the new enable rises. The bench
+takes that bound for the two stopped-source switches and 32 for the others.
+On commit e57ec8e, seed 1, ``make check-switch`` printed::
+
+   SWITCH window to clk_loc from a stopped source: write after edge 13943, first new edge 13944, closed at edge 13991
+   SWITCH window to clk_bp from a stopped source: write after edge 15024, first new edge 15025, closed at edge 15072
+   SWITCH events offered 92519, 14575 inside drain windows, 10968 skipped
+   SWITCH shortest high 3.750 ns, shortest low 3.750 ns, longest low 810.988 ns, 0 phases under 3.4 ns
+   SWITCH PASS
+
+``make check-switch-case`` still fails on the early-enable patch with the
+expected lines.

@@ -8,3 +8,4 @@ place_servo_region_200,placement (detailed placement failed),,,,,,,place_servo_r
 place_positions4,placement,-8.313,-7083.837,-0.404,,,2156110,place_first.rst
 cts_positions4,trial clock tree,-8.479,,-2.904,,,,cts_trial.rst
 scan_first,scan chains stitched,,,,,,,scan_first.rst
+place_timing_repair,placement,0.171,0.000,,,,2222194,place_timing_repair.rst

@@ -1,0 +1,68 @@
+Placement with timing repair
+============================
+
+The placement of the four-position netlist (commits 7ccf353 and 87a52c1: slice-local
+copies of reset, configuration, bank requests and intake close, and a
+registered bus response) read -8.313 ns at the slow corner before any timing
+repair. Its worst paths were the DELAY registers' write enables, which the
+placer had spread between the core registers in the west end and the slices
+that read them, and the bus and intake-close nets that crossed the strip
+through chains of ``sg13g2_buf_1`` left by ``repair_design``::
+
+   Startpoint: bus_address[3]$_DFFE_PP_
+   Endpoint: delays[155]$_SDFFE_PP0P_
+   ...
+     4    0.222    1.399    1.520    6.446 ^ fanout14697/X (sg13g2_buf_1)
+     8    0.211    1.335    1.521    7.967 ^ fanout14696/X (sg13g2_buf_1)
+   ...
+                                    -8.313   slack (VIOLATED)
+
+A trial ``repair_timing`` on that database brought it to -2.757 ns and
+showed the next layer: ``intake_close`` into all eight banks, the merged
+bank response into the bridge, and the window-length copies into the row
+sums. The RTL took the first two (registered per slice and at the top), and
+the flow changed in three ways:
+
+* placement reads ``constraints/flow.sdc``, which frees the scan pins, so
+  ``buffer_ports`` and ``repair_design`` buffer ``scan_en`` (10,473 loads)
+  instead of leaving it as a constant net;
+* the flow repairs to a 0.75 ns slew instead of Liberty's limit;
+* global placement is timing-driven, and ``repair_timing -setup`` runs after
+  ``repair_design``.
+
+``make place-timing`` then reads the placed database with each functional
+mode's sign-off constraints at the slow corner, ideal clocks and 5 %
+derates::
+
+   mode func_fast
+   worst slack max 0.171
+   tns max 0.000
+   mode func_slow
+   worst slack max 2.010
+   tns max 0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Worst setup slack, ``func_fast``, slow corner
+     - -8.313 ns
+     - +0.171 ns
+   * - Total negative slack
+     - -7,083.8 ns
+     - 0
+   * - Design area
+     - 2,156,110 um2 (49 %)
+     - 2,222,194 um2 (50 %)
+   * - Placement run time, 8 threads
+     - about 5 min
+     - about 29 min
+
+The worst endpoints are now the servo's code registers (``u_servo.codes``)
+at +0.171 ns, whose flops still spread along the strip. The flow's own
+report in ``4_place.log`` reads -3.461 ns, all of it on ``scan_en`` into the
+APB flip-flops under the flow constraints' crossing bound, a path that the
+functional modes hold at 0; ``constraints/flow.sdc`` now cuts it for the
+flow alone. Hold was not judged at placement (ideal clocks).
