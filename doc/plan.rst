@@ -404,10 +404,18 @@ Floorplan
 
 The outline is 4:1 with its long side east to west and is sized so that cells
 and macros fill 48% of the core. One macro is 702.83 x 136.97 um, which is
-96,267 um2, and the eight come to 0.770 mm2. With 0.84 mm2 of cells (estimate,
-about 9,000 scan flip-flops of 64 um2 and 23,000 gates) the core needs
-(0.84 + 0.77) / 0.48 = 3.35 mm2. At 4:1 the height is the square root of
-3.35 / 4, which gives a core of about 3.66 x 0.92 mm.
+96,267 um2, and the eight come to 0.770 mm2. The plan started from 0.84 mm2
+of cells (estimate, about 9,000 scan flip-flops of 64 um2 and 23,000 gates),
+which gives (0.84 + 0.77) / 0.48 = 3.35 mm2 and a core of about
+3.66 x 0.92 mm. The figures below were derived from that estimate.
+
+The first synthesis at four positions (runs/synth_first.rst) gave 10,482
+flip-flops and 1.238 mm2 of cells with scan, and the floorplan stage counts
+1.328 mm2 once ties and port buffers are in. With the macros that is
+(1.328 + 0.770) / 0.48 = 4.37 mm2, and the flow's core is 4,188 x 1,047 um
+(47.8%). Each slice is then 505 um wide, the north band 324 um deep and the
+channel 328 um wide, so every region has more room than the estimate below,
+and the first placements held all of them under 47% (runs/place_first.rst).
 
 .. list-table::
    :header-rows: 1
@@ -522,19 +530,30 @@ the west end's branch and ``ser_clk`` from slice 3's tap.
 
    * - Insertion delay, slow corner
      - Budget
+     - Trial tree (estimate)
    * - Port buffer, multiplexer and test bypass
      - 0.80 ns
+     - 0.55 ns
    * - Trunk, about 3.4 mm to the tap of slice 7
      - 0.75 ns
+     - 1.13 to 1.19 ns
    * - Local tree with tap buffer, gate and three fanout-8 levels
      - 1.00 ns
+     - 0.8 to 1.5 ns, servo up to 2.1 ns
    * - Margin
      - 0.15 ns
+     -
    * - Total, against 2.7 ns in both functional modes
      - 2.70 ns
+     - 3.19 ns without the servo, 3.81 ns with it
 
 The margin of 0.15 ns is all there is, so a trial tree on the first placement
-must show it before the outline is frozen.
+must show it before the outline is frozen. The trial tree with fanout-8 trees
+of our own on the placement with timing repair (run record of that name,
+before routing, func_fast) does not. The four ``buf_16`` stages of the trunk
+cost 0.2 to 0.36 ns each at the slow corner, and the servo's flops that the
+placer spreads along the strip make its one gate's tree as wide as the block.
+At the fast corner the same tree reads 1.95 ns of insertion.
 
 .. list-table::
    :header-rows: 1
