@@ -66,3 +66,23 @@ report in ``4_place.log`` reads -3.461 ns, all of it on ``scan_en`` into the
 APB flip-flops under the flow constraints' crossing bound, a path that the
 functional modes hold at 0; ``constraints/flow.sdc`` now cuts it for the
 flow alone. Hold was not judged at placement (ideal clocks).
+
+Clean checkout
+--------------
+
+``.ci/run`` on a fresh clone of commit e57ec8e, with an empty ``HOME`` and no
+cached build, passed all five checks in 32 minutes (ci-function, ci-place,
+ci-early, check-floorplan with 55 items, check-floorplan-case). That
+placement differs from the one above only by the scan exclusion list, which
+moved the clock multiplexer's four remaining flip-flops out of the scan swap.
+``make place-timing`` on it read::
+
+   mode func_fast
+   worst slack max 0.406
+   tns max 0.000
+   mode func_slow
+   worst slack max 2.740
+   tns max 0.000
+
+The worst ``func_fast`` endpoints are the DELAY registers (``delays[244]``)
+at +0.406 ns.

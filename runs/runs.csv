@@ -9,3 +9,7 @@ place_positions4,placement,-8.313,-7083.837,-0.404,,,2156110,place_first.rst
 cts_positions4,trial clock tree,-8.479,,-2.904,,,,cts_trial.rst
 scan_first,scan chains stitched,,,,,,,scan_first.rst
 place_timing_repair,placement,0.171,0.000,,,,2222194,place_timing_repair.rst
+cts_trunk_metal5,trial clock tree,-8.563,,-2.876,,,,cts_trunk_metal5.rst
+cts_fanout8,trial clock tree,-8.741,,-2.584,,,,cts_fanout8.rst
+cts_fanout8_timing_repair,trial clock tree,-0.651,,-2.525,,,,cts_fanout8.rst
+ci_clean_e57ec8e,placement and scan (clean checkout),0.406,0.000,,,,,place_timing_repair.rst

@@ -28,7 +28,7 @@ full sign-off run have not been done yet.
 | Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 99.2 % and 98.5 %, 29 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, 87a52c1 |
 | Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,974 logic cells, 10,482 flip-flops | runs/synth_first.rst, 87a52c1 |
 | Outline | 4:1, 48 % starting utilization | 4188 x 1047 um core, 47.8 % | runs/place_first.rst, 87a52c1 |
-| Setup at placement, slow corner, ideal clocks | no worse than -0.375 ns | +0.171 ns in `func_fast`, +2.010 ns in `func_slow` | `make place-timing`, runs/place_timing_repair.rst, e57ec8e |
+| Setup at placement, slow corner, ideal clocks | no worse than -0.375 ns | +0.406 ns in `func_fast`, +2.740 ns in `func_slow`, TNS 0 | `make place-timing` from a clean checkout, runs/place_timing_repair.rst, e57ec8e |
 | clk_core insertion, both functional modes | under 2.7 ns | not met on the trial tree | runs/cts_trial.rst |
 | clk_core skew, both functional modes | under 0.6 ns | not met on the trial tree | runs/cts_trial.rst |
 | Static IR drop | at most 3 % per rail | not yet measured | |
