@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all rtl-lint synth floorplan pdn place scan cts route finish clock-report check-floorplan check-floorplan-case \
-        check-scan check-scan-case place-timing \
+        check-scan check-scan-case check-capture-hold place-timing \
         ci ci-function ci-place ci-early FORCE
 
 all: place
@@ -190,6 +190,10 @@ check-scan-case: $(BUILD)/4_scan.odb
 	  --out $(SCAN_CASE_DIR)/sim > $(SCAN_CASE_DIR)/check.log 2>&1
 	while read -r line; do grep -qF "$$line" $(SCAN_CASE_DIR)/check.log || { echo "missing: $$line"; exit 1; }; done \
 	  < tests/cases/scan_broken_link.expect
+
+# Hold in scan capture on the crossings between the APB domain and the core
+check-capture-hold: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/capture_hold.tcl 2>&1 | tee $(REPORT_DIR)/capture_hold.txt
 
 # Setup at placement with the sign-off constraints of each functional mode
 place-timing: $(BUILD)/4_place.odb

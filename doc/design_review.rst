@@ -236,8 +236,11 @@ has not run yet says so.
      - serious
      - Hold is checked by a separate STA script in a capture mode, and delay is
        added where it fails.
-     - not yet covered. The capture-mode hold script will cover it once a
-       routed database exists.
+     - ``make check-capture-hold`` (constraints/scan_capture.sdc). On the
+       trial tree it fails: 85 endpoints from the bridge's held address and
+       data into the core's bus registers miss hold by up to 0.774 ns at the
+       fast corner (runs/capture_hold.rst). Hold repair in this mode is not
+       done yet.
    * - S6
      - Histogram reads take arbiter slots, so a pixel with one event every
        8 cycles loses events while reads run.

@@ -13,3 +13,4 @@ cts_trunk_metal5,trial clock tree,-8.563,,-2.876,,,,cts_trunk_metal5.rst
 cts_fanout8,trial clock tree,-8.741,,-2.584,,,,cts_fanout8.rst
 cts_fanout8_timing_repair,trial clock tree,-0.651,,-2.525,,,,cts_fanout8.rst
 ci_clean_e57ec8e,placement and scan (clean checkout),0.406,0.000,,,,,place_timing_repair.rst
+capture_hold_trial,trial clock tree (scan capture hold),,,-0.774,,,,capture_hold.rst
