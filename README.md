@@ -34,7 +34,10 @@ full sign-off run have not been done yet.
 | Static IR drop | at most 3 % per rail | not yet measured | |
 | Setup and hold, every mode, slow and fast | met | not yet measured after routing | |
 | DRC and LVS | clean | not yet run | |
-| Clock switching, 20 switches each way | no pulse under 3.4 ns, no count lost | see doc/verification.rst | `make check-switch` |
+| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | shortest phase 3.750 ns, nothing lost or skipped outside a window (RTL, zero delay) | `make check-switch`, runs/clock_switch.rst, e57ec8e |
+| Four-state reset, no control output unknown | pass on RTL and netlists | RTL passes, synthesized netlist fails | `make check-reset-x`, runs/reset_xcheck.rst |
+| Scan shift through every chain | pass | 8 chains of 1,306 to 1,307 flops pass | `make check-scan`, runs/scan_first.rst |
+| Hold in scan capture, APB to core | met | -0.774 ns at the fast corner on the trial tree | `make check-capture-hold`, runs/capture_hold.rst |
 
 ## Using the repository
 
@@ -78,4 +81,8 @@ to a cache folder.
 
 ## Open items
 
-Every miss that sign-off reports stands in signoff/pending with its figure.
+Every miss stands in signoff/pending with its figure: the trial tree's
+insertion and skew, the four-state check on the netlist and hold in scan
+capture. Not done yet: hold repair, routing, antenna repair, fill, GDS, the
+hand-off views, the full `signoff run`, IR drop, TopMetal2 spacing on the
+final layout, and RTL freeze.
