@@ -221,13 +221,16 @@ Pins
      - Metal3
      - 4.2 um pitch, clocks first, starting at the height of the trunk
 
-The cells named in ``WEST_END_CELLS`` are held in the west end by an
-inclusive region. The list is empty for now. Left free, the placer spreads the
-servo's count registers along the whole strip beside the rate counters they
-read, and the servo's one gate then drives a clock tree 4 mm wide. But held in
-the west end, the servo's 55,000 um2 left detailed placement without room,
-at 150 um and at 200 um (see the run records), so the servo has to shrink or
-move behind the slices' rate gates first.
+The cells named in ``WEST_END_CELLS`` are held in a region at the east side of
+the west end, ``WEST_END_REGION_UM`` wide. The list is empty for now. Both
+placers keep every other cell out of a region, so the region leaves the strip
+along the west edge to the port buffers, and the ties and repair buffers that
+placement adds beside held cells must be able to step out of it within the
+legalizer's reach (240 um). A region over the whole west end failed on exactly
+those cells at 150, 200 and 250 um (see the run records). Left free, the placer
+puts most of the servo in slices 0 to 2 but leaves about 80 of its flops along
+the strip beside the rate counters they read, and the servo's one gate then
+drives a clock tree as wide as the block.
 
 The clock multiplexer's kit cells are placed by the script in one row at the
 west edge beside the clock pins. Left to the placer, the root of a net with
@@ -446,8 +449,9 @@ flow's hold repair.
 Trial clock tree
 ----------------
 
-``flow/cts.tcl`` builds the plan's trunk and taps on the placed database and
-lets the tree builder fill in below the taps.
+``flow/cts.tcl`` builds the whole clk_core tree on the placed database: the
+plan's trunk and taps, and below them a fanout-8 tree for every gate and every
+group of free flops.
 
 The root is the clock multiplexer's test bypass at the west edge. From there a
 chain of ``sg13g2_buf_16`` runs east in the first row above the strips' halo,
@@ -455,51 +459,64 @@ one about every millimetre, up to a buffer at the centre of the slices. The
 centre drives one branch buffer for each half of the slices, and each branch
 drives the taps of its four slices directly (``CTS_SLICES_PER_BRANCH``). Every
 tap is therefore the same number of buffers from the root, with the same wire
-from the centre to each branch, and nothing is tuned per slice. We dropped the
-second branch level of the first trial because each ``buf_16`` stage costs
-about 0.2 ns at the slow corner. The west end's tap hangs on the western
-branch. The trunk nets get a non-default rule of double width and spacing on
-Metal5.
+from the centre to each branch, and nothing is tuned per slice. The first
+trial had a second branch level, which cost about 0.2 ns like every ``buf_16``
+stage at the slow corner, and bought nothing. The west end's tap hangs on the
+western branch. The trunk nets get a non-default rule of double width and
+spacing on Metal5.
 
-Below each tap the slice's clock gates sit directly on the tap net, and each
-gate drives one ``sg13g2_buf_8`` beside it. The slice's free flops get one
-``sg13g2_buf_8`` on the tap net in place of a gate, so gated and free branches
-start at the same depth. The tree builder then builds a tree on each gate's
-buffer net and on each free net (``-clk_nets``), with clusters of at most 8
-sinks, because the kit's fanout limit of 8 binds the clock too. Our own
-buffers are held ``FIRM`` while it runs, since it otherwise moves a gate's
-buffer towards the SRAMs behind it.
+Each tap drives its slice's clock gates, and each gate drives one
+``sg13g2_buf_8`` beside it. The free flops of the slice hang on a
+``sg13g2_buf_8`` beside the tap, in the gate's place, followed by a second one
+at the centre of those flops. A gated flop and a free flop are therefore the
+same number of cells from the tap. Three fanout-8 levels serve at most 512
+sinks, so a slice with more free flops than that gets two groups, split by
+location. The gate of the servo sits under the tap of the slice where the
+placer left it.
 
-Some pins are held off the tree while it is built and join a leaf afterwards.
+Below each gate's buffer and each free group's second buffer we build the
+tree ourselves, bottom up. The sinks are split by recursive bisection (each cut
+across the longer side of the group's box) into groups of at most 8, a
+``sg13g2_buf_8`` is placed at the centre of each group, and the same is done
+with those buffers until at most eight are left for the root. A bank of 411
+sinks thus gets 52 leaves and 7 buffers above them. The SRAM clock pins are
+sinks like any other, so they arrive with the bank's registers. We left the
+tree builder (``clock_tree_synthesis``) for this because its H-trees put five
+or six buffers between a gate's buffer and the flops, about 0.3 ns more than
+three fanout-8 levels at the slow corner, and because it gave the SRAM pins a
+net of their own at the top of each bank's tree, 0.6 ns ahead of the bank's
+registers. The new buffers go in at the centres and ``detailed_placement``
+legalizes them.
 
-* A bank's SRAM clock pins. Left on the gate's buffer net, the tree builder
-  gives them a net of their own at the top of the branch, and they arrived
-  about 0.6 ns ahead of the bank's registers.
-* The buffers of ``fe_clk`` and ``ser_clk``, which stand next to their pins.
-
-Each held pin joins the leaf whose clock arrives closest to the mean register
-arrival, among the leaves that still have room under the fanout limit. An SRAM
-pin takes a leaf of its own bank's tree. A leaf within ``CTS_JOIN_RADIUS_UM``
-(400 um) of the pin is preferred.
+The buffers of ``fe_clk`` and ``ser_clk`` stand next to their pins. They are
+held off the root net while the tree is built and then join the tree net whose
+clock arrives closest to the mean register arrival, among the nets with room
+under the fanout limit. A net within ``CTS_JOIN_RADIUS_UM`` (400 um) of the
+buffer is preferred.
 
 ``scripts/clock_report.tcl`` then measures clk_core in each functional mode at
 each corner, one OpenROAD session per corner (with two corners loaded, the
 timer mixes their latencies). Insertion delay is the latest arrival, from the
 block's clock pin, at any register or SRAM clock pin behind clk_core. Skew is
 that latest late arrival less the earliest early arrival, so it includes the
-5% derates on the whole path, the shared trunk too. Clock gates are left out of
-both, since their gating checks judge them. The limits are 2.7 ns and 0.6 ns.
-The script also prints the arrival at each tap, the earliest, median and latest
-arrival of each branch, and the offset of each forwarded clock from the mean
-register arrival, which must stay within 0.3 ns.
+5% derates, less the derates up to the output of the trunk's centre buffer,
+which every sink shares (the common path credit in the report's line). Clock
+gates are left out of both, since their gating checks judge them. The limits
+are 2.7 ns and 0.6 ns. The script also prints the arrival at each tap, the
+earliest, median and latest arrival of each branch, and the offset of each
+forwarded clock from the mean register arrival, which must stay within 0.3 ns.
 
-Leaf wires are estimated with the kit's clock wire (2.49 ohm/um). The trunk
+Tree wires are estimated with the kit's clock wire (2.49 ohm/um). The trunk
 would read several times too slow with it, so the script gives each trunk net
 its own pi model and Elmore delays from Metal5's resistance and capacitance in
-the technology LEF at double width (0.342 ohm/um, 0.171 fF/um), taken over a
-star of Manhattan runs from the driver. Neither the router's layer choice for
-the trunk nor the double spacing is checked yet, so these figures hold only
-until the tree is routed and extracted.
+the technology LEF at double width (0.342 ohm/um, 0.171 fF/um). The trunk
+buffers stand in one row, so a trunk net's wire is the span of its pins, and
+each load sees the resistance of its own run from the driver. Neither the
+router's layer choice for the trunk nor the double spacing is checked yet, so
+these figures hold only until the tree is routed and extracted. Estimating the
+leaf wires with Metal3 and Metal4 instead of the kit's clock wire moved the
+latest arrival by less than 0.1 ns, so the tree's delay is mostly in its
+cells.
 
 Checks
 ------

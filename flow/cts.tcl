@@ -26,8 +26,7 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 set trunk_y [expr {ceil(($strip_top + $::env(MACRO_HALO_UM) - [$core yMin] / double($scale)) / $row_height) \
   * $row_height + [$core yMin] / double($scale)}]
 
-# Our own buffers stay fixed while the tree builder works, which would otherwise move a gate's
-# buffer towards the SRAMs it drives.
+# Every buffer of the tree goes in at its ideal place and is legalized at the end.
 set own_buffers {}
 
 proc add_buffer { name master_name x input_net { y "" } } {
@@ -38,7 +37,7 @@ proc add_buffer { name master_name x input_net { y "" } } {
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
   set x [expr {round($x / 0.48) * 0.48}]
   $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
-  $inst setPlacementStatus FIRM
+  $inst setPlacementStatus PLACED
   lappend ::own_buffers $inst
   [$inst findITerm A] connect $input_net
   set output [odb::dbNet_create $block "${name}_clock"]
@@ -66,14 +65,13 @@ puts "clk_core root [$root_net getName] with [llength $sinks] loads"
 # Forwarded clocks
 #
 # The buffers of fe_clk and ser_clk leave the root net while the tree is built and afterwards
-# join the nearest net of the tree that has room under the fanout limit, so the ports carry
-# clk_core at about the registers' mean arrival.
+# join a net of the tree, so the ports carry clk_core at about the registers' mean arrival.
 set forwarded {}
-foreach port {fe_clk ser_clk} {
+foreach port $::env(FORWARDED_CLOCKS) {
   set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
   foreach iterm [$buffer getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] == $root_net } {
-      lappend forwarded [list $buffer [[$iterm getMTerm] getName]]
+      lappend forwarded $iterm
       $iterm disconnect
     }
   }
@@ -83,7 +81,9 @@ foreach port {fe_clk ser_clk} {
 #
 # A binary trunk from the centre makes every tap the same number of buffers and the same length
 # of wire from the root, so the taps are delay matched by construction. The run from the west
-# edge to the centre gets a buffer about every millimetre.
+# edge to the centre gets a buffer about every millimetre. A branch that serves at most
+# CTS_SLICES_PER_BRANCH slices drives their taps directly, because each buf_16 stage costs about
+# 0.2 ns at the slow corner and the whole budget for the trunk is 0.75 ns.
 set trunk_cell $::env(CTS_ROOT_BUFFER)
 set centre_x [expr {([slice_centre 0] + [slice_centre [expr {$slices - 1}]]) / 2.0}]
 set net $root_net
@@ -96,72 +96,136 @@ while { $x < $centre_x - 200 } {
 }
 set level [list [list [add_buffer clock_trunk_centre $trunk_cell $centre_x $net] 0 $slices]]
 set depth 0
-while { [llength $level] < $slices } {
+while { [llength $level] > 0 } {
   set next {}
   foreach node $level {
     lassign $node net first count
+    if { $count <= $::env(CTS_SLICES_PER_BRANCH) } {
+      for { set slice $first } { $slice < $first + $count } { incr slice } {
+        set tap_of([expr {$slice + 1}]) [add_buffer clock_tap_$slice $trunk_cell [slice_centre $slice] $net]
+      }
+      if { $first == 0 } {
+        set tap_of(0) [add_buffer clock_tap_west $trunk_cell [expr {$core_x0 + $west_end / 2.0}] $net]
+      }
+      continue
+    }
     set half [expr {$count / 2}]
     foreach part_first [list $first [expr {$first + $half}]] {
       set x [expr {([slice_centre $part_first] + [slice_centre [expr {$part_first + $half - 1}]]) / 2.0}]
-      set name [expr {$half == 1 ? "clock_tap_$part_first" : "clock_branch_${depth}_$part_first"}]
-      lappend next [list [add_buffer $name $trunk_cell $x $net] $part_first $half]
-    }
-    if { $half == 1 && $first == 0 } {
-      set west_tap [add_buffer clock_tap_west $trunk_cell [expr {$core_x0 + $west_end / 2.0}] $net]
+      lappend next [list [add_buffer "clock_branch_${depth}_$part_first" $trunk_cell $x $net] $part_first $half]
     }
   }
   set level $next
   incr depth
 }
 
-# Taps
-#
-# Each slice's tap drives its clock gates directly and one buffer for the free flops, so a gate
-# and that buffer sit at the same depth. The west end's tap hangs on the first slices' branch.
+# Taps, one buffer a slice and one for the west end
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if { [string match "clock_trunk_*" [$inst getName]] || [string match "clock_branch_*" [$inst getName]] } {
     lappend trunk_nets [[$inst findITerm X] getNet]
   }
 }
-set tap_nets [list $west_tap]
-foreach node $level {
-  lappend tap_nets [lindex $node 0]
+set tap_nets {}
+for { set slot 0 } { $slot <= $slices } { incr slot } {
+  lappend tap_nets $tap_of($slot)
 }
 
-set free_nets {}
-foreach tap $tap_nets {
-  set tap_name [string map {_clock ""} [$tap getName]]
-  set x [expr {[lindex [[[$tap getFirstOutput] getInst] getLocation] 0] / double($scale)}]
-  lappend free_nets [add_buffer "${tap_name}_free" $::env(CTS_BUFFER) $x $tap]
+# Gates and free flops
+#
+# A gate drives one buffer beside it. The free flops of a slice get one buffer beside the tap in
+# the gate's place and a second one at their centre, so gated and free flops sit at the same
+# depth. A group of free flops takes at most the 512 sinks of three fanout-8 levels, and a slice
+# with more gets a second group.
+set fanout $::env(CTS_CLUSTER_SIZE)
+set roots {}
+for { set slot 0 } { $slot <= $slices } { incr slot } {
+  set free_of($slot) {}
 }
 
-# A gate drives one buffer beside it, and the free flops get one buffer in the gate's place.
-set gated_nets {}
+proc centroid { iterms } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [expr {[llength $iterms] * $::scale}]
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+proc slot_of { x } {
+  if { $x < $::core_x0 + $::west_end } {
+    return 0
+  }
+  expr {min($::slices, 1 + int(($x - $::core_x0 - $::west_end) / $::slice_width))}
+}
+
 foreach iterm $sinks {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  set x [expr {$x / double($scale)}]
-  set slot [expr {$x < $core_x0 + $west_end ? 0 : min($slices, 1 + int(($x - $core_x0 - $west_end) / $slice_width))}]
+  set x [expr {$x / $scale}]
   $iterm disconnect
-  if { [string match "*lgcp*" [[$inst getMaster] getName]] } {
-    $iterm connect [lindex $tap_nets $slot]
-    set gated [[$inst findITerm GCLK] getNet]
-    set loads [$gated getITerms]
-    set buffer_net [add_buffer "[$inst getName]_clock_buffer" $::env(CTS_BUFFER) $x $gated \
-      [expr {$y / double($scale)}]]
-    foreach load $loads {
-      if { [$load getInst] != $inst } {
-        $load disconnect
-        $load connect $buffer_net
-      }
+  if { ![string match "*lgcp*" [[$inst getMaster] getName]] } {
+    lappend free_of([slot_of $x]) $iterm
+    continue
+  }
+  $iterm connect [lindex $tap_nets [slot_of $x]]
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads [$gated getITerms]
+  set buffer_name "[$inst getName]_clock_buffer"
+  set buffer_net [add_buffer $buffer_name $::env(CTS_BUFFER) $x $gated [expr {$y / $scale}]]
+  foreach load $loads {
+    if { [$load getInst] != $inst } {
+      $load disconnect
+      $load connect $buffer_net
     }
-    lappend gated_nets $buffer_net
-  } else {
-    $iterm connect [lindex $free_nets $slot]
+  }
+  lappend roots $buffer_name $buffer_net
+}
+set gates [expr {[llength $roots] / 2}]
+
+# Recursive bisection of pins into a given number of groups of nearly equal size, each cut
+# across the longer side of the group's box
+proc split_groups { iterms count } {
+  if { $count <= 1 } {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set left [expr {$count / 2}]
+  set cut [expr {int(round([llength $sorted] * double($left) / $count))}]
+  concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+    [split_groups [lrange $sorted $cut end] [expr {$count - $left}]]
+}
+
+for { set slot 0 } { $slot <= $slices } { incr slot } {
+  set tap [lindex $tap_nets $slot]
+  set tap_name [string map {_clock ""} [$tap getName]]
+  set tap_x [expr {[lindex [[[$tap getFirstOutput] getInst] getLocation] 0] / double($scale)}]
+  set groups [expr {int(ceil([llength $free_of($slot)] / double($fanout ** 3)))}]
+  set index 0
+  foreach group [split_groups $free_of($slot) $groups] {
+    set free_net [add_buffer "${tap_name}_free_$index" $::env(CTS_BUFFER) $tap_x $tap]
+    lassign [centroid $group] x y
+    set root_name "${tap_name}_free_${index}_root"
+    set root_net [add_buffer $root_name $::env(CTS_BUFFER) $x $free_net $y]
+    foreach iterm $group {
+      $iterm connect $root_net
+    }
+    lappend roots $root_name $root_net
+    incr index
   }
 }
-puts "trunk [llength $trunk_nets] nets, [llength $tap_nets] taps, [llength $gated_nets] gates"
+puts "trunk [llength $trunk_nets] nets, [llength $tap_nets] taps, $gates gates"
 
 # Double width and spacing for the trunk
 create_ndr -name clock_trunk -spacing {Metal5 *2} -width {Metal5 *2}
@@ -169,49 +233,86 @@ foreach trunk_net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
 
-# Trees below the taps
+# Trees below the gates and free roots
 #
-# The kit's fanout limit of 8 binds the tree too, so leaves are clustered by eight.
-set tree_nets {}
-foreach net [concat $free_nets $gated_nets] {
-  lappend tree_nets [$net getName]
+# Each tree is built bottom up at fanout 8, with a buffer at the centre of each group, until at
+# most eight loads are left for the root. We do not use the tree builder here, because its
+# H-trees put five or six buffers between a gate's buffer and the flops where three fanout-8
+# levels are enough, and each level costs about 0.2 ns at the slow corner.
+set tree_buffers 0
+foreach { root_name root_net } $roots {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set level 0
+  while { [llength $loads] > $fanout } {
+    set next {}
+    set index 0
+    foreach group [split_groups $loads [expr {int(ceil([llength $loads] / double($fanout)))}]] {
+      lassign [centroid $group] x y
+      set net [add_buffer "${root_name}_level${level}_$index" $::env(CTS_BUFFER) $x $root_net $y]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend next [[[$net getFirstOutput] getInst] findITerm A]
+      incr index
+      incr tree_buffers
+    }
+    set loads $next
+    incr level
+  }
 }
-# The names go in as one plain string, because the escaped brackets of a bus net would come
-# out of a Tcl list in braces.
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list "$::env(CTS_BUFFER) sg13g2_buf_4 sg13g2_buf_2" \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 60 \
-  -apply_ndr none -dont_use_dummy_load
+puts "trees: [expr {[llength $roots] / 2}] roots, $tree_buffers buffers"
 
-foreach item $forwarded {
-  lassign $item buffer pin
-  lassign [$buffer getLocation] x y
+# Forwarded clocks
+#
+# Each forwarded clock's buffer joins the tree net whose clock arrives closest to the mean register
+# arrival. The net needs room under the fanout limit, and one within CTS_JOIN_RADIUS_UM of the
+# buffer is taken where there is one.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrival_sum 0.0
+set registers [all_registers -clock clk_core -clock_pins]
+foreach pin $registers {
+  set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+}
+set mean_arrival [expr {$arrival_sum / [llength $registers]}]
+puts [format "mean register clock arrival %.3f ns" $mean_arrival]
+
+foreach iterm $forwarded {
+  lassign [$iterm getAvgXY] found x y
   set best ""
-  set best_distance 1e12
-  foreach inst [$block getInsts] {
-    if { ![string match "clkbuf_*" [$inst getName]] } {
+  set best_cost 1e12
+  foreach inst $own_buffers {
+    set name [$inst getName]
+    if { ![string match "*_level*" $name] } {
       continue
     }
     set net [[$inst findITerm X] getNet]
-    if { [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE) } {
+    if { [llength [$net getITerms]] > $fanout } {
       continue
     }
-    lassign [$inst getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if { $distance < $best_distance } {
+    lassign [$inst getLocation] buffer_x buffer_y
+    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / $scale}]
+    set cost [expr {abs([get_property [get_pins $name/X] arrival_max_rise] - $mean_arrival) + 0.0005 * $distance}]
+    if { $distance > $::env(CTS_JOIN_RADIUS_UM) } {
+      set cost [expr {$cost + 1000}]
+    }
+    if { $cost < $best_cost } {
       set best $net
-      set best_distance $distance
+      set best_cost $cost
     }
   }
-  [$buffer findITerm $pin] connect $best
-  puts "[$buffer getName] joins [$best getName]"
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$best getName]"
 }
 
 # Legal places for the tree's buffers
-foreach inst $own_buffers {
-  $inst setPlacementStatus PLACED
-}
 global_connect
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose

@@ -253,14 +253,17 @@ for index, name in enumerate(west_pins):
 
 # West end
 #
-# Cells named in WEST_END_CELLS are held in the west end by an inclusive region. The list is
-# empty for now, because the servo's 55,000 um2 left no room for legal placement there.
+# Cells named in WEST_END_CELLS are held in a region at the east side of the west end,
+# WEST_END_REGION_UM wide. The placers keep every other cell out of a region, so it must leave
+# the strip along the west edge free for the port buffers, and the ties and repair buffers that
+# placement adds next to held cells must be able to step out of it.
 held = [inst for inst in block.getInsts()
         if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in os.environ["WEST_END_CELLS"].split())
         and not inst.getMaster().getName().startswith("sg13g2_tie")]
 if held:
+    region_x0 = core_x0 + west_end - float(os.environ["WEST_END_REGION_UM"])
     west_region = odb.dbRegion_create(block, "west_end")
-    odb.dbBox_create(west_region, dbu(core_x0), dbu(core_y0), dbu(core_x0 + west_end), dbu(core_y1))
+    odb.dbBox_create(west_region, dbu(region_x0), dbu(core_y0), dbu(core_x0 + west_end), dbu(core_y1))
     west_group = odb.dbGroup_create(west_region, "west_end")
     for inst in held:
         west_group.addInst(inst)

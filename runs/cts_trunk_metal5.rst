@@ -3,8 +3,7 @@ Clock tree with a Metal5 trunk estimate
 
 This tree was built on the placement of 11:37 (POSITIONS = 4, 150 um west
 end, no servo region), the same database as the second trial tree. It took
-1 min 47 s on 8 threads, and the clock report took four sessions of about
-40 s each.
+1 min 47 s on 8 threads, and the clock report 2 min 36 s for its four sessions.
 
 Cause
 -----
@@ -20,9 +19,9 @@ then were::
    FAIL func_fast slow: skew 2.129 ns (limit 0.6) over 10319 pins, earliest 2.342 at g_slice[2].u_slice.u_bank.u_ram.u_macro/B_CLK
 
 The per-branch lines showed two faults besides the servo. Each bank's SRAM
-clock pins sat on a net of their own at the top of the bank's branch
-(2.50 to 2.69 ns), about 0.6 ns ahead of the bank's registers, because the tree
-builder splits macro sinks from register sinks. The second branch level of the
+clock pins sat on a net of their own at the top of the bank's branch, about
+0.6 ns ahead of the bank's registers, because the tree builder splits macro
+sinks from register sinks. The second branch level of the
 trunk cost about 0.2 ns for nothing that the taps needed.
 
 Fix
@@ -43,9 +42,9 @@ offset of ``fe_clk`` and ``ser_clk`` from the mean.
    * - Tap inputs (ns)
      - 1.83 to 1.88
      - 1.72 to 1.81
-   * - SRAM clock pins (ns)
-     - 2.26 to 2.69
-     - 2.82 to 2.98
+   * - SRAM clock pins against their bank's median (ns)
+     - 0.4 to 0.6 early
+     - 0.1 to 0.4 early
    * - Insertion (ns)
      - 4.472
      - 4.433
@@ -70,47 +69,22 @@ The script's lines for this tree::
 What remains
 ------------
 
-The arrivals at the slow corner in func_fast split as follows.
+The servo is the latest branch (819 pins, median 3.84 ns, latest 4.43 ns),
+because about 80 of its flops lie along the whole strip. Without it, slice 1's
+bank is the latest (3.36 ns). The trunk takes 1.17 to 1.26 ns to the tap inputs
+against the plan's 0.75, and the tree builder puts five or six buffers below
+each gate's buffer. The next tree (see the record of the fanout-8 trees) takes
+up the latter.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part of the path
-     - Delay (ns)
-     - Budget (ns)
-   * - Port, multiplexer and test bypass (``clk_bp`` to the bypass output)
-     - 0.55
-     - 0.80
-   * - Trunk, four ``buf_16`` stages to the tap inputs
-     - 1.17 to 1.26
-     - 0.75
-   * - Tap, gate and local tree, free and gated branches
-     - 0.85 to 1.60
-     - 1.00
-
-The servo is the latest branch (819 pins, median 3.84 ns, latest 4.43 ns). The
-placer puts most of it in slices 0 to 2, but about 80 of its flops
-(``counts_held``, ``gate_counter``, ``gate_last`` and others) lie out to 3.5 mm
-east, so its one gate drives a tree as wide as the block. Without the servo
-the latest branch is slice 1's bank (3.36 ns) and the earliest free leaves of
-slice 7 arrive at 2.61 ns late and 2.36 ns early. The 5% derates alone put
-about 0.3 ns between late and early arrivals at 3 ns, because the skew figure
-counts them on the shared trunk too.
-
-The trunk is the part that no local change recovers. A ``buf_16`` stage with
-about a millimetre of Metal5 costs 0.2 to 0.28 ns at the slow corner, and the
-farthest tap is 3.9 mm of wire from the root whatever the topology. Feeding the
-centre straight from the root buffer over 2.1 mm saved only 0.04 ns (taps at
-1.68 to 1.77 ns), so the buffer every millimetre stays. Even with every local
-tree at the plan's 1.0 ns, insertion comes to about 2.8 ns at the slow corner.
+These figures come from the first form of the Metal5 estimate, which summed
+the wire of each trunk load separately and took no common path credit off the
+skew. Feeding the centre straight from the root buffer over 2.1 mm (one stage
+less) saved 0.04 ns, so the buffer every millimetre stays.
 
 Not checked
 -----------
 
 The trunk estimate rests on the router keeping the trunk on Metal5 at double
-width, and no tree has been routed or extracted. func_slow was measured by
-``make clock-report`` and is listed in the table of runs only. A placement
-with the servo and its gate held in a 250 um west end was started on the same
-netlist and had not finished its timing-driven global placement when this was
-written. Setup after the tree was -8.563 ns and hold -2.876 ns, with no repair,
-read by the tree script with the kit's clock wire everywhere.
+width, and no tree has been routed or extracted. Setup after the tree was
+-8.563 ns and hold -2.876 ns, with no repair, read by the tree script with the
+kit's clock wire everywhere.

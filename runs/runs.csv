@@ -14,3 +14,6 @@ cts_fanout8,trial clock tree,-8.741,,-2.584,,,,cts_fanout8.rst
 cts_fanout8_timing_repair,trial clock tree,-0.651,,-2.525,,,,cts_fanout8.rst
 ci_clean_e57ec8e,placement and scan (clean checkout),0.406,0.000,,,,,place_timing_repair.rst
 capture_hold_trial,trial clock tree (scan capture hold),,,-0.774,,,,capture_hold.rst
+place_servo_region_250,placement (detailed placement failed),,,,,,,place_servo_region_east.rst
+place_servo_region_east,placement,0.074,0.000,-0.268,,,2234216,place_servo_region_east.rst
+cts_servo_region_east,trial clock tree,-0.348,,-2.900,,,,place_servo_region_east.rst
