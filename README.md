@@ -29,8 +29,8 @@ full sign-off run have not been done yet.
 | Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,974 logic cells, 10,482 flip-flops | runs/synth_first.rst, 87a52c1 |
 | Outline | 4:1, 48 % starting utilization | 4188 x 1047 um core, 47.8 % | runs/place_first.rst, 87a52c1 |
 | Setup at placement, slow corner, ideal clocks | no worse than -0.375 ns | +0.406 ns in `func_fast`, +2.740 ns in `func_slow`, TNS 0 | `make place-timing` from a clean checkout, runs/place_timing_repair.rst, e57ec8e |
-| clk_core insertion, both functional modes | under 2.7 ns | not met on the trial tree | runs/cts_trial.rst |
-| clk_core skew, both functional modes | under 0.6 ns | not met on the trial tree | runs/cts_trial.rst |
+| clk_core insertion, both functional modes | under 2.7 ns | 3.31 ns slow corner (not met), 1.59 ns fast corner, trial tree before routing | runs/place_servo_region_east.rst |
+| clk_core skew, both functional modes | under 0.6 ns | 1.006 ns slow corner (not met), 0.539 ns fast corner, trial tree before routing | runs/place_servo_region_east.rst |
 | Static IR drop | at most 3 % per rail | not yet measured | |
 | Setup and hold, every mode, slow and fast | met | not yet measured after routing | |
 | DRC and LVS | clean | not yet run | |
@@ -82,7 +82,7 @@ to a cache folder.
 ## Open items
 
 Every miss stands in signoff/pending with its figure: the trial tree's
-insertion and skew, the four-state check on the netlist and hold in scan
+insertion and skew at the slow corner, the four-state check on the netlist and hold in scan
 capture. Not done yet: hold repair, routing, antenna repair, fill, GDS, the
 hand-off views, the full `signoff run`, IR drop, TopMetal2 spacing on the
 final layout, and RTL freeze.
