@@ -65,35 +65,7 @@ module reset_xcheck_tb;
   wire apb_pslverr;
   wire [7:0] scan_out;
 
-  trg dut (
-    .fe_thermo    (fe_thermo),
-    .fe_clk       (fe_clk),
-    .fe_dac_valid (fe_dac_valid),
-    .fe_dac_pixel (fe_dac_pixel),
-    .fe_dac_code  (fe_dac_code),
-    .ser_clk      (ser_clk),
-    .ser_valid    (ser_valid),
-    .ser_data     (ser_data),
-    .ser_ready    (ser_ready),
-    .clk_bp       (clk_bp),
-    .clk_loc      (clk_loc),
-    .pclk         (pclk),
-    .scan_clk     (scan_clk),
-    .core_rst_n   (core_rst_n),
-    .presetn      (presetn),
-    .apb_psel     (apb_psel),
-    .apb_penable  (apb_penable),
-    .apb_pwrite   (apb_pwrite),
-    .apb_paddr    (apb_paddr),
-    .apb_pwdata   (apb_pwdata),
-    .apb_prdata   (apb_prdata),
-    .apb_pready   (apb_pready),
-    .apb_pslverr  (apb_pslverr),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out)
-  );
+  trg dut (.*);
 
   // Failures
   int error_count = 0;
