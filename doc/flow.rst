@@ -51,6 +51,15 @@ has its own target, and later ones are added as they are written.
    * - ``make check-scan``
      -
      - Shift simulation through every chain
+   * - ``make place-timing``
+     -
+     - Setup at placement with each functional mode's sign-off constraints
+   * - ``make check-capture-hold``
+     -
+     - Hold in scan capture between the APB domain and the core, on the tree
+   * - ``make check-reset-x``, ``make check-switch``
+     -
+     - Four-state reset and timed clock-switch simulations (tests/checks.mk)
    * - ``make ci``
      -
      - Everything that CI runs
