@@ -86,3 +86,23 @@ moved the clock multiplexer's four remaining flip-flops out of the scan swap.
 
 The worst ``func_fast`` endpoints are the DELAY registers (``delays[244]``)
 at +0.406 ns.
+
+Clean checkout with the servo region
+------------------------------------
+
+Commit 113dbbc holds the servo in the east 150 um of a 250 um west end.
+``.ci/run`` on a fresh clone passed all five checks in 49 minutes, 32 of them
+in timing-driven global placement (check-floorplan now 56 items). ``make
+place-timing`` on that placement read::
+
+   mode func_fast
+   worst slack max 0.074
+   tns max 0.000
+   mode func_slow
+   worst slack max 2.462
+   tns max 0.000
+
+The worst ``func_fast`` endpoint is now in the servo (``u_servo.code_now[0]``).
+The 0.33 ns lost against the run without the region is what the servo pays
+for sitting 0.2 to 4 mm from the slices whose counts it reads; the trial
+tree gains 0.5 ns of insertion and 0.4 ns of skew from it.

@@ -17,3 +17,4 @@ capture_hold_trial,trial clock tree (scan capture hold),,,-0.774,,,,capture_hold
 place_servo_region_250,placement (detailed placement failed),,,,,,,place_servo_region_east.rst
 place_servo_region_east,placement,0.074,0.000,-0.268,,,2234216,place_servo_region_east.rst
 cts_servo_region_east,trial clock tree,-0.348,,-2.900,,,,place_servo_region_east.rst
+ci_clean_113dbbc,placement and scan (clean checkout, servo region),0.074,0.000,,,,,place_timing_repair.rst

@@ -27,8 +27,8 @@ full sign-off run have not been done yet.
 | Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, 87a52c1 |
 | Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 99.2 % and 98.5 %, 29 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, 87a52c1 |
 | Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,974 logic cells, 10,482 flip-flops | runs/synth_first.rst, 87a52c1 |
-| Outline | 4:1, 48 % starting utilization | 4188 x 1047 um core, 47.8 % | runs/place_first.rst, 87a52c1 |
-| Setup at placement, slow corner, ideal clocks | no worse than -0.375 ns | +0.406 ns in `func_fast`, +2.740 ns in `func_slow`, TNS 0 | `make place-timing` from a clean checkout, runs/place_timing_repair.rst, e57ec8e |
+| Outline | 4:1, 48 % starting utilization | 4188 x 1047 um core, 47.8 % at floorplan | runs/place_first.rst, 87a52c1 |
+| Setup at placement, slow corner, ideal clocks | no worse than -0.375 ns | +0.074 ns in `func_fast`, +2.462 ns in `func_slow`, TNS 0 | `make place-timing` from a clean checkout, runs/place_timing_repair.rst, 113dbbc |
 | clk_core insertion, both functional modes | under 2.7 ns | 3.31 ns slow corner (not met), 1.59 ns fast corner, trial tree before routing | runs/place_servo_region_east.rst |
 | clk_core skew, both functional modes | under 0.6 ns | 1.006 ns slow corner (not met), 0.539 ns fast corner, trial tree before routing | runs/place_servo_region_east.rst |
 | Static IR drop | at most 3 % per rail | not yet measured | |
