@@ -292,8 +292,15 @@ enables include the core reset) and the bridge handshake. While the core is in
 reset ``ser_valid`` and ``fe_dac_valid`` are low, and an APB access to a core
 register ends with PSLVERR.
 
+At power-up ``presetn`` is released first. clk_core then starts 36 ``pclk``
+cycles and about 3 cycles of the chosen source later (about 0.74 us with
+``clk_bp``), and ``core_rst_n`` may be released after 2 of its rising edges.
+
 After ``presetn`` the APB half of the bridge answers PSLVERR to core accesses
-until the core half has taken the reset. After a core reset, the servo sends
+until the started source has run for 8 ``pclk`` cycles and the core half has
+then taken the reset. Until then the answers from clk_core still hold their
+power-up or earlier values and are ignored. ``CLK_STATUS`` shows the core in
+reset for the same time. After a core reset, the servo sends
 all 64 codes at their reset value (0x80) once, pixel 0 to 63, one per cycle,
 so the front end's DACs agree with the block.
 

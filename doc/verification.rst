@@ -267,11 +267,13 @@ Four-state reset
 
 Icarus starts every register and SRAM word at X. The bench runs all four
 clocks at their nominal periods for 200 ns, then pulls both reset pins low on
-one ``pclk`` edge, ``core_rst_n`` for 15 ns (two ``clk_bp`` cycles) and
-``presetn`` for 40 ns (two ``pclk`` cycles), the minimum lengths of the
-specification. A pin passes a capture flip-flop and two plain flip-flops, so
-a register with a synchronous reset is known after the third edge of its
-clock. From the edges below on, any X or Z fails the check.
+one ``pclk`` edge. ``presetn`` is released after 40 ns (two ``pclk``
+cycles). ``core_rst_n`` is released 1 ns after the second clean rising edge of
+``fe_clk``, because clk_core does not run until the clock control has started
+a source. Both are the minimum lengths of the specification. A pin passes a
+capture flip-flop and two plain flip-flops, so a register with a synchronous
+reset is known after the third edge of its clock. From the edges below on, any
+X or Z fails the check.
 
 .. list-table::
    :header-rows: 1

@@ -267,6 +267,24 @@ module trg_apb_slave (
     end
   end
 
+  // Core clock settling after the APB reset
+  localparam logic [3:0] SETTLE_CYCLES = 4'd8;
+
+  logic [3:0] settle_count;
+  logic       core_clock_settled;
+
+  // The answers from clk_core keep their power-up or pre-reset value until clk_core has run with the
+  // request high, so they are ignored until the clock control has held a started source for 8 cycles.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= '0;
+    end else if (clock_state == CLOCK_IDLE && !core_clock_settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  assign core_clock_settled = settle_count == SETTLE_CYCLES;
+
   // Bridge state
   logic       bridge_idle;
   logic       core_blocked;
@@ -278,7 +296,7 @@ module trg_apb_slave (
   logic [15:0] timeouts;
 
   assign bridge_idle = request_toggle == acknowledge_synced;
-  assign core_blocked = core_pin_reset || core_reset_synced;
+  assign core_blocked = core_pin_reset || !core_clock_settled || core_reset_synced;
   assign core_resetting = core_blocked || bridge_reset_request || reset_taken_synced;
   assign bridge_ready = bridge_idle && !core_resetting;
   assign launch = core_start && bridge_ready;
@@ -289,7 +307,7 @@ module trg_apb_slave (
   always_ff @(posedge clk) begin
     if (reset) begin
       bridge_reset_request <= 1'b1;
-    end else if (reset_taken_synced) begin
+    end else if (core_clock_settled && reset_taken_synced) begin
       bridge_reset_request <= 1'b0;
     end
   end

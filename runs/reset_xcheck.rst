@@ -134,3 +134,100 @@ The netlist has no scan chains yet, and the final netlist has not been run.
 Once the reset problem is settled, the rest of the netlist run (idle, APB
 accesses, each reset alone) needs a fresh look, since everything after the
 arming edge was X.
+
+Power-up order and bridge start
+-------------------------------
+
+Both causes above were fixed, and the check now passes on the RTL and on a
+fresh netlist.
+
+The specification gives ``core_rst_n`` a minimum low time of 2 cycles of a
+running clk_core, and the bench released it after 15 ns, long before clk_core
+had run at all. The bench now holds ``core_rst_n`` low until 1 ns after the
+second clean rising edge of ``fe_clk``. The reset section of the interface
+document now gives the power-up order. ``presetn`` is released first, clk_core
+starts 36 ``pclk`` cycles and about 3 source cycles later (737 ns in this
+bench), and ``core_rst_n`` follows after 2 of its edges.
+
+The bridge reset loop was fixed in ``trg_apb_slave``. A 4-bit counter
+(``settle_count``), cleared by the APB reset, counts ``pclk`` cycles while the
+clock control is idle with a started source and stops at 8. Until it stops,
+``bridge_reset_request`` stays high, core accesses end with PSLVERR and nothing
+is launched, and ``reset_taken_synced`` is not looked at. clk_core has then run
+for at least 16 cycles of the slowest source with the request high, which
+covers the two stages in clk_core and the two on the way back. The counter
+lives in the APB domain and uses only the clock control state, so it adds no
+crossing. It pauses while a switch is in progress, and clock switches after it
+has reached 8 do not touch it.
+
+To separate the two fixes, the unchanged RTL was synthesized again and run
+with the new bench. The core reset then worked (128 DAC updates), but the
+bridge failed as in the probe above::
+
+   XCHECK core_rst_n released at 1003.550 ns, clk_core edge 2 after it fell
+   XCHECK FAIL 19478.000 ns: CLK_STATUS stays at 000000Xc
+   XCHECK FAIL 19697.100 ns: apb_pready x apb_pslverr x
+   XCHECK FAIL 31687.000 ns: APB access to 0104 never ended
+   XCHECK FAIL 34 errors
+
+With both fixes, the first lines of each run are::
+
+   XCHECK resets asserted at 218.000 ns
+   XCHECK APB outputs armed at 278.000 ns, pclk edge 3 after presetn fell
+   XCHECK clock outputs armed at 298.000 ns, pclk edge 4 after presetn fell
+   XCHECK core_rst_n released at 1003.550 ns, clk_core edge 2 after it fell
+   XCHECK core outputs armed at 1013.800 ns, clk_core edge 3 after core_rst_n fell
+
+and the end of the netlist run (``1_synth.v``, 10,530 flip-flops, the 4 new
+ones included)::
+
+   XCHECK note: unknown data bits at the end, ser_data xxxxxxxxxxxxxx fe_dac_pixel 3f fe_dac_code 80 apb_prdata 00000000
+   XCHECK 1385 clk_core edges, 132 DAC updates, end at 12125.050 ns
+   XCHECK PASS
+   XCHECK 35 s, log in .../checks/reset_x_netlist/run.log
+
+The bad input still fails as its expect file asks. Its later lines moved
+because the core reset now ends 30 ns later (``XCHECK FAIL 1280.050 ns:
+ser_valid x fe_dac_valid 1`` in place of 1250.050 ns, and one more line at
+1760.050 ns), and these are not in the expect file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``check-reset-x``, RTL
+     - pass
+     - pass, 3 s
+   * - ``check-reset-x``, netlist
+     - fail, 35 errors, 5 min 22 s
+     - pass, 35 s
+   * - ``check-reset-x``, netlist of the unchanged RTL, new bench
+     - fail, 34 errors, 5 min 25 s
+     - not applicable
+   * - ``check-reset-x-case``
+     - fails as expected
+     - fails as expected
+   * - ``check-switch``, seed 1
+     - not run
+     - pass, 0 phases under 3.4 ns
+   * - ``check-switch-case``
+     - not run
+     - fails as expected
+   * - sign-off bench, coverage, mutants
+     - not run
+     - pass, 18 of 18 runs, lines 99.2 %, branches 98.5 %, mutants 29 of 30
+       and 20 of 20 (control)
+
+The only surviving mutant is the old one in the ``clk_loc`` divider. The new
+counter drew one control mutant (``core_clock_settled`` stuck at 0), which the
+``clock_nobp`` run caught.
+
+Not checked
+~~~~~~~~~~~
+
+The netlist is the synthesized one, without scan chains. A source that stops
+within the 8 counted cycles would let the counter finish while clk_core is
+stopped. The answers are then the last ones that clk_core carried, and that
+case was not simulated.

@@ -238,6 +238,22 @@ module reset_xcheck_tb;
     end
   endtask
 
+  // At power-up clk_core starts only after presetn and the start-up decision, and core_rst_n must
+  // see 2 of its edges before it rises.
+  task automatic release_core_reset(input int edges_at_reset);
+    fork
+      wait (core_edges >= edges_at_reset + CORE_RESET_CYCLES);
+      #(CORE_START_LIMIT_NS);
+    join_any
+    disable fork;
+    if (core_edges < edges_at_reset + CORE_RESET_CYCLES)
+      fail("clk_core did not start while core_rst_n was low");
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
+    $display("XCHECK core_rst_n released at %0.3f ns, clk_core edge %0d after it fell",
+             $realtime, core_edges - edges_at_reset);
+  endtask
+
   int edges_at_reset;
   int dac_before;
 
@@ -253,10 +269,7 @@ module reset_xcheck_tb;
     edges_at_reset = core_edges;
     $display("XCHECK resets asserted at %0.3f ns", $realtime);
     fork
-      begin
-        #(CORE_RESET_CYCLES * BP_PERIOD);
-        core_rst_n = 1'b1;
-      end
+      release_core_reset(edges_at_reset);
       begin
         #(APB_RESET_CYCLES * PCLK_PERIOD);
         presetn = 1'b1;
