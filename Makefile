@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint synth floorplan pdn place scan cts route finish clock-report check-floorplan check-floorplan-case \
+.PHONY: all rtl-lint synth floorplan pdn place scan cts repair grt route finish clock-report check-floorplan check-floorplan-case \
         check-scan check-scan-case check-capture-hold place-timing \
         ci ci-function ci-place ci-early FORCE
 
@@ -73,9 +73,11 @@ export CTS_ROOT_PIN := u_system.u_clock_mux.u_core_bypass.u_cell/X
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_BUFFER := sg13g2_buf_8
 export CTS_CLUSTER_SIZE := 8
-export CTS_TRUNK_SPACING_UM := 1000
-export CTS_SLICES_PER_BRANCH := 4
+export CTS_TRUNK_SPACING_UM := 2500
+export CTS_SLICES_PER_BRANCH := 8
 export CTS_JOIN_RADIUS_UM := 400
+export CTS_PAD_ROUNDS := 12
+export CTS_PAD_MIN_NS := 0.12
 export INSERTION_LIMIT_NS := 2.7
 export SKEW_LIMIT_NS := 0.6
 export FORWARDED_OFFSET_NS := 0.3
@@ -140,11 +142,11 @@ $(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
 # Trial clock tree
-$(BUILD)/5.hash: $(BUILD)/4.hash flow/cts.tcl flow/common.tcl FORCE
+$(BUILD)/5.hash: $(BUILD)/4_scan.hash flow/cts.tcl flow/clock_rc.tcl flow/common.tcl FORCE
 	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
-	  CTS_JOIN_RADIUS_UM)
+	  CTS_JOIN_RADIUS_UM CTS_PAD_ROUNDS CTS_PAD_MIN_NS)
 
-$(BUILD)/5_cts.odb: $(BUILD)/5.hash | $(BUILD)/4_place.odb
+$(BUILD)/5_cts.odb: $(BUILD)/5.hash | $(BUILD)/4_scan.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
 cts: $(BUILD)/5_cts.odb
@@ -164,9 +166,66 @@ clock-report: $(CLOCK_DB)
 	done | tee $(REPORT_DIR)/clock_report.txt; \
 	! grep -q '^FAIL' $(REPORT_DIR)/clock_report.txt
 
-# Later stages
-route finish:
-	@echo "make $@: not written yet"; exit 1
+# Timing repair on the tree, then hold in scan capture
+export SETUP_MARGIN_NS := 0.05
+export HOLD_MARGIN_NS := 0.05
+
+$(BUILD)/5_repair.hash: $(BUILD)/5.hash flow/repair.tcl flow/capture_hold.tcl flow/clock_rc.tcl flow/common.tcl $(wildcard constraints/*) FORCE
+	$(call stamp,SETUP_MARGIN_NS HOLD_MARGIN_NS THREADS)
+
+$(BUILD)/5_capture.odb: $(BUILD)/5_repair.hash | $(BUILD)/5_cts.odb
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/5_repair.log
+	$(OPENROAD) flow/capture_hold.tcl 2>&1 | tee $(BUILD)/5_capture.log
+
+repair: $(BUILD)/5_capture.odb
+
+# Global route
+export ROUTE_MIN_LAYER := Metal2
+
+$(BUILD)/6.hash: $(BUILD)/5_repair.hash flow/grt.tcl flow/common.tcl FORCE
+	$(call stamp,ROUTE_MIN_LAYER MAX_ROUTING_LAYER THREADS)
+
+$(BUILD)/6_grt.odb: $(BUILD)/6.hash | $(BUILD)/5_capture.odb
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/6_grt.log
+
+grt: $(BUILD)/6_grt.odb
+
+# Fillers and detailed route
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
+export ROUTE_ITERATIONS ?= 64
+ROUTE_THREADS ?= $(THREADS)
+
+$(BUILD)/7.hash: $(BUILD)/6.hash flow/route.tcl flow/common.tcl FORCE
+	$(call stamp,FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS)
+
+$(BUILD)/7_route.odb: $(BUILD)/7.hash | $(BUILD)/6_grt.odb
+	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(BUILD)/7_route.log
+
+route: $(BUILD)/7_route.odb
+
+# Final database
+$(BUILD)/8.hash: $(BUILD)/7.hash flow/final.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/8_final.odb: $(BUILD)/8.hash | $(BUILD)/7_route.odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/8_final.log
+
+finish: $(BUILD)/8_final.odb
+
+# GDS, streamed from the final database with the kit's cell layouts
+.PHONY: gds
+SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_CELL).gds
+
+$(BUILD)/8_gds.hash: $(BUILD)/8_final.odb flow/gds.py FORCE
+	$(call stamp,DESIGN_TOP PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SC_GDS SRAM_GDS)
+
+$(BUILD)/8_final.gds: $(BUILD)/8_gds.hash
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/8_final.odb $(BUILD)/8_final.def > $(BUILD)/8_def.tcl
+	$(OPENROAD) $(BUILD)/8_def.tcl 2>&1 | tee $(BUILD)/8_def.log
+	python3 flow/gds.py $(BUILD)/8_final.def $@ $(SC_GDS) $(SRAM_GDS) 2>&1 | tee $(BUILD)/8_gds.log
+
+gds: $(BUILD)/8_final.gds
 
 # Scan chains, stitched by location on the placed design
 $(BUILD)/4_scan.hash: $(BUILD)/4.hash flow/scan_stitch.py FORCE
@@ -214,6 +273,53 @@ check-floorplan-case: $(BUILD)/4_place.odb
 	! $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CASE_DIR)/4_place.odb > $(CASE_DIR)/check.log 2>&1
 	while read -r line; do grep -qF "$$line" $(CASE_DIR)/check.log || { echo "missing: $$line"; exit 1; }; done \
 	  < tests/cases/floorplan_sram_turned.expect
+
+# Hand-off views
+#
+# Every view is written from the final database. Each Liberty model has a session of its own with
+# one corner loaded, because with several corners loaded the fast model takes the slow corner's
+# clock-to-output. VIEWS_NO_SPEF=1 skips extraction for a trial on an unrouted database.
+export VIEWS_DIR := $(BUILD)/views
+export LIB_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIB_TYPICAL := $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export VIEWS_NO_SPEF ?= 0
+VIEW_MODES := func_fast func_slow scan_shift
+VIEW_CORNERS := slow fast typical
+VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/,trg.lef trg.v trg.pg.v)
+VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEWS_DIR)/trg_%.spef)
+VIEW_SDC := $(VIEW_MODES:%=$(VIEWS_DIR)/trg_%.sdc)
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/trg_$(mode)_%.lib))
+VIEW_PARASITICS := $(if $(filter 1,$(VIEWS_NO_SPEF)),,$(VIEW_SPEF))
+
+# One session of flow/views.tcl, its log beside the views
+define view_session
+	$(1) $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/$(2).log; exit 1; }
+	@for file in $(3); do test -s $$file || { echo "FAIL $$file is missing or empty"; exit 1; }; done
+endef
+
+$(BUILD)/views.hash: $(BUILD)/8_final.odb flow/views.tcl $(wildcard constraints/*) FORCE
+	$(call stamp,LIB_SLOW LIB_FAST LIB_TYPICAL SRAM_LIB_SLOW SRAM_LIB_FAST SRAM_LIB_TYPICAL RCX_RULES VIEWS_NO_SPEF)
+	@mkdir -p $(VIEWS_DIR)
+
+$(VIEW_LAYOUT) &: $(BUILD)/views.hash
+	$(call view_session,VIEW=layout,layout,$(VIEW_LAYOUT))
+
+$(VIEW_SPEF) &: $(BUILD)/views.hash
+	$(call view_session,VIEW=spef,spef,$(VIEW_SPEF))
+
+$(VIEWS_DIR)/trg_%.sdc: $(BUILD)/views.hash $(VIEW_PARASITICS)
+	$(call view_session,VIEW=sdc MODE=$*,sdc_$*,$@)
+
+$(VIEWS_DIR)/trg_%.lib: $(BUILD)/views.hash $(VIEW_PARASITICS)
+	$(call view_session,VIEW=model MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)),model_$*,$@)
+
+.PHONY: views
+views: $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_LIBS) $(VIEW_PARASITICS)
+ifeq ($(VIEWS_NO_SPEF),1)
+	@rm -f $(VIEW_SPEF)
+	@echo "SKIPPED $(notdir $(VIEW_SPEF)) (VIEWS_NO_SPEF=1), and the models and SDCs use parasitics estimated from placement"
+endif
 
 # Continuous integration
 ci-function:

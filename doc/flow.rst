@@ -12,8 +12,8 @@ the repository.
 Running it
 ----------
 
-``make place`` runs synthesis, floorplan, power grid and placement. Each stage
-has its own target, and later ones are added as they are written.
+``make gds`` runs every stage from synthesis to the GDS. Each stage has its
+own target.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,25 @@ has its own target, and later ones are added as they are written.
      - Scan chains stitched by location, chain list
    * - ``make cts``
      - ``5_cts.odb``
-     - Trial clock tree
+     - Clock tree
+   * - ``make repair``
+     - ``5_repair.odb``, ``5_capture.odb``
+     - Setup and hold repair on the tree, then hold in scan capture
+   * - ``make grt``
+     - ``6_grt.odb``
+     - Global route, repair, antennas
+   * - ``make route``
+     - ``7_route.odb``
+     - Filler cells, detailed route
+   * - ``make finish``
+     - ``8_final.odb``
+     - Final checks of the database
+   * - ``make gds``
+     - ``8_final.gds``
+     - GDS with the kit's cells and SRAMs
+   * - ``make views``
+     - ``views/``
+     - Hand-off views
    * - ``make clock-report``
      -
      - clk_core insertion delay and skew in both functional modes
@@ -63,9 +81,9 @@ has its own target, and later ones are added as they are written.
    * - ``make ci``
      -
      - Everything that CI runs
-   * - ``make route``, ``make finish``
+   * - ``make check-tm2``
      -
-     - Not written yet, and they fail
+     - TopMetal2 spacing of wide lines on the GDS
 
 A stage is redone when the content of its inputs changes, not their dates. Each
 stage writes a SHA-256 of its scripts, its input files, its settings and the
@@ -455,24 +473,25 @@ had about 19 ns of hold slack, while 219 hops inside clk_core, most of them
 into the servo's late gated branch, missed hold by up to 1.2 ns and need the
 flow's hold repair.
 
-Trial clock tree
-----------------
+Clock tree
+----------
 
-``flow/cts.tcl`` builds the whole clk_core tree on the placed database: the
-plan's trunk and taps, and below them a fanout-8 tree for every gate and every
-group of free flops.
+``flow/cts.tcl`` builds the whole clk_core tree on the scan-stitched database:
+the plan's trunk and taps, and below them a fanout-8 tree for every gate and
+every group of free flops.
 
-The root is the clock multiplexer's test bypass at the west edge. From there a
-chain of ``sg13g2_buf_16`` runs east in the first row above the strips' halo,
-one about every millimetre, up to a buffer at the centre of the slices. The
-centre drives one branch buffer for each half of the slices, and each branch
-drives the taps of its four slices directly (``CTS_SLICES_PER_BRANCH``). Every
-tap is therefore the same number of buffers from the root, with the same wire
-from the centre to each branch, and nothing is tuned per slice. The first
-trial had a second branch level, which cost about 0.2 ns like every ``buf_16``
-stage at the slow corner, and bought nothing. The west end's tap hangs on the
-western branch. The trunk nets get a non-default rule of double width and
-spacing on Metal5.
+The root is the clock multiplexer's test bypass at the west edge. It drives
+one ``sg13g2_buf_16`` in the west end (``clock_trunk_0``), which drives the
+west end's tap and, over about 2.2 mm of trunk in the first row above the
+strips' halo, a buffer at the centre of the slices. The centre drives the eight
+slices' taps directly (``CTS_SLICES_PER_BRANCH`` = 8). Every slice tap is
+therefore two trunk buffers from the root, with the same wire from the centre
+to each tap's side. Each ``buf_16`` stage costs about 0.28 ns at the slow
+corner and 2 mm of double-width Metal5 about 0.1 ns, so the first trials'
+buffer every millimetre and second branch level cost 0.4 ns of insertion delay
+and bought nothing. The trunk nets get a non-default rule of double width and
+spacing on Metal5. The west tap is one stage ahead of the slice taps, because
+the servo's gate drives the largest tree in the block.
 
 Each tap drives its slice's clock gates, and each gate drives one
 ``sg13g2_buf_8`` beside it. The free flops of the slice hang on a
@@ -480,8 +499,7 @@ Each tap drives its slice's clock gates, and each gate drives one
 at the centre of those flops. A gated flop and a free flop are therefore the
 same number of cells from the tap. Three fanout-8 levels serve at most 512
 sinks, so a slice with more free flops than that gets two groups, split by
-location. The gate of the servo sits under the tap of the slice where the
-placer left it.
+location.
 
 Below each gate's buffer and each free group's second buffer we build the
 tree ourselves, bottom up. The sinks are split by recursive bisection (each cut
@@ -494,14 +512,24 @@ tree builder (``clock_tree_synthesis``) for this because its H-trees put five
 or six buffers between a gate's buffer and the flops, about 0.3 ns more than
 three fanout-8 levels at the slow corner, and because it gave the SRAM pins a
 net of their own at the top of each bank's tree, 0.6 ns ahead of the bank's
-registers. The new buffers go in at the centres and ``detailed_placement``
-legalizes them.
+registers.
+
+The branches still differ in depth and load. The west end's free flops sit one
+trunk stage early on a small tree, and a rate counter's 113 sinks need one
+level less than a bank's 411. The script therefore times every branch (the
+latest sink below each gate's buffer and each free group's root) and puts an
+``sg13g2_buf_8`` (``clock_pad_N``) in front of each branch that is more than
+``CTS_PAD_MIN_NS`` (0.12 ns) ahead of the latest one, at its gate's clock pin
+or its free group's first buffer. It repeats this up to ``CTS_PAD_ROUNDS``
+(12) times. The new buffers go in at their ideal places and
+``detailed_placement`` legalizes them.
 
 The buffers of ``fe_clk`` and ``ser_clk`` stand next to their pins. They are
-held off the root net while the tree is built and then join the tree net whose
-clock arrives closest to the mean register arrival, among the nets with room
-under the fanout limit. A net within ``CTS_JOIN_RADIUS_UM`` (400 um) of the
-buffer is preferred.
+held off the root net while the tree is built and then join the free tree net
+whose clock arrives closest to the mean register arrival, among the nets with
+room under the fanout limit. A net below a clock gate is never taken, since the
+gate would stop the port's clock with its branch. A net within
+``CTS_JOIN_RADIUS_UM`` (400 um) of the buffer is preferred.
 
 ``scripts/clock_report.tcl`` then measures clk_core in each functional mode at
 each corner, one OpenROAD session per corner (with two corners loaded, the
@@ -515,17 +543,304 @@ are 2.7 ns and 0.6 ns. The script also prints the arrival at each tap, the
 earliest, median and latest arrival of each branch, and the offset of each
 forwarded clock from the mean register arrival, which must stay within 0.3 ns.
 
-Tree wires are estimated with the kit's clock wire (2.49 ohm/um). The trunk
-would read several times too slow with it, so the script gives each trunk net
-its own pi model and Elmore delays from Metal5's resistance and capacitance in
-the technology LEF at double width (0.342 ohm/um, 0.171 fF/um). The trunk
-buffers stand in one row, so a trunk net's wire is the span of its pins, and
-each load sees the resistance of its own run from the driver. Neither the
-router's layer choice for the trunk nor the double spacing is checked yet, so
-these figures hold only until the tree is routed and extracted. Estimating the
-leaf wires with Metal3 and Metal4 instead of the kit's clock wire moved the
-latest arrival by less than 0.1 ns, so the tree's delay is mostly in its
-cells.
+Before routing, ``flow/clock_rc.tcl`` sets the clock wire estimate. Clock nets
+are routed on Metal3 to Metal5, so they get the kit's Metal4 figures
+(0.63 ohm/um) rather than its generic clock wire (2.49 ohm/um). Each trunk net
+gets its own pi model and Elmore delays from Metal5's resistance and
+capacitance in the technology LEF at double width (0.342 ohm/um,
+0.171 fF/um). The trunk buffers stand in one row, so a trunk net's wire is the
+span of its pins, and each load sees the resistance of its own run from the
+driver. The tree stage, the repair stages and the report all use this
+estimate. On a routed database the report reads the extracted parasitics of
+its corner instead (``CLOCK_SPEF``).
+
+Timing repair
+-------------
+
+``flow/repair.tcl`` reads the flow constraints with the tree built, so the
+port budgets count from the mean register arrival, and repairs slew, setup
+and hold at both corners with 0.05 ns margins. The tree's own cells are
+``dont_touch`` meanwhile. Hold repair also covers the SRAM inputs, which need
+hold after the clock at the slow corner too.
+
+In scan capture the APB domain and the core both run on ``scan_clk``, so the
+bridge's held address and data reach the core over short same-clock paths
+that no functional mode times. ``flow/capture_hold.tcl`` repairs their hold in
+a session of its own with ``constraints/scan_capture.sdc``.
+
+Routing
+-------
+
+``flow/grt.tcl`` routes globally on Metal2 to TopMetal1, with clock nets on
+Metal3 to Metal5. Metal2 loses 65% of its capacity to the router's estimate
+and Metal3 50%, because they carry most of the pin access, and the layers above
+15%. Setup and hold are repaired again on the global routes, and antennas with
+a 30% ratio margin. ``flow/route.tcl`` fills the rows with plain filler cells
+(decap cells break Metal1 spacing beside some cells) and routes in detail with
+a fixed seed, then repairs any antenna left and routes again, at most three
+times. ``flow/final.tcl`` checks placement, antennas and the grid and writes
+``8_final.odb``.
+
+GDS
+---
+
+``make gds`` streams the final database to ``build/trg/8_final.gds``, which is
+the layout that sign-off's DRC and LVS read. OpenROAD writes ``8_final.def``
+from ``8_final.odb``, and ``flow/gds.py`` reads that DEF in KLayout's Python
+module with the technology, standard-cell and SRAM LEFs and the platform's
+layer map (``sg13g2.map``). Every placed cell is replaced by its layout from
+the kit, ``sg13g2_stdcell.gds`` or the SRAM's own GDS, and the top cell is
+``trg``. No metal fill is added yet.
+
+The LEFs are handed to KLayout by absolute path. KLayout looks for a relative
+LEF path in the DEF's folder, and when it misses the technology LEF there it
+drops the vias that the technology LEF defines with nothing but a warning.
+
+The layer map puts each port shape on both the drawing and the pin datatype of
+its metal (30/0 and 30/2 for a Metal3 port) and the port's name as a text on
+datatype 25 over it. The kit's cells carry their pins the same way, and the
+kit's LVS reads pin shapes on datatype 2 and labels on datatype 25.
+
+The script compares the layout with the DEF before it writes anything. The
+stage fails, and leaves no GDS, on any of these:
+
+- a warning from KLayout's LEF/DEF reader
+- a placed cell without a layout in the kit's GDS files
+- a top cell whose instance count differs from the DEF's components
+- a via whose count in the GDS differs from its count in the DEF's routing
+- an empty layer where the DEF draws wires or vias
+- a port without a label on a pin shape
+
+``8_gds.log`` lists the shapes per layer. We tried the stage on the placed and
+stitched database, which has the power grid but no signal routing yet. It took
+14 s, and a comparison of every instance's master and box with the database
+found no difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - DEF
+     - GDS
+   * - Instances (52 masters, 8 SRAMs)
+     - 91,445
+     - 91,445
+   * - Vias (11 kinds, on Via1 to TopVia2)
+     - 65,100
+     - 65,100
+   * - Ports with a label on a pin shape
+     - 696
+     - 696
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
+is wider than 5 um and the two run side by side for over 50 um.
+``scripts/check_tm2_spacing.py`` measures it on a GDS, and ``make check-tm2``
+runs it on ``build/trg/8_final.gds`` (``GDS=`` names another file).
+
+The drawing and pin shapes of TopMetal2 are merged over the whole hierarchy.
+Shrinking them by 2.5 um and growing them back leaves the parts wider than
+5 um, and every TopMetal2 edge is measured against those parts with projection
+metrics and a run of at least 50.001 um. Two straps that merge into a ring are
+therefore still two lines across the slot between them. Each gap is printed
+once with its box, spacing and run, and the last line says PASS or FAIL. The
+check also fails on a file that it can't read, on a GDS without layer 134/0
+and on a top cell without TopMetal2.
+
+The measurement must be unshielded. A wide part lies on its own line's edges,
+and in a shielded check those edges hide every neighbour. The kit's deck
+writes the rule as a shielded check and runs it only among its recommended
+rules, and on our test case below it reports nothing.
+
+Our straps are 4 um wide at a 91 um pitch, so no part of them is wide. On the
+trial GDS above the check printed ``PASS TopMetal2 spacing: 0 violations, 23
+polygons, 0 with parts wider than 5 um``.
+
+``tests/cases/tm2_wide_pair.py`` draws two 6 um lines 3 um apart over 80 um,
+the same pair 6 um apart, a ring of two 6 um lines 3 um apart with one of them
+on the pin purpose, a pair 3 um apart over only 40 um and two 4 um straps 3 um
+apart. ``make check-tm2-case`` requires the check to fail on the first pair and
+on the ring alone (``tests/cases/tm2_wide_pair.expect``).
+
+Hand-off views
+--------------
+
+``make views`` writes the files that chip integration takes from the block
+into ``build/trg/views/``. All of them come from the final database,
+``build/trg/8_final.odb``, through ``flow/views.tcl``. The script runs once
+for each kind of view, and once for each mode and corner of the timing
+models, in an OpenROAD session of its own. Like the other stages it is redone
+only when the database, the script, the constraints or the named Liberty and
+rule files change. The sessions are separate make targets, so ``make -j3
+views`` runs three at a time. A session that leaves its file missing or empty
+fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it is
+     - How it is written
+   * - ``trg.lef``
+     - Abstract with the 694 signal pins, ``VDD`` and ``VSS`` on the
+       TopMetal2 straps, and an obstruction over the whole outline on every
+       layer from Metal1 to TopMetal2
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``trg.v``
+     - Final netlist without fill and decap cells
+     - ``write_verilog``, leaving out every master of LEF class ``CORE SPACER``
+   * - ``trg.pg.v``
+     - The same netlist with supply connections and with the decap cells,
+       which contain devices
+     - ``write_verilog -include_pwr_gnd``, leaving out ``sg13g2_fill_*``
+   * - ``trg_CORNER.spef``
+     - Parasitics at the slow, fast and typical corner
+     - ``extract_parasitics`` once with the platform's
+       ``IHP_rcx_patterns.rules``, then ``adjust_rc`` for each corner
+   * - ``trg_MODE.sdc``
+     - Constraints of ``func_fast``, ``func_slow`` and ``scan_shift`` as
+       read on the final database, with the reference pins of the port
+       budgets resolved
+     - ``write_sdc`` after ``read_sdc`` with ``clock_tree_built`` set, at the
+       slow corner
+   * - ``trg_MODE_CORNER.lib``
+     - Timing model of each mode at each corner, nine in all
+     - ``write_timing_model`` in a session with that corner alone
+
+The obstruction in the LEF covers every layer, so a top routes around the
+block and meets its supply where the TopMetal2 straps end at the east and west
+edges.
+
+The platform's extraction rules are nominal only. The slow and fast SPEF
+scale the ground and coupling capacitance by the spread of the kit's max and
+min OpenRCX rule sets (``ihp-sg13g2.max.magic.rules`` and
+``ihp-sg13g2.min.magic.rules``) against the nominal set, and leave the
+resistance as extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell Liberty
+     - SRAM Liberty
+     - Capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 x nominal
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 x nominal
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model has a session with one corner loaded. With several corners in one
+session the fast model gets the slow corner's clock-to-output, and a top would
+then miss hold violations at its boundary with the block.
+
+The model reads a copy of the mode's SDC, kept in ``build/trg/views/runtime/``,
+in which ``constraints/common.tcl`` is inlined and every ``set_driving_cell``
+is left out. ``write_timing_model`` would otherwise count the driving cell of
+the clock port into every arc. On the trial tree the drivers added 0.08 ns to
+the slow clock-to-output of ``ser_data[0]`` and 0.03 ns to the fast one.
+
+``write_timing_model`` relates an arc only to a clock that is defined on a
+port. clk_core is a generated clock on the multiplexer's test bypass, so all
+paths of the core registers dropped out, and our first ``func_fast`` model
+had arcs for the APB ports alone. The session therefore deletes clk_core and
+the forwarded clocks ``fe_clk`` and ``ser_clk`` once the constraints are read.
+The mode's source clock then reaches the core registers through the
+multiplexer as a propagated clock, and the core ports refer to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock pins of the model
+     - Core ports refer to
+   * - ``func_fast``
+     - ``clk_bp``, ``clk_loc``, ``pclk``
+     - ``clk_bp``
+   * - ``func_slow``
+     - ``clk_bp``, ``clk_loc``, ``pclk``
+     - ``clk_loc``
+   * - ``scan_shift``
+     - ``clk_bp``, ``clk_loc``, ``scan_clk``
+     - ``scan_clk`` (the APB ports too)
+
+``fe_clk`` and ``ser_clk`` get clock-to-output arcs from the same clock, and
+a top creates its forwarded clocks on those pins. The copy is read without
+``clock_tree_built``, because the model drops port delays anyway and OpenSTA
+can crash once a delay with a reference pin is deleted along with its clock.
+
+Note that the models carry no on-chip variation. ``write_timing_model``
+ignores ``set_timing_derate`` (a late derate of 1.5 left the arcs unchanged),
+so a top must derate the trg cell itself. The model also lists ``VDD`` and
+``VSS`` as plain inputs, and the session turns them into pg_pins with a
+voltage map at the corner's voltage, so that the power-aware netlist links
+against it.
+
+Trial runs
+~~~~~~~~~~
+
+No routed database exists yet, so we ran the stage on the placed and
+stitched database of the 4-position netlist (91,445 instances with the eight
+SRAMs, no clock tree) and on the trial-tree database, both with
+``VIEWS_NO_SPEF=1``. That setting skips extraction, removes any SPEF left in
+the folder, and ends the target with a line that starts with ``SKIPPED``. The
+SDC and model sessions then use parasitics estimated from placement. It is
+never set by default, and without it the stage stops on an unrouted database
+with ``trg has no routed signal net, so no SPEF can be extracted``.
+
+With ``make -j3`` and 4 threads on the placed database the layout views took
+9 s, each SDC 26 to 28 s and each model 22 to 34 s, and the whole target
+1 min 56 s. The
+LEF's signal pins and the pins of all nine models equal the ports of
+``rtl/trg.sv``, and every mode's clocks are clock pins. A written SDC read
+back on the trial tree gave the same worst setup and hold slack as the
+original, and ``check_setup`` reported only the two forwarded clock ports, as
+the original does.
+
+These arcs from the ``func_fast`` models of the trial tree rest on placement
+estimates, so they only show that each corner gets delays of its own. Outputs
+are read at the smallest load (1 fF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Arc
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``fe_thermo[0]``
+     - setup, rising, to ``clk_bp``
+     - -2.753
+     - -2.118
+     - -1.723
+   * - ``fe_thermo[0]``
+     - hold, rising, to ``clk_bp``
+     - 2.855
+     - 2.175
+     - 1.759
+   * - ``ser_data[0]``
+     - ``clk_bp`` to output, rising
+     - 4.112
+     - 2.935
+     - 2.246
+   * - ``apb_prdata[0]``
+     - ``pclk`` to output, rising
+     - 3.217
+     - 2.095
+     - 1.407
 
 Checks
 ------

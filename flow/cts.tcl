@@ -1,5 +1,5 @@
 # Trial clock tree, trunk and taps
-read_db $::env(BUILD)/4_place.odb
+read_db $::env(BUILD)/4_scan.odb
 source flow/common.tcl
 read_sdc $::env(SDC_FAST)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -81,9 +81,10 @@ foreach port $::env(FORWARDED_CLOCKS) {
 #
 # A binary trunk from the centre makes every tap the same number of buffers and the same length
 # of wire from the root, so the taps are delay matched by construction. The run from the west
-# edge to the centre gets a buffer about every millimetre. A branch that serves at most
-# CTS_SLICES_PER_BRANCH slices drives their taps directly, because each buf_16 stage costs about
-# 0.2 ns at the slow corner and the whole budget for the trunk is 0.75 ns.
+# edge to the centre gets a buffer every CTS_TRUNK_SPACING_UM. A branch that serves at most
+# CTS_SLICES_PER_BRANCH slices drives their taps directly. Each buf_16 stage costs about 0.28 ns
+# at the slow corner against some 0.1 ns for 2 mm of double-width Metal5, so the trunk has as
+# few stages as the fanout limit allows.
 set trunk_cell $::env(CTS_ROOT_BUFFER)
 set centre_x [expr {([slice_centre 0] + [slice_centre [expr {$slices - 1}]]) / 2.0}]
 set net $root_net
@@ -91,10 +92,17 @@ set x [expr {$core_x0 + $west_end / 2.0}]
 set index 0
 while { $x < $centre_x - 200 } {
   set net [add_buffer "clock_trunk_$index" $trunk_cell $x $net]
+  if { $index == 0 } {
+    set west_net $net
+  }
   set x [expr {$x + $::env(CTS_TRUNK_SPACING_UM)}]
   incr index
 }
 set level [list [list [add_buffer clock_trunk_centre $trunk_cell $centre_x $net] 0 $slices]]
+
+# The west end's tap hangs on the first trunk buffer, one stage ahead of the slices' taps, because
+# the servo's one gate drives the largest tree in the block.
+set tap_of(0) [add_buffer clock_tap_west $trunk_cell [expr {$core_x0 + $west_end / 2.0}] $west_net]
 set depth 0
 while { [llength $level] > 0 } {
   set next {}
@@ -103,9 +111,6 @@ while { [llength $level] > 0 } {
     if { $count <= $::env(CTS_SLICES_PER_BRANCH) } {
       for { set slice $first } { $slice < $first + $count } { incr slice } {
         set tap_of([expr {$slice + 1}]) [add_buffer clock_tap_$slice $trunk_cell [slice_centre $slice] $net]
-      }
-      if { $first == 0 } {
-        set tap_of(0) [add_buffer clock_tap_west $trunk_cell [expr {$core_x0 + $west_end / 2.0}] $net]
       }
       continue
     }
@@ -268,13 +273,82 @@ foreach { root_name root_net } $roots {
 }
 puts "trees: [expr {[llength $roots] / 2}] roots, $tree_buffers buffers"
 
+# Padding of early branches
+#
+# The west end's tap is one stage ahead of the slices' taps, and the smaller gated trees are
+# shallower, so some branches arrive early. Each branch whose latest sink is more than
+# CTS_PAD_MIN_NS ahead of the latest branch gets a buffer in front of its entry (the gate's
+# clock pin, or the free branch's first buffer), and the branches are timed again, until none is
+# early or CTS_PAD_ROUNDS have passed.
+set_propagated_clock [all_clocks]
+source flow/clock_rc.tcl
+
+set entries {}
+foreach { root_name root_net } $roots {
+  if { [string match "*_clock_buffer" $root_name] } {
+    set gate [$block findInst [string range $root_name 0 end-13]]
+    lappend entries $root_name [$gate findITerm CLK]
+  } else {
+    set first [$block findInst [string map {_root ""} $root_name]]
+    lappend entries $root_name [$first findITerm A]
+  }
+}
+
+proc sink_latest { root_name } {
+  set latest 0.0
+  set net [get_nets -of_objects [get_pins $root_name/X]]
+  set frontier [list $net]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if { [string match "*_level*" [get_full_name $cell]] } {
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } else {
+          set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $latest
+}
+
+set pads 0
+for { set round 0 } { $round < $::env(CTS_PAD_ROUNDS) } { incr round } {
+  set target 0.0
+  foreach { root_name entry } $entries {
+    set latest($root_name) [sink_latest $root_name]
+    set target [expr {max($target, $latest($root_name))}]
+  }
+  set padded 0
+  foreach { root_name entry } $entries {
+    if { $target - $latest($root_name) <= $::env(CTS_PAD_MIN_NS) } {
+      continue
+    }
+    set net [$entry getNet]
+    lassign [$entry getAvgXY] found x y
+    $entry disconnect
+    set pad_net [add_buffer "clock_pad_${pads}" $::env(CTS_BUFFER) [expr {$x / $scale}] $net [expr {$y / $scale}]]
+    $entry connect $pad_net
+    incr pads
+    incr padded
+  }
+  puts [format "padding round %d: latest branch %.3f ns, %d branches padded" $round $target $padded]
+  if { $padded == 0 } {
+    break
+  }
+  source flow/clock_rc.tcl
+}
+
 # Forwarded clocks
 #
-# Each forwarded clock's buffer joins the tree net whose clock arrives closest to the mean register
-# arrival. The net needs room under the fanout limit, and one within CTS_JOIN_RADIUS_UM of the
-# buffer is taken where there is one.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Each forwarded clock's buffer joins the free tree net whose clock arrives closest to the mean
+# register arrival. A net below a clock gate would stop the port's clock with its branch. The net
+# needs room under the fanout limit, and one within CTS_JOIN_RADIUS_UM of the buffer is taken where
+# there is one.
+source flow/clock_rc.tcl
 set arrival_sum 0.0
 set registers [all_registers -clock clk_core -clock_pins]
 foreach pin $registers {
@@ -289,7 +363,7 @@ foreach iterm $forwarded {
   set best_cost 1e12
   foreach inst $own_buffers {
     set name [$inst getName]
-    if { ![string match "*_level*" $name] } {
+    if { ![string match "*_free_*_level*" $name] } {
       continue
     }
     set net [[$inst findITerm X] getNet]

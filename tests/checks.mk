@@ -27,3 +27,18 @@ check-switch-case:
 	  --patch tests/cases/clock_switch_early_enable.patch > $(CHECK_DIR)/switch_case.log 2>&1
 	while read -r line; do grep -qF "$$line" $(CHECK_DIR)/switch_case.log || { echo "missing: $$line"; exit 1; }; done \
 	  < tests/cases/clock_switch_early_enable.expect
+
+# TopMetal2 spacing beside wide lines, on the streamed layout
+GDS ?= $(BUILD)/8_final.gds
+
+.PHONY: check-tm2 check-tm2-case
+
+check-tm2: $(GDS)
+	python3 scripts/check_tm2_spacing.py $(GDS)
+
+check-tm2-case:
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/tm2_wide_pair.py $(CHECK_DIR)/tm2_wide_pair.gds
+	! python3 scripts/check_tm2_spacing.py $(CHECK_DIR)/tm2_wide_pair.gds > $(CHECK_DIR)/tm2_case.log 2>&1
+	while read -r line; do grep -qF "$$line" $(CHECK_DIR)/tm2_case.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/tm2_wide_pair.expect
