@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint synth floorplan pdn place scan cts repair grt route finish clock-report check-floorplan check-floorplan-case \
+.PHONY: all rtl-lint synth floorplan pdn place scan cts repair grt route eco finish clock-report check-floorplan check-floorplan-case \
         check-scan check-scan-case check-capture-hold place-timing \
         ci ci-function ci-place ci-early FORCE
 
@@ -158,7 +158,7 @@ clock-report: $(CLOCK_DB)
 	for mode in func_fast func_slow; do \
 	  sdc=$$(if [ $$mode = func_fast ]; then echo $(SDC_FAST); else echo $(SDC_SLOW); fi); \
 	  for corner in slow fast; do \
-	    CLOCK_DB=$(CLOCK_DB) MODE=$$mode MODE_SDC=$$sdc CORNER=$$corner \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) MODE=$$mode MODE_SDC=$$sdc CORNER=$$corner \
 	      openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/clock_$$mode.$$corner.log 2>&1 \
 	      || failed=1; \
 	    grep -E '^(PASS|FAIL) ' $(BUILD)/clock_$$mode.$$corner.log || { echo "FAIL $$mode $$corner: no figures"; failed=1; }; \
@@ -193,7 +193,7 @@ grt: $(BUILD)/6_grt.odb
 # Fillers and detailed route
 export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
 export ROUTE_ITERATIONS ?= 64
-ROUTE_THREADS ?= $(THREADS)
+ROUTE_THREADS ?= 12
 
 $(BUILD)/7.hash: $(BUILD)/6.hash flow/route.tcl flow/common.tcl FORCE
 	$(call stamp,FILL_CELLS ROUTE_ITERATIONS ROUTE_THREADS)
@@ -203,11 +203,26 @@ $(BUILD)/7_route.odb: $(BUILD)/7.hash | $(BUILD)/6_grt.odb
 
 route: $(BUILD)/7_route.odb
 
-# Final database
-$(BUILD)/8.hash: $(BUILD)/7.hash flow/final.tcl FORCE
-	$(call stamp)
+# Timing ECO on the routed database
+export ECO_SETUP_MARGIN_NS := 0.02
+export ECO_HOLD_MARGIN_NS := 0.02
 
-$(BUILD)/8_final.odb: $(BUILD)/8.hash | $(BUILD)/7_route.odb
+$(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco.tcl flow/common.tcl FORCE
+	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS RCX_RULES ROUTE_THREADS)
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb
+	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+
+eco: $(BUILD)/7_eco.odb
+
+# Final database, from the ECO or, with ECO=0, from the routed database
+export ECO ?= 1
+export FINAL_INPUT := $(if $(filter 0,$(ECO)),7_route,7_eco)
+
+$(BUILD)/8.hash: $(BUILD)/$(FINAL_INPUT:7_route=7).hash flow/final.tcl FORCE
+	$(call stamp,FINAL_INPUT)
+
+$(BUILD)/8_final.odb: $(BUILD)/8.hash | $(BUILD)/$(FINAL_INPUT).odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/8_final.log
 
 finish: $(BUILD)/8_final.odb
@@ -239,7 +254,9 @@ scan: $(BUILD)/4_scan.odb
 # Scan shift through every chain, and its failure on a cut link
 SCAN_CASE_DIR := $(BUILD)/cases/scan_broken_link
 
-check-scan: $(BUILD)/4_scan.odb
+SCAN_DB ?= $(BUILD)/4_scan.odb
+
+check-scan: $(SCAN_DB)
 	python3 scripts/scan_shift.py --db $< --chains $(BUILD)/scan_chains.txt --out $(BUILD)/checks/scan_shift
 
 check-scan-case: $(BUILD)/4_scan.odb
@@ -251,8 +268,10 @@ check-scan-case: $(BUILD)/4_scan.odb
 	  < tests/cases/scan_broken_link.expect
 
 # Hold in scan capture on the crossings between the APB domain and the core
+CLOCK_SPEF ?=
+
 check-capture-hold: $(CLOCK_DB)
-	CLOCK_DB=$(CLOCK_DB) $(OPENROAD) scripts/capture_hold.tcl 2>&1 | tee $(REPORT_DIR)/capture_hold.txt
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/capture_hold.tcl 2>&1 | tee $(REPORT_DIR)/capture_hold.txt
 
 # Setup at placement with the sign-off constraints of each functional mode
 place-timing: $(BUILD)/4_place.odb
@@ -320,6 +339,45 @@ ifeq ($(VIEWS_NO_SPEF),1)
 	@rm -f $(VIEW_SPEF)
 	@echo "SKIPPED $(notdir $(VIEW_SPEF)) (VIEWS_NO_SPEF=1), and the models and SDCs use parasitics estimated from placement"
 endif
+
+# Sign-off
+#
+# Everything from synthesis to GDS and the views, then the signoff command and our own checks on the
+# final layout. Every check runs even after a failure, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/trg
+FINAL_SPEF := $(VIEWS_DIR)/trg_CORNER.spef
+FINAL_CHECKS := signoff-command final-clock-report final-capture-hold final-scan final-reset-x final-floorplan \
+  final-tm2 check-switch check-scan-case check-reset-x-case check-switch-case check-tm2-case check-floorplan-case
+
+signoff-command: $(BUILD)/8_final.gds
+	signoff run signoff/trg.toml -j $(ROUTE_THREADS) --out $(SIGNOFF_OUT)
+
+final-clock-report: views
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(BUILD)/8_final.odb CLOCK_SPEF=$(FINAL_SPEF)
+
+final-capture-hold: views
+	$(MAKE) --no-print-directory check-capture-hold CLOCK_DB=$(BUILD)/8_final.odb CLOCK_SPEF=$(FINAL_SPEF)
+
+final-scan: $(BUILD)/8_final.odb
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/8_final.odb
+
+final-reset-x: views
+	$(MAKE) --no-print-directory check-reset-x NETLIST=$(VIEWS_DIR)/trg.v
+
+final-floorplan: $(BUILD)/8_final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/8_final.odb
+
+final-tm2: $(BUILD)/8_final.gds
+	$(MAKE) --no-print-directory check-tm2 GDS=$(BUILD)/8_final.gds
+
+.PHONY: signoff signoff-command $(filter final-%,$(FINAL_CHECKS))
+signoff: $(BUILD)/8_final.gds views
+	@for check in $(FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || echo "FAILED $$check"; \
+	done 2>&1 | tee $(REPORT_DIR)/signoff_log.txt
+	@grep -E '^(== |FAILED )' $(REPORT_DIR)/signoff_log.txt > $(REPORT_DIR)/signoff_summary.txt
+	@! grep '^FAILED' $(REPORT_DIR)/signoff_summary.txt
 
 # Continuous integration
 ci-function:

@@ -572,9 +572,11 @@ Routing
 -------
 
 ``flow/grt.tcl`` routes globally on Metal2 to TopMetal1, with clock nets on
-Metal3 to Metal5. Metal2 loses 65% of its capacity to the router's estimate
-and Metal3 50%, because they carry most of the pin access, and the layers above
-15%. Setup and hold are repaired again on the global routes, and antennas with
+Metal3 to Metal5. Metal2 loses 50% of its capacity to the router's estimate
+and Metal3 30%, because they carry most of the pin access, and the layers above
+10%. With 65%, 50% and 15%, 230 gcells still overflowed after 100 rounds, on
+Metal5 and Metal3 at the east edge of the servo region and across the SRAM
+strips, where Metal5 is the only layer that runs east to west over a macro. Setup and hold are repaired again on the global routes, and antennas with
 a 30% ratio margin. ``flow/route.tcl`` fills the rows with plain filler cells
 (decap cells break Metal1 spacing beside some cells) and routes in detail with
 a fixed seed, then repairs any antenna left and routes again, at most three

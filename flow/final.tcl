@@ -1,5 +1,5 @@
 # Final database
-read_db $::env(BUILD)/7_route.odb
+read_db $::env(BUILD)/$::env(FINAL_INPUT).odb
 source flow/common.tcl
 
 check_placement -verbose

@@ -102,7 +102,11 @@ with tempfile.TemporaryFile(mode="w+") as capture:
     capture.seek(0)
     reader_log = capture.read()
 print(reader_log, end="")
+# The DEF's placement regions (the servo's) have no layer and are left out on purpose.
+HARMLESS = ("No mapping for purpose 'REGION'",)
 for line in reader_log.splitlines():
+    if any(text in line for text in HARMLESS):
+        continue
     if "warning" in line.lower() or "error" in line.lower():
         errors.append(f"DEF read: {line.strip()}")
 

@@ -7,8 +7,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/maze.log \
-  -bottom_routing_layer $::env(ROUTE_MIN_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -save_guide_updates -verbose 1
 
 # Antennas the router left
@@ -19,8 +19,7 @@ while { [check_antennas] && $rounds < 3 } {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(ROUTE_MIN_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1
   incr rounds
 }
 check_antennas -report_file $reports/route_antennas.txt

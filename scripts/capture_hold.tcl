@@ -5,7 +5,15 @@ source flow/common.tcl
 read_sdc constraints/scan_capture.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extracted parasitics where the layout has them, else estimates
+if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(CLOCK_SPEF)]
+  }
+} else {
+  source flow/clock_rc.tcl
+}
 
 set failures 0
 foreach corner {slow fast} {

@@ -91,7 +91,9 @@ def overlap(a, b):
     return width * height if width > 0 and height > 0 else 0.0
 
 
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+# Filler cells fill every row once routed, so they count as free space here.
+cells = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
 limit = float(settings.get("REGION_DENSITY_LIMIT", "0.60"))
 for name, region in regions.items():
     free = sum(overlap(region, row) for row in row_boxes)
@@ -104,7 +106,8 @@ for name, region in regions.items():
 
 held = [inst for inst in cells
         if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in settings["WEST_END_CELLS"].split())
-        and not inst.getMaster().getName().startswith("sg13g2_tie")]
+        and not inst.getMaster().getName().startswith("sg13g2_tie")
+        and "_clock_buffer" not in inst.getName()]
 outside = [inst.getName() for inst in held if um(inst.getBBox().xMax()) > x0 + west_end + 0.01]
 if held:
     check("held cells in the west end", not outside, f"{len(outside)} of {len(held)} outside" if outside

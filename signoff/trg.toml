@@ -36,6 +36,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain enters and leaves the APB domain"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register and histogram word is 32 bits wide and word aligned, so the two low byte-address bits select nothing"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,87 @@
+# Timing ECO on the routed database
+read_db $::env(BUILD)/7_route.odb
+source flow/common.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extracted parasitics, scaled for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -gndc_factor 1.12 -cc_factor 1.12
+write_spef $build/eco_slow.spef
+adjust_rc -gndc_factor 0.88 -cc_factor 0.88
+write_spef $build/eco_fast.spef
+read_spef -corner slow $build/eco_slow.spef
+read_spef -corner fast $build/eco_fast.spef
+
+puts "before the ECO"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Cells as routed
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+set tree_cells [get_cells {clock_* *_clock_buffer *_free_* *_level*}]
+set_dont_touch $tree_cells
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -setup_margin $::env(ECO_SETUP_MARGIN_NS)
+unset_dont_touch $tree_cells
+detailed_placement
+check_placement -verbose
+
+# Nets of new, moved or resized cells lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if { [info exists before($name)] && $before($name) == $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Fillers and routing
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+
+# Antennas on the nets routed again
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  remove_fillers
+  repair_antennas -ratio_margin 10
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $reports/eco_antennas.txt
+global_connect
+write_db $build/7_eco.odb
