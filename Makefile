@@ -215,8 +215,8 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb
 
 eco: $(BUILD)/7_eco.odb
 
-# Final database, from the ECO or, with ECO=0, from the routed database
-export ECO ?= 1
+# Final database, from the routed database or, with ECO=1, from the timing ECO (not yet run)
+export ECO ?= 0
 export FINAL_INPUT := $(if $(filter 0,$(ECO)),7_route,7_eco)
 
 $(BUILD)/8.hash: $(BUILD)/$(FINAL_INPUT:7_route=7).hash flow/final.tcl FORCE
