@@ -117,7 +117,11 @@ has not run yet says so.
      - Budget of 0.8 + 0.75 + 1.0 + 0.15 ns with a ``sg13g2_buf_16`` trunk and
        up to three taps per slice. A trial tree must show the margin before
        the outline is frozen.
-     - trial tree on the first placement, clock report script
+     - ``make clock-report``. On the routed layout of the frozen RTL with
+       extracted parasitics, insertion is 3.468 ns at the slow corner and
+       1.489 ns at the fast one, so the slow corner misses by 0.77 ns. The
+       trunk's centre net was routed on Metal3 instead of double-width Metal5
+       (runs/first_full_pass.rst, signoff/pending).
    * - R12
      - A gate's clock pin arrives about 0.65 ns before its own flip-flops, so
        counting gate pins fails by construction, and stock tree building
@@ -236,11 +240,12 @@ has not run yet says so.
      - serious
      - Hold is checked by a separate STA script in a capture mode, and delay is
        added where it fails.
-     - ``make check-capture-hold`` (constraints/scan_capture.sdc). On the
-       trial tree it fails: 85 endpoints from the bridge's held address and
-       data into the core's bus registers miss hold by up to 0.774 ns at the
-       fast corner (runs/capture_hold.rst). Hold repair in this mode is not
-       done yet.
+     - ``make check-capture-hold`` (constraints/scan_capture.sdc), and hold
+       repair in this mode in ``flow/capture_hold.tcl``. On the trial tree 85
+       endpoints missed by up to 0.774 ns (runs/capture_hold.rst). On the
+       routed layout, with extracted parasitics, 14 endpoints still miss by
+       up to 0.137 ns at the fast corner (runs/first_full_pass.rst,
+       signoff/pending).
    * - S6
      - Histogram reads take arbiter slots, so a pixel with one event every
        8 cycles loses events while reads run.

@@ -119,6 +119,35 @@ From a clean checkout CI therefore needed about 30 minutes, over its aim of
 20. The later netlist (4 positions, about 90,000 placed cells) went from
 synthesis through the clock report in 14 minutes.
 
+On the frozen RTL (04d1f43) the later stages took these times (8 threads, 12
+for detailed routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 4 min 32 s
+   * - Placement and scan stitching, timing-driven
+     - 30 min
+   * - Clock tree
+     - about 4 min
+   * - Repair on the tree and in scan capture
+     - about 6 min
+   * - Global route, repair, antennas
+     - 11 min 36 s
+   * - Fillers, detailed route, three antenna rounds
+     - 106 min
+   * - Final database and GDS
+     - about 5 min
+   * - Views
+     - about 10 min
+
+The timing-driven placement is single-threaded for most of its run, and each
+antenna round reruns the whole detailed router (15 to 20 minutes), so most of
+the two hours to GDS are in those two steps.
+
 All settings stand at the top of the Makefile, grouped by stage. For a trial on
 other inputs, override them on the command line (for example ``make place
 BUILD=build/flow_scratch/trg RTL_FILES=...``).

@@ -18,3 +18,11 @@ place_servo_region_250,placement (detailed placement failed),,,,,,,place_servo_r
 place_servo_region_east,placement,0.074,0.000,-0.268,,,2234216,place_servo_region_east.rst
 cts_servo_region_east,trial clock tree,-0.348,,-2.900,,,,place_servo_region_east.rst
 ci_clean_113dbbc,placement and scan (clean checkout, servo region),0.074,0.000,,,,,place_timing_repair.rst
+cts_two_stage_trunk_6bab584,clock tree (previous placement),-0.167,,,,,,cts_two_stage_trunk.rst
+place_freeze_04d1f43,placement and scan,0.101,0.000,-0.263,,,2230607,rtl_freeze.rst
+cts_two_stage_trunk,clock tree,-0.188,,-2.669,,,,cts_two_stage_trunk.rst
+repair_04d1f43,repair on the tree,0.094,,0.051,,,2282468,first_full_pass.rst
+grt_adjust_065_05_015,global route (overflow),,,,230,,,first_full_pass.rst
+grt_adjust_05_03_01,global route,-0.533,-1.893,-0.048,0,,,first_full_pass.rst
+route_04d1f43,detailed route,,,,0,0,,first_full_pass.rst
+signoff_full_04d1f43,sign-off (extracted),-0.851,,-0.052,0,,,first_full_pass.rst

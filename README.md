@@ -15,29 +15,36 @@ and one clock tree behind a glitch-free clock multiplexer.
 
 ![Placement of trg](runs/place.png)
 
-The block is **not signed off**. It has been taken through synthesis,
-floorplan, power grid, placement and a trial clock tree. Routing, GDS and the
-full sign-off run have not been done yet.
+The block is **not signed off**. The frozen RTL has been taken through the
+whole flow to GDS, and the full `signoff run` and every own check have been run
+on that layout. The misses stand below and in signoff/pending. RTL freeze is
+declared at commit 04d1f43 (runs/rtl_freeze.rst): from there on an RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
+Figures from the final layout come from the first full pass
+(runs/first_full_pass.rst), flow commit b0c866b on the RTL of 04d1f43.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, 87a52c1 |
-| Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, 87a52c1 |
-| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 99.2 % and 98.5 %, 29 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, 87a52c1 |
-| Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,974 logic cells, 10,482 flip-flops | runs/synth_first.rst, 87a52c1 |
-| Outline | 4:1, 48 % starting utilization | 4188 x 1047 um core, 47.8 % at floorplan | runs/place_first.rst, 87a52c1 |
-| Setup at placement, slow corner, ideal clocks | no worse than -0.375 ns | +0.074 ns in `func_fast`, +2.462 ns in `func_slow`, TNS 0 | `make place-timing` from a clean checkout, runs/place_timing_repair.rst, 113dbbc |
-| clk_core insertion, both functional modes | under 2.7 ns | 3.31 ns slow corner (not met), 1.59 ns fast corner, trial tree before routing | runs/place_servo_region_east.rst |
-| clk_core skew, both functional modes | under 0.6 ns | 1.006 ns slow corner (not met), 0.539 ns fast corner, trial tree before routing | runs/place_servo_region_east.rst |
-| Static IR drop | at most 3 % per rail | not yet measured | |
-| Setup and hold, every mode, slow and fast | met | not yet measured after routing | |
-| DRC and LVS | clean | not yet run | |
-| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | shortest phase 3.750 ns, nothing lost or skipped outside a window (RTL, zero delay) | `make check-switch`, runs/clock_switch.rst, e57ec8e |
-| Four-state reset, no control output unknown | pass on RTL and netlists | RTL passes, synthesized netlist fails | `make check-reset-x`, runs/reset_xcheck.rst |
-| Scan shift through every chain | pass | 8 chains of 1,306 to 1,307 flops pass | `make check-scan`, runs/scan_first.rst |
-| Hold in scan capture, APB to core | met | -0.774 ns at the fast corner on the trial tree | `make check-capture-hold`, runs/capture_hold.rst |
+| Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, 04d1f43 |
+| Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, 04d1f43 |
+| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 99.2 % and 98.5 %, 29 of 30 and 20 of 20 | full `signoff run`, runs/first_full_pass.rst |
+| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | full `signoff run` |
+| Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,588 logic cells, 10,530 flip-flops | runs/rtl_freeze.rst, 04d1f43 |
+| Outline | 4:1, 48 % starting utilization | 4203 x 1051 um core, 47.7 % at floorplan | runs/rtl_freeze.rst |
+| clk_core insertion, both functional modes | under 2.7 ns | 3.468 ns slow corner (not met), 1.489 ns fast corner, routed and extracted | `make clock-report`, runs/first_full_pass.rst |
+| clk_core skew, both functional modes | under 0.6 ns | 0.886 ns slow corner (not met), 0.403 ns fast corner, routed and extracted | `make clock-report`, runs/first_full_pass.rst |
+| Setup, every mode and corner | met | -0.851 ns on 18 servo endpoints, slow corner, func_fast (not met) | full `signoff run` |
+| Hold, every mode and corner | met | -0.052 ns on 45 SRAM inputs, fast corner (not met) | full `signoff run` |
+| Static IR drop | at most 3 % per rail | passes | full `signoff run` |
+| DRC and LVS | clean | not known: still running when this was written; the router's checker finds nothing, and three of six parts of the extra rules found 0 errors | full `signoff run`, runs/first_full_pass.rst |
+| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | shortest phase 3.750 ns, nothing lost or skipped outside a window (RTL) | `make check-switch`, runs/reset_xcheck.rst |
+| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL, the synthesized and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/first_full_pass.rst |
+| Scan shift through every chain | pass on the final netlist | 8 chains of 1,312 to 1,313 flops pass | `make check-scan`, runs/first_full_pass.rst |
+| Hold in scan capture, APB to core | met | -0.137 ns on 14 endpoints, fast corner (not met) | `make check-capture-hold`, runs/first_full_pass.rst |
+| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/first_full_pass.rst |
 
 ## Using the repository
 
@@ -60,10 +67,16 @@ floorplan and scan target check with its failing case.
 | Command | What it does |
 |---|---|
 | `make synth` | Yosys synthesis to `build/trg/1_synth.v` |
-| `make floorplan pdn place` | floorplan, power grid and placement, a database each |
-| `make cts clock-report` | trial clock tree and the insertion and skew report |
+| `make floorplan pdn place scan` | floorplan, power grid, placement and scan chains, a database each |
+| `make cts clock-report` | clock tree and the insertion and skew report |
+| `make repair grt route finish gds` | repair on the tree, global and detailed routing, final database, GDS |
+| `make views` | LEF, netlists, Liberty per mode and corner, SPEF per corner, SDC per mode |
+| `make signoff` | everything to GDS, then `signoff run` and every own check on the final layout |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 
+`make signoff` runs outside CI. It takes about four hours on 12 cores, most of
+it in placement and detailed routing. `ECO=1` takes the final database from
+the timing ECO on the routed one (`flow/eco.tcl`), which has not run yet.
 A stage reruns when the content of its inputs changes. `build/` may be a link
 to a cache folder.
 
@@ -81,8 +94,9 @@ to a cache folder.
 
 ## Open items
 
-Every miss stands in signoff/pending with its figure: the trial tree's
-insertion and skew at the slow corner, the four-state check on the netlist and hold in scan
-capture. Not done yet: hold repair, routing, antenna repair, fill, GDS, the
-hand-off views, the full `signoff run`, IR drop, TopMetal2 spacing on the
-final layout, and RTL freeze.
+Every miss stands in signoff/pending with its figure: pclk and the source
+clocks have no tree (electrical and clocks), setup in the servo and hold on
+SRAM inputs (slack), the merged `core_in_reset` register (crossings), clk_core
+insertion and skew at the slow corner, and hold in scan capture. Not done yet:
+the timing ECO on the routed database, a second pass with those fixes, and a
+sign-off run that passes.
