@@ -45,7 +45,10 @@ module trg_bridge_core (
     .data_out (bridge_reset_taken)
   );
 
-  always_ff @(posedge clk) begin
+  // The flag is the source of a crossing into the APB half, so it keeps a flip-flop of its own:
+  // synthesis would otherwise merge it with a slice's equal copy of the reset, and the crossing
+  // would start at that slice's register.
+  (* keep *) always_ff @(posedge clk) begin
     core_in_reset <= reset;
   end
 
