@@ -70,14 +70,17 @@ export SDC_SLOW ?= constraints/func_slow.sdc
 
 # Clock tree
 export CTS_ROOT_PIN := u_system.u_clock_mux.u_core_bypass.u_cell/X
+export CTS_APB_ROOT_PIN := u_system.u_clock_mux.u_apb_bypass.u_cell/X
+export CTS_SOURCE_CLOCKS := clk_bp clk_loc
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_BUFFER := sg13g2_buf_8
 export CTS_CLUSTER_SIZE := 8
 export CTS_TRUNK_SPACING_UM := 2500
-export CTS_SLICES_PER_BRANCH := 8
+export CTS_SLICES_PER_BRANCH := 2
 export CTS_JOIN_RADIUS_UM := 400
-export CTS_PAD_ROUNDS := 12
+export CTS_PAD_ROUNDS := 16
 export CTS_PAD_MIN_NS := 0.12
+export CTS_TRUNK_WIDTH := 2
 export INSERTION_LIMIT_NS := 2.7
 export SKEW_LIMIT_NS := 0.6
 export FORWARDED_OFFSET_NS := 0.3
@@ -144,7 +147,7 @@ place: $(BUILD)/4_place.odb
 # Trial clock tree
 $(BUILD)/5.hash: $(BUILD)/4_scan.hash flow/cts.tcl flow/clock_rc.tcl flow/common.tcl FORCE
 	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
-	  CTS_JOIN_RADIUS_UM CTS_PAD_ROUNDS CTS_PAD_MIN_NS)
+	  CTS_JOIN_RADIUS_UM CTS_PAD_ROUNDS CTS_PAD_MIN_NS CTS_APB_ROOT_PIN CTS_SOURCE_CLOCKS CTS_TRUNK_WIDTH)
 
 $(BUILD)/5_cts.odb: $(BUILD)/5.hash | $(BUILD)/4_scan.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
@@ -215,7 +218,8 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb
 
 eco: $(BUILD)/7_eco.odb
 
-# Final database, from the routed database or, with ECO=1, from the timing ECO (not yet run)
+# Final database, from the routed database (ECO=0, the default) or, with ECO=1, from the timing ECO,
+# whose detailed route does not converge yet (runs/second_pass.rst)
 export ECO ?= 0
 export FINAL_INPUT := $(if $(filter 0,$(ECO)),7_route,7_eco)
 

@@ -510,48 +510,78 @@ the plan's trunk and taps, and below them a fanout-8 tree for every gate and
 every group of free flops.
 
 The root is the clock multiplexer's test bypass at the west edge. It drives
-one ``sg13g2_buf_16`` in the west end (``clock_trunk_0``), which drives the
-west end's tap and, over about 2.2 mm of trunk in the first row above the
-strips' halo, a buffer at the centre of the slices. The centre drives the eight
-slices' taps directly (``CTS_SLICES_PER_BRANCH`` = 8). Every slice tap is
-therefore two trunk buffers from the root, with the same wire from the centre
-to each tap's side. Each ``buf_16`` stage costs about 0.28 ns at the slow
-corner and 2 mm of double-width Metal5 about 0.1 ns, so the first trials'
-buffer every millimetre and second branch level cost 0.4 ns of insertion delay
-and bought nothing. The trunk nets get a non-default rule of double width and
-spacing on Metal5. The west tap is one stage ahead of the slice taps, because
-the servo's gate drives the largest tree in the block.
+one ``sg13g2_buf_16`` in the west end (``clock_trunk_0``), which drives, over
+about 2 mm of trunk in the first row above the strips' halo, two buffers at the
+centre of the slices (``clock_trunk_centre_0`` and ``_1``), one for each half
+of the strip, and the west end's branch buffer (``clock_branch_west``). Each
+centre buffer drives the branch buffers of its half. A branch buffer
+(``clock_branch_N``) stands in the middle of its ``CTS_SLICES_PER_BRANCH`` (2)
+slices and drives each slice's two clock gates and the slice's tap
+(``clock_tap_N``); the tap drives the roots of the slice's free groups. Every
+slice gate is therefore three trunk buffers from the root, and the branches of
+each half stand at the same distances from their centre buffer. The trunk and
+branch nets get a non-default rule of ``CTS_TRUNK_WIDTH`` (2) times the
+minimum width and double spacing on Metal4 and Metal5, and the global router
+keeps every clock net that drives only buffers on Metal4 and Metal5
+(``set_routing_layers -clock``), so the trunk's long runs, which go east to
+west, are on Metal5. The west end's branch is one stage ahead of the slices'
+branches, because the servo's gate drives the largest tree in the block.
 
-Each tap drives its slice's clock gates, and each gate drives one
-``sg13g2_buf_8`` beside it. The free flops of the slice hang on a
-``sg13g2_buf_8`` beside the tap, in the gate's place, followed by a second one
-at the centre of those flops. A gated flop and a free flop are therefore the
-same number of cells from the tap. Three fanout-8 levels serve at most 512
-sinks, so a slice with more free flops than that gets two groups, split by
-location.
+Each ``sg13g2_buf_16`` stage costs about 0.25 ns at the slow corner. The tree
+of the first full pass (runs/first_full_pass.rst) had one centre buffer that
+drove all eight taps (0.72 pF, 0.50 ns before routing) and a tap buffer above
+each slice's gates, and the router put the centre net on single-width Metal3;
+it measured 3.47 ns of insertion after routing. Its successor
+(runs/cts_spine.rst) has a stage less on every path and the centre's load
+split in two. A wider trunk (three times the minimum) was tried and was slower,
+since the buffers, not the wire's resistance, set the trunk's delay, and the
+wider wire adds capacitance.
 
-Below each gate's buffer and each free group's second buffer we build the
-tree ourselves, bottom up. The sinks are split by recursive bisection (each cut
-across the longer side of the group's box) into groups of at most 8, a
-``sg13g2_buf_8`` is placed at the centre of each group, and the same is done
-with those buffers until at most eight are left for the root. A bank of 411
-sinks thus gets 52 leaves and 7 buffers above them. The SRAM clock pins are
-sinks like any other, so they arrive with the bank's registers. We left the
-tree builder (``clock_tree_synthesis``) for this because its H-trees put five
-or six buffers between a gate's buffer and the flops, about 0.3 ns more than
-three fanout-8 levels at the slow corner, and because it gave the SRAM pins a
-net of their own at the top of each bank's tree, 0.6 ns ahead of the bank's
+A gated flop and a free flop are the same number of cells from the branch:
+gate, gate buffer and two levels, or tap, group root and two levels. Each gate
+drives one ``sg13g2_buf_16`` beside it for each 512 of its loads (the servo's
+gate drives two), and the free flops of a slice are split by location into
+groups of at most 512, each with a ``sg13g2_buf_16`` root at its centre. Three
+fanout-8 levels serve 512 sinks.
+
+Below each gate's buffer and each free group's root we build the tree
+ourselves, bottom up. The sinks are split by recursive bisection (each cut
+across the longer side of the group's box) into groups of at most 8, a buffer
+is placed at the centre of each group, and the same is done with those
+buffers until at most eight are left for the root. The last level, which
+drives the flops, is ``sg13g2_buf_8``; the levels above it, whose nets carry
+eight buffer inputs and a few hundred microns of wire, are ``sg13g2_buf_16``
+(a ``buf_8`` took about 0.3 ns there). A bank of 411 sinks thus gets 52 leaves
+and 7 buffers above them. The SRAM clock pins are sinks like any other, so
+they arrive with the bank's registers. We left the tree builder
+(``clock_tree_synthesis``) for this because its H-trees put five or six
+buffers between a gate's buffer and the flops, about 0.3 ns more than three
+fanout-8 levels at the slow corner, and because it gave the SRAM pins a net of
+their own at the top of each bank's tree, 0.6 ns ahead of the bank's
 registers.
 
-The branches still differ in depth and load. The west end's free flops sit one
-trunk stage early on a small tree, and a rate counter's 113 sinks need one
-level less than a bank's 411. The script therefore times every branch (the
-latest sink below each gate's buffer and each free group's root) and puts an
-``sg13g2_buf_8`` (``clock_pad_N``) in front of each branch that is more than
+The branches still differ in depth and load. The west end's branches sit one
+trunk stage early, and a rate counter's 113 sinks need one level less than a
+bank's 411. The script therefore times every branch (the latest sink below a
+gate's buffers, or below a free group's root) and puts an ``sg13g2_buf_8``
+(``clock_pad_N``) in front of each branch that is more than
 ``CTS_PAD_MIN_NS`` (0.12 ns) ahead of the latest one, at its gate's clock pin
-or its free group's first buffer. It repeats this up to ``CTS_PAD_ROUNDS``
-(12) times. The new buffers go in at their ideal places and
-``detailed_placement`` legalizes them.
+or its free group's root. It repeats this up to ``CTS_PAD_ROUNDS`` (16) times.
+The new buffers go in at their ideal places and ``detailed_placement``
+legalizes them.
+
+The other clocks get trees of their own in the same script. pclk reaches the
+APB half through the multiplexer that puts ``scan_clk`` in its place in test
+mode; its output (``CTS_APB_ROOT_PIN``) drives 171 flip-flops, and gets a
+fanout-8 tree built as above (``clock_apb_level*``). The source clocks
+``clk_bp`` and ``clk_loc`` (``CTS_SOURCE_CLOCKS``) keep only the clk_core
+multiplexer's own inputs on their ports, and reach their ten registers each
+(the source monitors' dividers and the multiplexer's synchronizers) through
+two buffers (``clock_source_*``). The first full pass had no tree on these
+nets: the APB multiplexer drove 170 clock pins at 3.3 ns of slew, and sign-off
+failed its clocks and electrical checks on them. None of these trees is
+balanced against clk_core: they meet it only through synchronizers, and in
+scan through lockup latches and the hold repair in capture.
 
 The buffers of ``fe_clk`` and ``ser_clk`` stand next to their pins. They are
 held off the root net while the tree is built and then join the free tree net
@@ -565,7 +595,7 @@ each corner, one OpenROAD session per corner (with two corners loaded, the
 timer mixes their latencies). Insertion delay is the latest arrival, from the
 block's clock pin, at any register or SRAM clock pin behind clk_core. Skew is
 that latest late arrival less the earliest early arrival, so it includes the
-5% derates, less the derates up to the output of the trunk's centre buffer,
+5% derates, less the derates up to the output of the first trunk buffer,
 which every sink shares (the common path credit in the report's line). Clock
 gates are left out of both, since their gating checks judge them. The limits
 are 2.7 ns and 0.6 ns. The script also prints the arrival at each tap, the
@@ -573,13 +603,12 @@ earliest, median and latest arrival of each branch, and the offset of each
 forwarded clock from the mean register arrival, which must stay within 0.3 ns.
 
 Before routing, ``flow/clock_rc.tcl`` sets the clock wire estimate. Clock nets
-are routed on Metal3 to Metal5, so they get the kit's Metal4 figures
-(0.63 ohm/um) rather than its generic clock wire (2.49 ohm/um). Each trunk net
-gets its own pi model and Elmore delays from Metal5's resistance and
-capacitance in the technology LEF at double width (0.342 ohm/um,
-0.171 fF/um). The trunk buffers stand in one row, so a trunk net's wire is the
-span of its pins, and each load sees the resistance of its own run from the
-driver. The tree stage, the repair stages and the report all use this
+get the kit's Metal4 figures (0.63 ohm/um) rather than its generic clock wire
+(2.49 ohm/um). Each trunk and branch net gets its own pi model and Elmore
+delays from Metal5's resistance and capacitance in the technology LEF at the
+trunk's width (0.342 ohm/um, 0.171 fF/um at double width). A net's wire is the
+span of its pins in x and y, and each load sees the resistance of its own run
+from the driver. The tree stage, the repair stages and the report all use this
 estimate. On a routed database the report reads the extracted parasitics of
 its corner instead (``CLOCK_SPEF``).
 
@@ -600,17 +629,42 @@ a session of its own with ``constraints/scan_capture.sdc``.
 Routing
 -------
 
-``flow/grt.tcl`` routes globally on Metal2 to TopMetal1, with clock nets on
-Metal3 to Metal5. Metal2 loses 50% of its capacity to the router's estimate
+``flow/grt.tcl`` routes globally on Metal2 to TopMetal1, with the clock nets
+that drive only buffers on Metal4 and Metal5 (the first full pass allowed
+Metal3 too, and the trunk's centre net went there at single width). Metal2 loses 50% of its capacity to the router's estimate
 and Metal3 30%, because they carry most of the pin access, and the layers above
 10%. With 65%, 50% and 15%, 230 gcells still overflowed after 100 rounds, on
 Metal5 and Metal3 at the east edge of the servo region and across the SRAM
-strips, where Metal5 is the only layer that runs east to west over a macro. Setup and hold are repaired again on the global routes, and antennas with
+strips, where Metal5 is the only layer that runs east to west over a macro. Setup and
+hold are repaired again on the global routes, and antennas with
 a 30% ratio margin. ``flow/route.tcl`` fills the rows with plain filler cells
 (decap cells break Metal1 spacing beside some cells) and routes in detail with
 a fixed seed, then repairs any antenna left and routes again, at most three
 times. ``flow/final.tcl`` checks placement, antennas and the grid and writes
 ``8_final.odb``.
+
+Timing ECO
+----------
+
+``flow/eco.tcl`` (``make eco``) repairs the routed database on its own
+extracted wires, and with ``ECO=1`` the final database is taken from it. The
+default is ``ECO=0``: on the second pass the repair met setup and hold, but
+the detailed route of the repaired database did not converge
+(runs/second_pass.rst), so the final database is the routed one. It extracts
+with OpenRCX and the platform's rules, scales the capacitances by +12% and
+-12% for the slow and fast corners as the hand-off SPEF does, and reads the
+two as those corners' parasitics. With the tree's cells ``dont_touch`` it
+repairs slew, capacitance and fanout first, then setup with a 0.02 ns margin,
+then hold with a 0.02 ns margin. Every cell that the repair did not add or
+resize is locked while ``detailed_placement`` legalizes the new and resized
+ones, so the rest keep their places and wires. Nets that touch a new, moved or
+resized cell, and nets whose pins changed (where a buffer was added or
+removed), lose their wires, as do the nets on SRAM pins and ports, whose old
+wires a new router session cannot read (DRT-1010). The incremental global
+route and ``detailed_route`` were meant to route only those, after the
+fillers have been put back; on the second pass the router found 886,071
+violations in its first pass instead, mostly shorts with old wires. Antennas are repaired and routed again up to three times, as in
+the routing stage.
 
 GDS
 ---

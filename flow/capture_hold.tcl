@@ -8,11 +8,11 @@ source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc constraints/scan_capture.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_propagated_clock [all_clocks]
 source flow/clock_rc.tcl
 
-set tree_cells [get_cells {clock_* *_clock_buffer *_free_* *_level*}]
+set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
 set_dont_touch $tree_cells
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(SETUP_MARGIN_NS)

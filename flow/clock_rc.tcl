@@ -7,19 +7,22 @@ estimate_parasitics -placement
 
 # Trunk wires
 #
-# The trunk nets are double-width Metal5, which has several times less resistance than the kit's
+# The trunk nets are wide Metal5, which has several times less resistance than the kit's
 # generic clock wire (2.49 ohm/um). Each trunk net therefore gets its own pi model and Elmore
-# delays, with Metal5's resistance and capacitance from the technology LEF at double width.
-# Double spacing is not credited. All trunk buffers stand in one row, so the wire of a net is the
-# span of its pins, and each load sees the resistance of its own run from the driver.
+# delays, with Metal5's resistance and capacitance from the technology LEF at the trunk's width
+# (CTS_TRUNK_WIDTH times the minimum).
+# Double spacing is not credited. The wire of a net is taken as the span of its pins in x and y
+# (the trunk buffers stand in one row, and only a branch's gates stand off it), and each load sees
+# the resistance of its own run from the driver.
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
-set trunk_kohm_per_um [expr {[$metal5 getResistance] / (2.0 * [$metal5 getWidth] / $scale) / 1000.0}]
-set trunk_pf_per_um [expr {(2.0 * [$metal5 getWidth] / $scale * [$metal5 getCapacitance] + 2.0 * [$metal5 getEdgeCapacitance])}]
+set trunk_width [expr {$::env(CTS_TRUNK_WIDTH) * [$metal5 getWidth] / $scale}]
+set trunk_kohm_per_um [expr {[$metal5 getResistance] / $trunk_width / 1000.0}]
+set trunk_pf_per_um [expr {$trunk_width * [$metal5 getCapacitance] + 2.0 * [$metal5 getEdgeCapacitance]}]
 
 proc pin_location { pin } {
-  set iterm [$::block findITerm [get_full_name $pin]]
+  set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   list [expr {$x / $::scale}] [expr {$y / $::scale}]
 }

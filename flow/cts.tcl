@@ -3,7 +3,7 @@ read_db $::env(BUILD)/4_scan.odb
 source flow/common.tcl
 read_sdc $::env(SDC_FAST)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -79,12 +79,18 @@ foreach port $::env(FORWARDED_CLOCKS) {
 
 # Trunk
 #
-# A binary trunk from the centre makes every tap the same number of buffers and the same length
-# of wire from the root, so the taps are delay matched by construction. The run from the west
-# edge to the centre gets a buffer every CTS_TRUNK_SPACING_UM. A branch that serves at most
-# CTS_SLICES_PER_BRANCH slices drives their taps directly. Each buf_16 stage costs about 0.28 ns
-# at the slow corner against some 0.1 ns for 2 mm of double-width Metal5, so the trunk has as
-# few stages as the fanout limit allows.
+# The clock runs from the multiplexer at the west edge along one row above the strips: a buffer in
+# the west end (clock_trunk_0, and one every CTS_TRUNK_SPACING_UM short of the centre), then at the
+# centre one buffer for each half of the strip, each driving the branch buffers of its half. A
+# branch buffer stands in the middle of its CTS_SLICES_PER_BRANCH slices and drives each slice's
+# clock gates and its tap, and the tap drives the roots of the slice's free groups. Gated and free
+# flops so have the same number of buffers above them: gate, gate buffer and two levels, or tap,
+# group root and two levels. The taps and branches of one level stand at the same distance from
+# the centre buffers in pairs, so the halves are delay matched by construction.
+#
+# Each buf_16 stage costs about 0.25 ns at the slow corner. The first routed layout had a tap
+# buffer above the gates and one centre buffer that drove all eight taps (0.72 pF, 0.50 ns); this
+# tree has a stage less and the centre's load split in two.
 set trunk_cell $::env(CTS_ROOT_BUFFER)
 set centre_x [expr {([slice_centre 0] + [slice_centre [expr {$slices - 1}]]) / 2.0}]
 set net $root_net
@@ -98,33 +104,30 @@ while { $x < $centre_x - 200 } {
   set x [expr {$x + $::env(CTS_TRUNK_SPACING_UM)}]
   incr index
 }
-set level [list [list [add_buffer clock_trunk_centre $trunk_cell $centre_x $net] 0 $slices]]
 
-# The west end's tap hangs on the first trunk buffer, one stage ahead of the slices' taps, because
-# the servo's one gate drives the largest tree in the block.
-set tap_of(0) [add_buffer clock_tap_west $trunk_cell [expr {$core_x0 + $west_end / 2.0}] $west_net]
-set depth 0
-while { [llength $level] > 0 } {
-  set next {}
-  foreach node $level {
-    lassign $node net first count
-    if { $count <= $::env(CTS_SLICES_PER_BRANCH) } {
-      for { set slice $first } { $slice < $first + $count } { incr slice } {
-        set tap_of([expr {$slice + 1}]) [add_buffer clock_tap_$slice $trunk_cell [slice_centre $slice] $net]
-      }
-      continue
-    }
-    set half [expr {$count / 2}]
-    foreach part_first [list $first [expr {$first + $half}]] {
-      set x [expr {([slice_centre $part_first] + [slice_centre [expr {$part_first + $half - 1}]]) / 2.0}]
-      lappend next [list [add_buffer "clock_branch_${depth}_$part_first" $trunk_cell $x $net] $part_first $half]
-    }
+set per_branch $::env(CTS_SLICES_PER_BRANCH)
+set branches [expr {int(ceil($slices / double($per_branch)))}]
+set halves [expr {$branches > 1 ? 2 : 1}]
+for { set half 0 } { $half < $halves } { incr half } {
+  set centre_net($half) [add_buffer "clock_trunk_centre_$half" $trunk_cell $centre_x $net]
+}
+for { set branch 0 } { $branch < $branches } { incr branch } {
+  set first [expr {$branch * $per_branch}]
+  set last [expr {min($slices, $first + $per_branch) - 1}]
+  set x [expr {([slice_centre $first] + [slice_centre $last]) / 2.0}]
+  set half [expr {$x < $centre_x ? 0 : $halves - 1}]
+  set branch_net [add_buffer "clock_branch_$branch" $trunk_cell $x $centre_net($half)]
+  for { set slice $first } { $slice <= $last } { incr slice } {
+    set spine_of([expr {$slice + 1}]) $branch_net
+    set tap_of([expr {$slice + 1}]) [add_buffer clock_tap_$slice $trunk_cell [slice_centre $slice] $branch_net]
   }
-  set level $next
-  incr depth
 }
 
-# Taps, one buffer a slice and one for the west end
+# The west end's branch hangs on the first trunk buffer, one stage ahead of the slices' branches,
+# because the servo's gate drives the largest tree in the block; its branches are padded.
+set spine_of(0) [add_buffer clock_branch_west $trunk_cell [expr {$core_x0 + $west_end / 2.0}] $west_net]
+set tap_of(0) [add_buffer clock_tap_west $trunk_cell [expr {$core_x0 + $west_end / 2.0}] $spine_of(0)]
+
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if { [string match "clock_trunk_*" [$inst getName]] || [string match "clock_branch_*" [$inst getName]] } {
@@ -132,18 +135,21 @@ foreach inst [$block getInsts] {
   }
 }
 set tap_nets {}
+set spine_nets {}
 for { set slot 0 } { $slot <= $slices } { incr slot } {
   lappend tap_nets $tap_of($slot)
+  lappend spine_nets $spine_of($slot)
 }
 
 # Gates and free flops
 #
-# A gate drives one buffer beside it. The free flops of a slice get one buffer beside the tap in
-# the gate's place and a second one at their centre, so gated and free flops sit at the same
-# depth. A group of free flops takes at most the 512 sinks of three fanout-8 levels, and a slice
-# with more gets a second group.
+# A gate hangs on its slice's branch and drives buffers beside it. The free flops of a slice are
+# split into groups of at most the 512 sinks of three fanout-8 levels, and each group's root
+# stands at its centre under the slice's tap.
 set fanout $::env(CTS_CLUSTER_SIZE)
 set roots {}
+set gate_loads {}
+set gate_roots {}
 for { set slot 0 } { $slot <= $slices } { incr slot } {
   set free_of($slot) {}
 }
@@ -159,37 +165,6 @@ proc centroid { iterms } {
   set count [expr {[llength $iterms] * $::scale}]
   list [expr {$x / $count}] [expr {$y / $count}]
 }
-
-proc slot_of { x } {
-  if { $x < $::core_x0 + $::west_end } {
-    return 0
-  }
-  expr {min($::slices, 1 + int(($x - $::core_x0 - $::west_end) / $::slice_width))}
-}
-
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set x [expr {$x / $scale}]
-  $iterm disconnect
-  if { ![string match "*lgcp*" [[$inst getMaster] getName]] } {
-    lappend free_of([slot_of $x]) $iterm
-    continue
-  }
-  $iterm connect [lindex $tap_nets [slot_of $x]]
-  set gated [[$inst findITerm GCLK] getNet]
-  set loads [$gated getITerms]
-  set buffer_name "[$inst getName]_clock_buffer"
-  set buffer_net [add_buffer $buffer_name $::env(CTS_BUFFER) $x $gated [expr {$y / $scale}]]
-  foreach load $loads {
-    if { [$load getInst] != $inst } {
-      $load disconnect
-      $load connect $buffer_net
-    }
-  }
-  lappend roots $buffer_name $buffer_net
-}
-set gates [expr {[llength $roots] / 2}]
 
 # Recursive bisection of pins into a given number of groups of nearly equal size, each cut
 # across the longer side of the group's box
@@ -212,17 +187,63 @@ proc split_groups { iterms count } {
     [split_groups [lrange $sorted $cut end] [expr {$count - $left}]]
 }
 
+proc slot_of { x } {
+  if { $x < $::core_x0 + $::west_end } {
+    return 0
+  }
+  expr {min($::slices, 1 + int(($x - $::core_x0 - $::west_end) / $::slice_width))}
+}
+
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / $scale}]
+  $iterm disconnect
+  if { ![string match "*lgcp*" [[$inst getMaster] getName]] } {
+    lappend free_of([slot_of $x]) $iterm
+    continue
+  }
+  $iterm connect [lindex $spine_nets [slot_of $x]]
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$gated getITerms] {
+    if { [$load getInst] != $inst } {
+      lappend loads $load
+    }
+  }
+  lappend gate_loads $inst $loads
+}
+
+# A gate drives one buffer beside it for each 512 of its loads, so that below the gate there are
+# never more than three fanout-8 levels, as below a free group's root.
+set gates [expr {[llength $gate_loads] / 2}]
+foreach { inst loads } $gate_loads {
+  lassign [$inst getLocation] x y
+  set gated [[$inst findITerm GCLK] getNet]
+  set count [expr {max(1, int(ceil([llength $loads] / double($fanout ** 3))))}]
+  set index 0
+  foreach group [split_groups $loads $count] {
+    set buffer_name "[$inst getName]_clock_buffer[expr {$index == 0 ? "" : "_$index"}]"
+    set buffer_net [add_buffer $buffer_name $::env(CTS_ROOT_BUFFER) [expr {$x / $scale}] $gated [expr {$y / $scale}]]
+    foreach load $group {
+      $load disconnect
+      $load connect $buffer_net
+    }
+    lappend roots $buffer_name $buffer_net
+    dict lappend gate_roots [$inst getName] $buffer_name
+    incr index
+  }
+}
+
 for { set slot 0 } { $slot <= $slices } { incr slot } {
   set tap [lindex $tap_nets $slot]
   set tap_name [string map {_clock ""} [$tap getName]]
-  set tap_x [expr {[lindex [[[$tap getFirstOutput] getInst] getLocation] 0] / double($scale)}]
   set groups [expr {int(ceil([llength $free_of($slot)] / double($fanout ** 3)))}]
   set index 0
   foreach group [split_groups $free_of($slot) $groups] {
-    set free_net [add_buffer "${tap_name}_free_$index" $::env(CTS_BUFFER) $tap_x $tap]
     lassign [centroid $group] x y
     set root_name "${tap_name}_free_${index}_root"
-    set root_net [add_buffer $root_name $::env(CTS_BUFFER) $x $free_net $y]
+    set root_net [add_buffer $root_name $::env(CTS_ROOT_BUFFER) $x $tap $y]
     foreach iterm $group {
       $iterm connect $root_net
     }
@@ -230,10 +251,16 @@ for { set slot 0 } { $slot <= $slices } { incr slot } {
     incr index
   }
 }
-puts "trunk [llength $trunk_nets] nets, [llength $tap_nets] taps, $gates gates"
+puts "trunk [llength $trunk_nets] nets, [llength $tap_nets] taps, $gates gates, [dict size $gate_roots] gate trees"
 
-# Double width and spacing for the trunk
-create_ndr -name clock_trunk -spacing {Metal5 *2} -width {Metal5 *2}
+# Wide wires at double spacing for the trunk
+#
+# The trunk runs east to west, and the clock nets that drive only buffers are routed on Metal4 and
+# Metal5 (set_routing_layers -clock), so its long runs are on Metal5. Metal3, the other layer that
+# runs east to west, has more than twice Metal5's resistance a micron; the first routed layout put
+# the centre net there at single width and lost 0.3 ns on it.
+set width "*$::env(CTS_TRUNK_WIDTH)"
+create_ndr -name clock_trunk -spacing {Metal4 *2 Metal5 *2} -width [list Metal4 $width Metal5 $width]
 foreach trunk_net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
@@ -243,7 +270,9 @@ foreach trunk_net $trunk_nets {
 # Each tree is built bottom up at fanout 8, with a buffer at the centre of each group, until at
 # most eight loads are left for the root. We do not use the tree builder here, because its
 # H-trees put five or six buffers between a gate's buffer and the flops where three fanout-8
-# levels are enough, and each level costs about 0.2 ns at the slow corner.
+# levels are enough, and each level costs about 0.2 ns at the slow corner. The roots and the
+# buffers that drive buffers are CTS_ROOT_BUFFER: their nets carry eight buffer inputs and a few
+# hundred microns of wire, and a buf_8 took about 0.3 ns there against 0.2 for the last level.
 set tree_buffers 0
 foreach { root_name root_net } $roots {
   set loads {}
@@ -258,7 +287,8 @@ foreach { root_name root_net } $roots {
     set index 0
     foreach group [split_groups $loads [expr {int(ceil([llength $loads] / double($fanout)))}]] {
       lassign [centroid $group] x y
-      set net [add_buffer "${root_name}_level${level}_$index" $::env(CTS_BUFFER) $x $root_net $y]
+      set cell [expr {$level == 0 ? $::env(CTS_BUFFER) : $::env(CTS_ROOT_BUFFER)}]
+      set net [add_buffer "${root_name}_level${level}_$index" $cell $x $root_net $y]
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $net
@@ -273,31 +303,103 @@ foreach { root_name root_net } $roots {
 }
 puts "trees: [expr {[llength $roots] / 2}] roots, $tree_buffers buffers"
 
+# Trees of the other clocks
+#
+# pclk reaches the APB half through the multiplexer that puts scan_clk in its place in test mode.
+# The multiplexer's output gets a fanout-8 tree built as above. The source clocks keep only the
+# clk_core multiplexer's own inputs on their ports and reach their registers (the dividers of the
+# source monitors and the multiplexer's synchronizers) through buffers at fanout 8. None of these
+# trees is balanced against clk_core: they meet it only through synchronizers, and in scan through
+# lockup latches and the hold repair in capture.
+proc build_tree { root_name root_net } {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set level 0
+  set buffers 0
+  while { [llength $loads] > $::fanout } {
+    set next {}
+    set index 0
+    foreach group [split_groups $loads [expr {int(ceil([llength $loads] / double($::fanout)))}]] {
+      lassign [centroid $group] x y
+      set net [add_buffer "${root_name}_level${level}_$index" $::env(CTS_BUFFER) $x $root_net $y]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend next [[[$net getFirstOutput] getInst] findITerm A]
+      incr index
+      incr buffers
+    }
+    set loads $next
+    incr level
+  }
+  return $buffers
+}
+
+set apb_pin [$block findITerm $::env(CTS_APB_ROOT_PIN)]
+set apb_net [$apb_pin getNet]
+$apb_net setSigType CLOCK
+set apb_loads [expr {[llength [$apb_net getITerms]] - 1}]
+puts "pclk tree under $::env(CTS_APB_ROOT_PIN): $apb_loads loads, [build_tree clock_apb $apb_net] buffers"
+
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+foreach port $::env(CTS_SOURCE_CLOCKS) {
+  set net [[$block findBTerm $port] getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { [dict exists $register_clock_pins [$iterm getName]] } {
+      lappend registers $iterm
+    }
+  }
+  set others [expr {[llength [$net getITerms]] - [llength $registers]}]
+  set index 0
+  foreach group [split_groups $registers [expr {int(ceil([llength $registers] / double($fanout)))}]] {
+    lassign [centroid $group] x y
+    set buffer_net [add_buffer "clock_source_${port}_$index" $::env(CTS_BUFFER) $x $net $y]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    incr index
+  }
+  puts "$port: [llength $registers] registers behind $index buffers, $others other loads left on the port"
+}
+
 # Padding of early branches
 #
-# The west end's tap is one stage ahead of the slices' taps, and the smaller gated trees are
+# The west end's branch is one stage ahead of the slices' branches, and the smaller trees are
 # shallower, so some branches arrive early. Each branch whose latest sink is more than
 # CTS_PAD_MIN_NS ahead of the latest branch gets a buffer in front of its entry (the gate's
-# clock pin, or the free branch's first buffer), and the branches are timed again, until none is
+# clock pin, or the free group's root), and the branches are timed again, until none is
 # early or CTS_PAD_ROUNDS have passed.
 set_propagated_clock [all_clocks]
 source flow/clock_rc.tcl
 
+# A branch is a gate with all its buffers, or a free group. Its entry is the gate's clock pin, or
+# the input of the group's root.
 set entries {}
+dict for { gate_name buffer_names } $gate_roots {
+  lappend entries $buffer_names [[$block findInst $gate_name] findITerm CLK]
+}
 foreach { root_name root_net } $roots {
-  if { [string match "*_clock_buffer" $root_name] } {
-    set gate [$block findInst [string range $root_name 0 end-13]]
-    lappend entries $root_name [$gate findITerm CLK]
-  } else {
-    set first [$block findInst [string map {_root ""} $root_name]]
-    lappend entries $root_name [$first findITerm A]
+  if { ![string match "*_clock_buffer*" $root_name] } {
+    lappend entries [list $root_name] [[$block findInst $root_name] findITerm A]
   }
 }
 
-proc sink_latest { root_name } {
+proc sink_latest { root_names } {
   set latest 0.0
-  set net [get_nets -of_objects [get_pins $root_name/X]]
-  set frontier [list $net]
+  set frontier {}
+  foreach root_name $root_names {
+    lappend frontier [get_nets -of_objects [get_pins $root_name/X]]
+  }
   while { [llength $frontier] > 0 } {
     set next {}
     foreach net $frontier {
@@ -318,13 +420,13 @@ proc sink_latest { root_name } {
 set pads 0
 for { set round 0 } { $round < $::env(CTS_PAD_ROUNDS) } { incr round } {
   set target 0.0
-  foreach { root_name entry } $entries {
-    set latest($root_name) [sink_latest $root_name]
-    set target [expr {max($target, $latest($root_name))}]
+  foreach { root_names entry } $entries {
+    set latest($root_names) [sink_latest $root_names]
+    set target [expr {max($target, $latest($root_names))}]
   }
   set padded 0
-  foreach { root_name entry } $entries {
-    if { $target - $latest($root_name) <= $::env(CTS_PAD_MIN_NS) } {
+  foreach { root_names entry } $entries {
+    if { $target - $latest($root_names) <= $::env(CTS_PAD_MIN_NS) } {
       continue
     }
     set net [$entry getNet]

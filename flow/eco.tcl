@@ -4,7 +4,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -23,24 +23,70 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# Cells as routed
+# Cells and connections as routed
+proc net_pins { net } {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
 
-# Repair
+# Repair: electrical limits on the extracted wires first (an SRAM output drove 71.8 fF against 64
+# on the first routed layout), then setup and hold
 remove_fillers
 global_route -start_incremental
-set tree_cells [get_cells {clock_* *_clock_buffer *_free_* *_level*}]
+set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
 set_dont_touch $tree_cells
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -setup_margin $::env(ECO_SETUP_MARGIN_NS)
 unset_dont_touch $tree_cells
+
+# Only new and resized cells move: every other cell is locked while they are legalized.
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists before($name)] && [lindex $before($name) 1] == [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend was_placed $inst
+    incr locked
+  }
+}
+puts "eco: $locked cells locked while new and resized cells are legalized"
 detailed_placement
+foreach inst $was_placed {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Nets of new, moved or resized cells lose their wires and are routed again.
+# Nets of new, moved or resized cells, and nets whose pins changed (where a buffer was added or
+# removed), lose their wires and are routed again. So do the nets on SRAM pins and on the block's
+# ports: those pins lie off the routing grid, and the router of a new session reaches them from
+# other access points than the routing stage did, so it cannot read their old wires (DRT-1010,
+# "unsupported non-orthogonal wire", on 30 such nets in the first ECO run).
 set touched {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set reroute [expr {![info exists pins_before([$net getName])]
+                     || $pins_before([$net getName]) != [net_pins $net]
+                     || [llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set reroute 1
+    }
+  }
+  if { $reroute } {
+    dict set touched [$net getName] $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]

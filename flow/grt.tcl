@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # router's estimate than the layers above. With 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 230
 # gcells still overflowed after 100 rounds, on Metal5 and Metal3 at the servo region's east edge
 # and across the SRAM strips, where only Metal5 runs east to west.
-set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
@@ -20,7 +20,7 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
 global_route -congestion_iterations 60 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on routed parasitics
-set tree_cells [get_cells {clock_* *_clock_buffer *_free_* *_level*}]
+set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
 set_dont_touch $tree_cells
 estimate_parasitics -global_routing
 puts "after global route"

@@ -4,7 +4,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_propagated_clock [all_clocks]
 source flow/clock_rc.tcl
 
@@ -13,7 +13,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # The tree's own cells keep their sizes.
-set tree_cells [get_cells {clock_* *_clock_buffer *_free_* *_level*}]
+set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
 set_dont_touch $tree_cells
 
 # Electrical, setup, then hold

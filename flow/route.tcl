@@ -7,7 +7,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/maze.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -save_guide_updates -verbose 1
 

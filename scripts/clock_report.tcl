@@ -86,9 +86,9 @@ foreach branch [lsort [array names arrivals]] {
 }
 
 # Skew is the latest late arrival less the earliest early one, so it carries the derates. Every
-# sink hangs below the trunk's centre buffer, so the derates up to its output are common to any
+# sink hangs below the first trunk buffer, so the derates up to its output are common to any
 # two sinks and are taken off, as the timer's path pessimism removal would.
-set centre [get_pins -quiet clock_trunk_centre/X]
+set centre [get_pins -quiet clock_trunk_0/X]
 set common 0.0
 if { [llength $centre] == 1 } {
   set common [expr {[get_property $centre arrival_max_rise] - [get_property $centre arrival_min_rise]}]
