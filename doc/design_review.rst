@@ -117,11 +117,13 @@ has not run yet says so.
      - Budget of 0.8 + 0.75 + 1.0 + 0.15 ns with a ``sg13g2_buf_16`` trunk and
        up to three taps per slice. A trial tree must show the margin before
        the outline is frozen.
-     - ``make clock-report``. On the routed layout of the frozen RTL with
-       extracted parasitics, insertion is 3.468 ns at the slow corner and
-       1.489 ns at the fast one, so the slow corner misses by 0.77 ns. The
-       trunk's centre net was routed on Metal3 instead of double-width Metal5
-       (runs/first_full_pass.rst, signoff/pending).
+     - ``make clock-report``. The first routed layout missed (3.468 ns at
+       the slow corner, runs/first_full_pass.rst). With the tree of
+       runs/cts_spine.rst (split centre, gates on the branches, ``buf_16``
+       above the last level, buffer-only clock nets on Metal4 and Metal5) the
+       second routed layout measures 2.697 ns at the slow corner and
+       1.281 ns at the fast one with extracted parasitics: met, with only
+       3 ps to spare (runs/second_pass.rst).
    * - R12
      - A gate's clock pin arrives about 0.65 ns before its own flip-flops, so
        counting gate pins fails by construction, and stock tree building
@@ -129,7 +131,11 @@ has not run yet says so.
      - serious
      - Gates at one depth under each tap driving one buffer, free branches
        padded to that depth, skew counted over register and SRAM clock pins.
-     - clock report script in func_fast and func_slow
+     - clock report script in func_fast and func_slow. The gates now hang on
+       the branch buffers with the slice taps beside them, so gated and free
+       flops are four cells below the branch; skew on the second routed
+       layout is 0.526 ns at the slow corner and 0.368 ns at the fast one
+       (runs/second_pass.rst).
    * - R13
      - Five to seven positions do not spread evenly over 8 bins, and 4
        positions ending at bins 0, 2, 4 and 6 see a coincidence that completes
@@ -243,9 +249,11 @@ has not run yet says so.
      - ``make check-capture-hold`` (constraints/scan_capture.sdc), and hold
        repair in this mode in ``flow/capture_hold.tcl``. On the trial tree 85
        endpoints missed by up to 0.774 ns (runs/capture_hold.rst). On the
-       routed layout, with extracted parasitics, 14 endpoints still miss by
-       up to 0.137 ns at the fast corner (runs/first_full_pass.rst,
-       signoff/pending).
+       first routed layout 14 endpoints still missed by up to 0.137 ns at the
+       fast corner (runs/first_full_pass.rst). With the pclk tree of the
+       second pass, hold in capture passes on the routed layout with
+       extracted parasitics, worst +0.060 ns at the fast corner
+       (runs/second_pass.rst).
    * - S6
      - Histogram reads take arbiter slots, so a pixel with one event every
        8 cycles loses events while reads run.

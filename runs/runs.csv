@@ -26,3 +26,10 @@ grt_adjust_065_05_015,global route (overflow),,,,230,,,first_full_pass.rst
 grt_adjust_05_03_01,global route,-0.533,-1.893,-0.048,0,,,first_full_pass.rst
 route_04d1f43,detailed route,,,,0,0,,first_full_pass.rst
 signoff_full_04d1f43,sign-off (extracted),-0.851,,-0.052,0,,,first_full_pass.rst
+place_bb91256,placement and scan,0.063,0.000,-0.272,,,2228537,second_pass.rst
+cts_spine,clock tree (estimated wires),,,,,,,cts_spine.rst
+repair_bb91256,repair on the tree,0.050,0.000,0.050,,,2280565,second_pass.rst
+grt_bb91256,global route,-0.442,-0.869,0.050,0,,2287267,second_pass.rst
+route_bb91256,detailed route,,,,0,0,,second_pass.rst
+eco_bb91256,timing ECO (stopped in detailed route),0.060,,0.022,,886071,,second_pass.rst
+signoff_full_bb91256,sign-off (extracted),-0.772,-6.477,-0.083,0,,,second_pass.rst

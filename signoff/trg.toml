@@ -6,6 +6,16 @@ synth = "build/trg/1_synth.v"
 odb = "build/trg/8_final.odb"
 gds = "build/trg/8_final.gds"
 
+# DRC decks
+#
+# The kit's extra rules are left out, as a release run leaves them out for a block of over 10,000
+# cells, and every run prints so. On the first full pass's layout two of their six parts, the
+# well and active rules (NW, PWB, Act, ...) and the latch-up rules LU.c and LU.c1, had not
+# finished after 180 minutes, so the check could not give a verdict; the other four parts found
+# no marker (runs/second_pass.rst). The main deck runs whole.
+[decks]
+extra_rules = false
+
 # Modes, the main one first
 [[mode]]
 name = "func_fast"
