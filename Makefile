@@ -172,8 +172,16 @@ clock-report: $(CLOCK_DB)
 # Timing repair on the tree, then hold in scan capture
 export SETUP_MARGIN_NS := 0.05
 export HOLD_MARGIN_NS := 0.05
+# The hold uncertainty that the constraints set, and what the global-route repair adds at the SRAM
+# clock pins (flow/grt.tcl)
+export HOLD_UNCERTAINTY_NS := 0.05
+export SRAM_HOLD_EXTRA_NS := 0.2
+# Margins (percent) on the slew and capacitance limits in the global-route repair
+export REPAIR_SLEW_MARGIN := 15
+export REPAIR_CAP_MARGIN := 25
 
-$(BUILD)/5_repair.hash: $(BUILD)/5.hash flow/repair.tcl flow/capture_hold.tcl flow/clock_rc.tcl flow/common.tcl $(wildcard constraints/*) FORCE
+$(BUILD)/5_repair.hash: $(BUILD)/5.hash flow/repair.tcl flow/capture_hold.tcl flow/clock_rc.tcl flow/common.tcl \
+  flow/port_buffers.tcl $(wildcard constraints/*) FORCE
 	$(call stamp,SETUP_MARGIN_NS HOLD_MARGIN_NS THREADS)
 
 $(BUILD)/5_capture.odb: $(BUILD)/5_repair.hash | $(BUILD)/5_cts.odb
@@ -185,8 +193,9 @@ repair: $(BUILD)/5_capture.odb
 # Global route
 export ROUTE_MIN_LAYER := Metal2
 
-$(BUILD)/6.hash: $(BUILD)/5_repair.hash flow/grt.tcl flow/common.tcl FORCE
-	$(call stamp,ROUTE_MIN_LAYER MAX_ROUTING_LAYER THREADS)
+$(BUILD)/6.hash: $(BUILD)/5_repair.hash flow/grt.tcl flow/port_buffers.tcl flow/common.tcl FORCE
+	$(call stamp,ROUTE_MIN_LAYER MAX_ROUTING_LAYER THREADS HOLD_UNCERTAINTY_NS SRAM_HOLD_EXTRA_NS REPAIR_SLEW_MARGIN \
+	  REPAIR_CAP_MARGIN)
 
 $(BUILD)/6_grt.odb: $(BUILD)/6.hash | $(BUILD)/5_capture.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/6_grt.log
@@ -210,17 +219,17 @@ route: $(BUILD)/7_route.odb
 export ECO_SETUP_MARGIN_NS := 0.02
 export ECO_HOLD_MARGIN_NS := 0.02
 
-$(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco.tcl flow/common.tcl FORCE
+$(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco_rcx.tcl flow/eco.tcl flow/common.tcl FORCE
 	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS RCX_RULES ROUTE_THREADS)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb
+	$(OPENROAD) flow/eco_rcx.tcl 2>&1 | tee $(BUILD)/7_rcx.log
 	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
 
 eco: $(BUILD)/7_eco.odb
 
-# Final database, from the routed database (ECO=0, the default) or, with ECO=1, from the timing ECO,
-# whose detailed route does not converge yet (runs/second_pass.rst)
-export ECO ?= 0
+# Final database, from the timing ECO (ECO=1, the default) or, with ECO=0, from the routed database
+export ECO ?= 1
 export FINAL_INPUT := $(if $(filter 0,$(ECO)),7_route,7_eco)
 
 $(BUILD)/8.hash: $(BUILD)/$(FINAL_INPUT:7_route=7).hash flow/final.tcl FORCE

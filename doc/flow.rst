@@ -575,11 +575,15 @@ APB half through the multiplexer that puts ``scan_clk`` in its place in test
 mode; its output (``CTS_APB_ROOT_PIN``) drives 171 flip-flops, and gets a
 fanout-8 tree built as above (``clock_apb_level*``). The source clocks
 ``clk_bp`` and ``clk_loc`` (``CTS_SOURCE_CLOCKS``) keep only the clk_core
-multiplexer's own inputs on their ports, and reach their ten registers each
-(the source monitors' dividers and the multiplexer's synchronizers) through
-two buffers (``clock_source_*``). The first full pass had no tree on these
-nets: the APB multiplexer drove 170 clock pins at 3.3 ns of slew, and sign-off
-failed its clocks and electrical checks on them. None of these trees is
+multiplexer's own inputs (its gate and an inverter) on their ports, and reach
+their 14 registers each (the source monitors' dividers, the multiplexer's
+dividers and its synchronizers) through two buffers (``clock_source_*``). The
+first full pass had no tree on these nets: the APB multiplexer drove 170 clock
+pins at 3.3 ns of slew, and sign-off failed its clocks and electrical checks
+on them. The second pass matched register clock pins by name, and the four
+divider registers of each source, whose names hold escaped brackets, stayed
+on the ports; the stage now matches them as database objects and fails if a
+register clock pin is left on a source port. None of these trees is
 balanced against clk_core: they meet it only through synchronizers, and in
 scan through lockup latches and the hold repair in capture.
 
@@ -635,9 +639,31 @@ Metal3 too, and the trunk's centre net went there at single width). Metal2 loses
 and Metal3 30%, because they carry most of the pin access, and the layers above
 10%. With 65%, 50% and 15%, 230 gcells still overflowed after 100 rounds, on
 Metal5 and Metal3 at the east edge of the servo region and across the SRAM
-strips, where Metal5 is the only layer that runs east to west over a macro. Setup and
-hold are repaired again on the global routes, and antennas with
-a 30% ratio margin. ``flow/route.tcl`` fills the rows with plain filler cells
+strips, where Metal5 is the only layer that runs east to west over a macro.
+
+Setup and hold are repaired again on the global routes, in two rounds: one
+before the antenna repair (30% ratio margin) and one after it, for the nets
+that the diodes and the new routes changed. A round repairs slew, capacitance
+and fanout with margins (``REPAIR_SLEW_MARGIN`` 15% and ``REPAIR_CAP_MARGIN``
+25%, since an SRAM output that this estimate put at 60 fF read 75 fF on the
+extracted second layout), then setup, then the electrical limits again (one
+round on the second pass left a 1.75 ns edge on a servo net behind a setup
+miss), then hold. The setup repair removes no buffer (``-skip_buffer_removal``):
+on the second pass it removed five scan port buffers, and sign-off wants a
+buffer at each port. ``flow/port_buffers.tcl`` lists the ports with a
+``sg13g2_buf_*`` on their net before the repairs and prints a warning for each
+that has none after; a port where the hold repair put a delay cell
+(``sg13g2_dlygate4sd3_1``) between the port and its buffer is printed too, so
+the warnings count such ports as well (180 inputs after the repair on the
+tree of the third pass).
+
+With both corners loaded, the flow's fast-corner view of the SRAM clock pins
+is early against sign-off's, which loads one corner: on the second pass the
+reconvergence credit at the fast corner was 0.44 ns here and 0.10 ns at
+sign-off, and SRAM inputs that this stage left at +0.05 ns missed hold by up
+to 0.083 ns at sign-off. The SRAM clock pins therefore get
+``SRAM_HOLD_EXTRA_NS`` (0.2 ns) more hold uncertainty in this stage, on top of
+the constraints' 0.05 ns (``HOLD_UNCERTAINTY_NS``). ``flow/route.tcl`` fills the rows with plain filler cells
 (decap cells break Metal1 spacing beside some cells) and routes in detail with
 a fixed seed, then repairs any antenna left and routes again, at most three
 times. ``flow/final.tcl`` checks placement, antennas and the grid and writes
@@ -646,25 +672,26 @@ times. ``flow/final.tcl`` checks placement, antennas and the grid and writes
 Timing ECO
 ----------
 
-``flow/eco.tcl`` (``make eco``) repairs the routed database on its own
-extracted wires, and with ``ECO=1`` the final database is taken from it. The
-default is ``ECO=0``: on the second pass the repair met setup and hold, but
-the detailed route of the repaired database did not converge
-(runs/second_pass.rst), so the final database is the routed one. It extracts
-with OpenRCX and the platform's rules, scales the capacitances by +12% and
--12% for the slow and fast corners as the hand-off SPEF does, and reads the
-two as those corners' parasitics. With the tree's cells ``dont_touch`` it
-repairs slew, capacitance and fanout first, then setup with a 0.02 ns margin,
-then hold with a 0.02 ns margin. Every cell that the repair did not add or
-resize is locked while ``detailed_placement`` legalizes the new and resized
-ones, so the rest keep their places and wires. Nets that touch a new, moved or
-resized cell, and nets whose pins changed (where a buffer was added or
-removed), lose their wires, as do the nets on SRAM pins and ports, whose old
-wires a new router session cannot read (DRT-1010). The incremental global
-route and ``detailed_route`` were meant to route only those, after the
-fillers have been put back; on the second pass the router found 886,071
-violations in its first pass instead, mostly shorts with old wires. Antennas are repaired and routed again up to three times, as in
-the routing stage.
+``make eco`` repairs the routed database on its own extracted wires, and the
+final database is taken from it (``ECO=1``, the default; ``ECO=0`` takes the
+routed database as it is). ``flow/eco_rcx.tcl`` extracts ``7_route.odb`` with
+OpenRCX and the platform's rules in a session of its own and writes the slow
+and fast corners' SPEF, scaled by +12% and -12% as the hand-off SPEF is.
+``flow/eco.tcl`` then reads the routed database and those two files. The
+extraction has to stay out of the routing session: on the second pass it ran
+in the same session, and the router then read the reordered wires of 30 nets
+as unsupported non-orthogonal wires (DRT-1010) and, with those nets cleared,
+found 886,071 violations in its first pass.
+
+With the tree's cells ``dont_touch`` the ECO repairs slew, capacitance and
+fanout first, then setup with a 0.02 ns margin, then hold with a 0.02 ns
+margin. Every cell that the repair did not add or resize is locked while
+``detailed_placement`` legalizes the new and resized ones, so the rest keep
+their places and wires. Nets that touch a new, moved or resized cell, and nets
+whose pins changed (where a buffer was added or removed), lose their wires.
+The incremental global route and ``detailed_route`` then route only those,
+after the fillers have been put back, and antennas are repaired and routed
+again up to three times, as in the routing stage.
 
 GDS
 ---

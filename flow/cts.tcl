@@ -346,15 +346,21 @@ $apb_net setSigType CLOCK
 set apb_loads [expr {[llength [$apb_net getITerms]] - 1}]
 puts "pclk tree under $::env(CTS_APB_ROOT_PIN): $apb_loads loads, [build_tree clock_apb $apb_net] buffers"
 
+# Register clock pins are matched as database objects: their names differ between the timer and
+# the database where a register name holds escaped brackets, and a match by name left the
+# multiplexer's divider registers on the ports in the second pass.
 set register_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
-  dict set register_clock_pins [get_full_name $pin] 1
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm != "NULL" && $iterm != "" } {
+    dict set register_clock_pins [$iterm getId] 1
+  }
 }
 foreach port $::env(CTS_SOURCE_CLOCKS) {
   set net [[$block findBTerm $port] getNet]
   set registers {}
   foreach iterm [$net getITerms] {
-    if { [dict exists $register_clock_pins [$iterm getName]] } {
+    if { [dict exists $register_clock_pins [$iterm getId]] } {
       lappend registers $iterm
     }
   }
@@ -370,6 +376,13 @@ foreach port $::env(CTS_SOURCE_CLOCKS) {
     incr index
   }
   puts "$port: [llength $registers] registers behind $index buffers, $others other loads left on the port"
+  # No register clock pin may stay on the port.
+  foreach iterm [$net getITerms] {
+    if { [dict exists $register_clock_pins [$iterm getId]] } {
+      puts "ERROR $port still drives the register clock pin [$iterm getName]"
+      exit 1
+    }
+  }
 }
 
 # Padding of early branches

@@ -8,15 +8,9 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -cl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics, scaled for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -gndc_factor 1.12 -cc_factor 1.12
-write_spef $build/eco_slow.spef
-adjust_rc -gndc_factor 0.88 -cc_factor 0.88
-write_spef $build/eco_fast.spef
-read_spef -corner slow $build/eco_slow.spef
-read_spef -corner fast $build/eco_fast.spef
+# Extracted parasitics, scaled for each corner, from a session of their own (flow/eco_rcx.tcl)
+read_spef -corner slow $build/7_route_slow.spef
+read_spef -corner fast $build/7_route_fast.spef
 
 puts "before the ECO"
 report_worst_slack -max -digits 3
@@ -66,24 +60,13 @@ foreach inst $was_placed {
 check_placement -verbose
 
 # Nets of new, moved or resized cells, and nets whose pins changed (where a buffer was added or
-# removed), lose their wires and are routed again. So do the nets on SRAM pins and on the block's
-# ports: those pins lie off the routing grid, and the router of a new session reaches them from
-# other access points than the routing stage did, so it cannot read their old wires (DRT-1010,
-# "unsupported non-orthogonal wire", on 30 such nets in the first ECO run).
+# removed), lose their wires and are routed again.
 set touched {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
   }
-  set reroute [expr {![info exists pins_before([$net getName])]
-                     || $pins_before([$net getName]) != [net_pins $net]
-                     || [llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      set reroute 1
-    }
-  }
-  if { $reroute } {
+  if { ![info exists pins_before([$net getName])] || $pins_before([$net getName]) != [net_pins $net] } {
     dict set touched [$net getName] $net
   }
 }

@@ -20,24 +20,67 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
 global_route -congestion_iterations 60 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on routed parasitics
+#
+# The tree's cells keep their sizes and places, and the setup repair removes no buffer, since on
+# the second layout it removed five scan port buffers (flow/port_buffers.tcl).
 set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
+source flow/port_buffers.tcl
+set buffered [buffered_ports]
 set_dont_touch $tree_cells
+
+# Hold at the SRAM inputs
+#
+# With both corners loaded in one session, the flow's fast-corner view put the SRAM clock pins
+# 0.15 ns earlier (after reconvergence pessimism) than sign-off, which loads one corner, and
+# sign-off read hold misses of up to 0.083 ns on SRAM inputs that this stage had left at +0.05
+# (runs/second_pass.rst). The SRAM clock pins get SRAM_HOLD_EXTRA_NS more hold uncertainty here.
+set sram_clock_pins {}
+foreach cell [get_cells * -filter "ref_name == $::env(SRAM_CELL)"] {
+  foreach pin [get_pins -of_objects $cell] {
+    if { [lsearch -exact {A_CLK B_CLK} [get_property $pin lib_pin_name]] >= 0 } {
+      lappend sram_clock_pins $pin
+    }
+  }
+}
+set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY_NS) + $::env(SRAM_HOLD_EXTRA_NS)}] $sram_clock_pins
+puts "grt: [llength $sram_clock_pins] SRAM clock pins with $::env(SRAM_HOLD_EXTRA_NS) ns more hold uncertainty"
+
 estimate_parasitics -global_routing
 puts "after global route"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(SETUP_MARGIN_NS)
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-unset_dont_touch $tree_cells
+# Electrical limits with margins, since the extracted wires load more than the estimate (an SRAM
+# output at 60 fF here read 75 fF at sign-off); then setup, electrical again, since one round left
+# a 1.75 ns edge on a servo net behind a setup miss on the second layout, and hold.
+#
+# A round ends without a new estimate: with one taken between the end of the incremental route
+# and the antenna repair, the next estimate stopped with EST-0104 (inconsistent parasitics state).
+proc repair_round { name } {
+  estimate_parasitics -global_routing
+  puts "before $name"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  global_route -start_incremental
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -skip_buffer_removal
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(SETUP_MARGIN_NS)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/congestion_$name.rpt
+}
+repair_round repair
 
-# Antennas
+# Antennas, then a second round for the nets that the diodes and new routes changed. Should its
+# first estimate stop (EST-0104), the stage goes on without it and says so.
 repair_antennas -iterations 5 -ratio_margin 30
+if { [catch { repair_round repair_antennas } message] } {
+  puts "WARNING the repair round after the antenna repair did not run: $message"
+}
+repair_antennas -iterations 5 -ratio_margin 30
+unset_dont_touch $tree_cells
 check_placement -verbose
 check_antennas -report_file $reports/grt_antennas.txt
 
@@ -53,3 +96,4 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
   > $reports/grt_setup.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $reports/grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+report_lost_port_buffers $buffered

@@ -15,14 +15,17 @@ report_worst_slack -min -digits 3
 # The tree's own cells keep their sizes.
 set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
 set_dont_touch $tree_cells
+source flow/port_buffers.tcl
+set buffered [buffered_ports]
 
 # Electrical, setup, then hold
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(SETUP_MARGIN_NS)
 detailed_placement
 check_placement -verbose
 unset_dont_touch $tree_cells
+report_lost_port_buffers $buffered
 
 global_connect
 write_db $::env(BUILD)/5_repair.odb
