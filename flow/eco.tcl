@@ -30,16 +30,26 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair: electrical limits on the extracted wires first (an SRAM output drove 71.8 fF against 64
-# on the first routed layout), then setup and hold
+# Repair: setup by sizing and pin swaps only, then hold
+#
+# A net that the repair creates has no extracted wire, so the timer sees it without wire load. On
+# the second layout, repair_design here split a servo net of 600 um into sg13g2_buf_1 groups that it
+# saw unloaded, and after routing they drove 0.3 pF at 2.1 ns of slew (setup -1.903 ns after the
+# ECO, from -0.772 before). So the ECO adds no buffer for slew, capacitance, fanout or setup and
+# clones no gate; the electrical limits are met with margins on the global routes. Hold buffers
+# stand next to their loads, so their nets are short.
 remove_fillers
 global_route -start_incremental
 set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
 set_dont_touch $tree_cells
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -setup_margin $::env(ECO_SETUP_MARGIN_NS)
 unset_dont_touch $tree_cells
+puts "after the repair, before routing (new nets without wires)"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
 
 # Only new and resized cells move: every other cell is locked while they are legalized.
 set locked 0
