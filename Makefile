@@ -229,8 +229,9 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb
 
 eco: $(BUILD)/7_eco.odb
 
-# Final database, from the timing ECO (ECO=1, the default) or, with ECO=0, from the routed database
-export ECO ?= 1
+# Final database, from the routed database (ECO=0, the default) or, with ECO=1, from the timing ECO,
+# whose detailed route opens clock branch nets (runs/third_pass.rst)
+export ECO ?= 0
 export FINAL_INPUT := $(if $(filter 0,$(ECO)),7_route,7_eco)
 
 $(BUILD)/8.hash: $(BUILD)/$(FINAL_INPUT:7_route=7).hash flow/final.tcl FORCE

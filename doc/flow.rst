@@ -672,9 +672,12 @@ times. ``flow/final.tcl`` checks placement, antennas and the grid and writes
 Timing ECO
 ----------
 
-``make eco`` repairs the routed database on its own extracted wires, and the
-final database is taken from it (``ECO=1``, the default; ``ECO=0`` takes the
-routed database as it is). ``flow/eco_rcx.tcl`` extracts ``7_route.odb`` with
+``make eco`` repairs the routed database on its own extracted wires, and with
+``ECO=1`` the final database is taken from it. The default is ``ECO=0``, the
+routed database as it is: on the third pass the ECO met setup and hold and
+routed without a router violation, but its detailed route left three
+buffer-only clock nets open, which only sign-off's extraction showed
+(runs/third_pass.rst). ``flow/eco_rcx.tcl`` extracts ``7_route.odb`` with
 OpenRCX and the platform's rules in a session of its own and writes the slow
 and fast corners' SPEF, scaled by +12% and -12% as the hand-off SPEF is.
 ``flow/eco.tcl`` then reads the routed database and those two files. The
@@ -683,9 +686,14 @@ in the same session, and the router then read the reordered wires of 30 nets
 as unsupported non-orthogonal wires (DRT-1010) and, with those nets cleared,
 found 886,071 violations in its first pass.
 
-With the tree's cells ``dont_touch`` the ECO repairs slew, capacitance and
-fanout first, then setup with a 0.02 ns margin, then hold with a 0.02 ns
-margin. Every cell that the repair did not add or resize is locked while
+With the tree's cells ``dont_touch`` the ECO repairs setup with a 0.02 ns
+margin by sizing and pin swaps only, then hold with a 0.05 ns margin by delay
+cells at the loads. It adds no buffer for slew, capacitance, fanout or setup
+and clones no gate: a net that the repair creates has no extracted wire, and
+on a trial run on the second layout ``repair_design`` here split a 600 um
+servo net into ``sg13g2_buf_1`` groups that the timer saw unloaded, which
+after routing drove 0.3 pF at 2.1 ns of slew (runs/third_pass.rst). The
+electrical limits are met with margins on the global routes instead. Every cell that the repair did not add or resize is locked while
 ``detailed_placement`` legalizes the new and resized ones, so the rest keep
 their places and wires. Nets that touch a new, moved or resized cell, and nets
 whose pins changed (where a buffer was added or removed), lose their wires.

@@ -33,3 +33,10 @@ grt_bb91256,global route,-0.442,-0.869,0.050,0,,2287267,second_pass.rst
 route_bb91256,detailed route,,,,0,0,,second_pass.rst
 eco_bb91256,timing ECO (stopped in detailed route),0.060,,0.022,,886071,,second_pass.rst
 signoff_full_bb91256,sign-off (extracted),-0.772,-6.477,-0.083,0,,,second_pass.rst
+repair_5846751,repair on the tree,0.050,0.000,0.050,,,2280565,third_pass.rst
+grt_5846751,global route (two repair rounds),-0.557,-0.734,0.049,0,,2296508,third_pass.rst
+route_5846751,detailed route,,,,0,0,,third_pass.rst
+eco_trial_1,timing ECO on the second layout (repair_design; extracted after routing),-1.903,-7.470,0.007,,0,,third_pass.rst
+eco_trial_2,timing ECO on the second layout (no buffering; extracted after routing),0.032,0.000,0.014,,0,,third_pass.rst
+eco_5846751,timing ECO (before routing; clock branch nets opened by its route),0.023,0.000,0.052,,0,,third_pass.rst
+signoff_full_5846751,sign-off (extracted),-0.598,,0.028,0,,1527040,third_pass.rst

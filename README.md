@@ -16,8 +16,8 @@ and one clock tree behind a glitch-free clock multiplexer.
 ![Placement of trg](runs/place.png)
 
 The block is **not signed off**. The frozen RTL has been taken through the
-whole flow to GDS twice, and the full `signoff run` and every own check have
-been run on the second layout (runs/second_pass.rst). The misses stand below
+whole flow to GDS three times, and the full `signoff run` and every own check
+have been run on the third layout (runs/third_pass.rst). The misses stand below
 and in signoff/pending. RTL freeze is declared at commit 04d1f43
 (runs/rtl_freeze.rst): from there on an RTL change needs a reason from a
 report, a review finding or a failing test. One such change followed, with its
@@ -25,29 +25,29 @@ reason from the crossings report: the keep on `core_in_reset` (commit bb91256).
 
 ## Targets and results
 
-Figures from the final layout come from the second pass
-(runs/second_pass.rst): RTL of bb91256, flow of commit d28bc57, `ECO=0`.
+Figures from the final layout come from the third pass
+(runs/third_pass.rst): RTL of bb91256, flow of commit 5846751, `ECO=0`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, 04d1f43 |
 | Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, 04d1f43 |
-| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 99.2 % and 98.5 %, 29 of 30 and 20 of 20 | full `signoff run`, runs/second_pass.rst |
+| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 99.2 % and 98.5 %, 29 of 30 and 20 of 20 | full `signoff run`, runs/third_pass.rst |
 | Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | full `signoff run` |
 | Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,588 logic cells, 10,530 flip-flops | runs/rtl_freeze.rst, 04d1f43 |
 | Outline | 4:1, 48 % starting utilization | 4203 x 1051 um core, 47.7 % at floorplan | runs/rtl_freeze.rst |
-| clk_core insertion, both functional modes | under 2.7 ns | 2.697 ns slow corner (met, 3 ps to spare), 1.281 ns fast corner, routed and extracted | `make clock-report`, runs/second_pass.rst |
-| clk_core skew, both functional modes | under 0.6 ns | 0.526 ns slow corner, 0.368 ns fast corner, routed and extracted | `make clock-report`, runs/second_pass.rst |
-| Setup, every mode and corner | met | -0.772 ns on 25 servo endpoints, slow corner, func_fast (not met) | full `signoff run`, runs/second_pass.rst |
-| Hold, every mode and corner | met | -0.083 ns on 67 SRAM inputs, fast corner (not met) | full `signoff run`, runs/second_pass.rst |
-| Static IR drop | at most 3 % per rail | passes | full `signoff run`, runs/second_pass.rst |
-| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | full `signoff run`, runs/second_pass.rst |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, open slack, clocks and electrical (pending rows) | `signoff run --record`, runs/second_pass.rst |
+| clk_core insertion, both functional modes | under 2.7 ns | 2.612 ns slow corner, 1.238 ns fast corner, routed and extracted (met) | `make clock-report`, runs/third_pass.rst |
+| clk_core skew, both functional modes | under 0.6 ns | 0.459 ns slow corner, 0.332 ns fast corner, routed and extracted (met) | `make clock-report`, runs/third_pass.rst |
+| Setup, every mode and corner | met | -0.598 ns on 9 servo endpoints, slow corner, func_fast (not met) | full `signoff run`, runs/third_pass.rst |
+| Hold, every mode and corner | met | +0.028 ns worst over every mode and corner (met) | full `signoff run`, runs/third_pass.rst |
+| Static IR drop | at most 3 % per rail | passes | full `signoff run`, runs/third_pass.rst |
+| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | full `signoff run`, runs/third_pass.rst |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, open slack and electrical (pending rows) | `signoff run --record`, runs/third_pass.rst |
 | Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | shortest phase 3.750 ns, nothing lost or skipped outside a window (RTL) | `make check-switch`, runs/reset_xcheck.rst |
-| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL, the synthesized and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/second_pass.rst |
-| Scan shift through every chain | pass on the final netlist | 8 chains of 1,312 to 1,313 flops pass | `make check-scan`, runs/second_pass.rst |
-| Hold in scan capture, APB to core | met | +0.060 ns worst, fast corner (met) | `make check-capture-hold`, runs/second_pass.rst |
-| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/second_pass.rst |
+| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL, the synthesized and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/third_pass.rst |
+| Scan shift through every chain | pass on the final netlist | 8 chains of 1,312 to 1,313 flops pass | `make check-scan`, runs/third_pass.rst |
+| Hold in scan capture, APB to core | met | +0.058 ns worst, fast corner (met) | `make check-capture-hold`, runs/third_pass.rst |
+| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/third_pass.rst |
 
 ## Using the repository
 
@@ -79,10 +79,11 @@ floorplan and scan target check with its failing case.
 
 `make signoff` runs outside CI. It takes about four hours on 12 cores, most of
 it in placement and detailed routing; it has not yet been run in one go from a
-clean checkout (the second pass ran its stages one by one from the same
-files). `ECO=1` takes the final database from the timing ECO on the routed one
-(`flow/eco.tcl`); its repair works but its detailed route does not converge
-yet (runs/second_pass.rst), so the default is `ECO=0`.
+clean checkout (the third pass ran from the second pass's placed database,
+whose stamps were unchanged, and its stages were started by hand from the same
+files). The final database comes from the timing ECO on the routed one
+(`flow/eco.tcl`, `ECO=1`, the default); `ECO=0` takes the routed database as
+it is.
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false` in
 signoff/trg.toml), as a release run leaves them out over 10,000 cells; every
@@ -106,17 +107,20 @@ to a cache folder.
 
 ## Open items
 
-Every miss stands in signoff/pending with its figure (runs/second_pass.rst):
+Every miss stands in signoff/pending with its figure (runs/third_pass.rst):
 
-- slack: setup -0.772 ns into the servo at the slow corner, hold -0.083 ns on
-  SRAM inputs at the fast corner. The timing ECO on the routed database
-  repairs both on extracted wires, but its detailed route does not converge.
-- electrical: two SRAM outputs over their 64 fF limit and one SRAM input
-  8 ps over its slew limit on routed wires (the same ECO), and five scan ports
-  whose buffers the repair on the global routes removed.
-- clocks: four divider registers of each source clock still on the port, from
-  a name-matching fault in the tree stage (the fix is described, not made).
+- slack: setup -0.598 ns on 9 endpoints into the servo's codes at the slow
+  corner in func_fast. The paths launch from registers clocked 0.5 to 0.6 ns
+  after the servo's own (its west-end branch is the earliest), and their
+  servo nets grew in the last reroute. Hold is met in every mode and corner.
+- electrical: three SRAM inputs over their 0.595 ns slew limit at the slow
+  corner (up to 0.628 ns), and five scan ports with no buffer.
+- The timing ECO on the routed database (`ECO=1`) repairs setup on the
+  extracted wires and now routes without a router violation, but its
+  detailed route leaves buffer-only clock branch nets open, so it is not
+  used.
 
-Not done yet: an ECO that routes (next attempt inside the routing session),
-a third pass with those fixes, `make signoff` in one go from a clean
-checkout, and a sign-off run that passes.
+Not done yet: an ECO that keeps the clock nets' wires, useful skew or a
+closer placement for the paths into the servo, buffers on the five scan
+ports, `make signoff` in one go from a clean checkout, and a sign-off run that
+passes.
