@@ -241,5 +241,12 @@ Causes and next steps
   wires; a larger slew margin at these SRAM pins, or a repair after routing,
   is needed. The five scan ports (scan_in[0..2], scan_out[0..1]) had no
   buffer already when the tree was built: the port reports of both repair
-  stages list them neither as buffered nor as lost. Whether placement or
-  scan stitching leaves them so is not traced yet.
+  stages list them neither as buffered nor as lost. A probe of the stage
+  databases after the run found the cause: the scan ports are unconnected
+  (scan_in) or tied low (scan_out) when placement buffers the ports, so they
+  get no buffer there, and scan stitching (flow/scan_stitch.py) then joins
+  each scan_in straight to its chain's first SCD pin and drives each scan_out
+  from its gate (``scan_out_gate_N``, ``sg13g2_and2_1``). The later
+  electrical repair buffered the long ones (chains 3 to 7) and left chains 0
+  to 2, whose ends lie near the west edge. Scan stitching should put a
+  buffer at each scan port.

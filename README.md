@@ -114,7 +114,8 @@ Every miss stands in signoff/pending with its figure (runs/third_pass.rst):
   after the servo's own (its west-end branch is the earliest), and their
   servo nets grew in the last reroute. Hold is met in every mode and corner.
 - electrical: three SRAM inputs over their 0.595 ns slew limit at the slow
-  corner (up to 0.628 ns), and five scan ports with no buffer.
+  corner (up to 0.628 ns), and five scan ports with no buffer (scan
+  stitching joins them straight to the chain ends).
 - The timing ECO on the routed database (`ECO=1`) repairs setup on the
   extracted wires and now routes without a router violation, but its
   detailed route leaves buffer-only clock branch nets open, so it is not
