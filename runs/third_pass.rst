@@ -165,10 +165,11 @@ Other own checks on the final layout (``make -k final-floorplan final-tm2
 final-scan final-clock-report final-capture-hold final-reset-x``, all passed):
 floorplan, outline and utilization 56 of 56; TopMetal2 spacing 0 violations
 over 23 polygons; scan shift through all 8 chains (9 of 9); four-state reset
-on the final netlist (1,385 clk_core edges, no control output unknown). The
-bad-input cases were not run again this pass: their inputs (the placed
-database, the RTL and the case files) did not change since the second pass,
-where each failed as expected.
+on the final netlist (1,385 clk_core edges, no control output unknown). After the
+sign-off run, ``make -k check-scan-case check-reset-x-case check-switch-case
+check-tm2-case check-floorplan-case check-switch`` passed: each check failed
+on its bad input as expected, and the timed clock switch passed on the RTL
+(shortest phase 3.750 ns, 0 phases under 3.4 ns).
 
 Sign-off
 --------
