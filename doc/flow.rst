@@ -402,10 +402,17 @@ and is open while that clock is low, so the bit reaches the capturing flop
 half a cycle after launch whatever the skew between the two domains. A
 latch adds no shift cycle.
 
-``scan_in[c]`` drives the first flop of chain c, from the port buffer where
-there is one. The last flop drives ``scan_out[c]`` through an
-``sg13g2_and2_1`` with ``scan_en``, which replaces the RTL's tie. The output
-is then low in the functional modes, where it has no budget.
+``scan_in[c]`` drives the first flop of chain c through a port buffer. The
+last flop drives ``scan_out[c]`` through an ``sg13g2_and2_1`` with
+``scan_en``, which replaces the RTL's tie, and a port buffer. The output is
+then low in the functional modes, where it has no budget. Placement buffers
+the ports while the scan ports are still open or tied low, so the script adds
+an ``sg13g2_buf_4`` beside the pin of every scan port that has none
+(``scan_in_buffer_c``, ``scan_out_buffer_c``) and keeps one that is there.
+Before this, the global-route repair buffered only the longer port nets, and
+on the third layout sign-off found ``scan_in[0..2]`` and ``scan_out[0..1]``
+joined to the chain ends with no buffer (runs/third_pass.rst); on the fourth
+pass's placement all 16 scan ports got one here.
 
 On the placed database of the 4-position netlist the script took 8 s
 and gave these chains.

@@ -5,6 +5,7 @@
 # functional constraints leave them untimed.
 read_db $::env(BUILD)/5_repair.odb
 source flow/common.tcl
+source flow/west_end.tcl
 set ::clock_tree_built 1
 read_sdc constraints/scan_capture.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,6 +17,7 @@ set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
 set_dont_touch $tree_cells
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(SETUP_MARGIN_NS)
+west_end_hold_new
 detailed_placement
 check_placement -verbose
 unset_dont_touch $tree_cells

@@ -5,6 +5,11 @@ read_sdc $::env(SDC_FAST)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
+# The servo's logic into the west end's region, before the tree sees the placement
+source flow/west_end.tcl
+west_end_widen
+west_end_take_cones
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
@@ -503,6 +508,7 @@ foreach iterm $forwarded {
 # Legal places for the tree's buffers
 global_connect
 estimate_parasitics -placement
+west_end_hold_new
 detailed_placement
 check_placement -verbose
 

@@ -199,26 +199,59 @@ def place_near(inst, anchor):
     inst.setPlacementStatus("PLACED")
 
 
+# Port buffers
+#
+# Placement buffers the ports while the scan ports are still open or tied low, so only some of
+# them have a buffer by now (on the third layout scan_in[0..2] and scan_out[0..1] had none and met
+# the chain ends directly). Each scan port without one gets a buffer beside its pin.
+port_buffer = master("sg13g2_buf_4")
+added_port_buffers = []
+
+
+def add_port_buffer(bterm, name):
+    buffer = odb.dbInst_create(block, port_buffer, name)
+    core = block.getCoreArea()
+    pin = bterm.getBBox()
+    x = min(max((pin.xMin() + pin.xMax()) // 2, core.xMin()), core.xMax() - port_buffer.getWidth())
+    y = min(max((pin.yMin() + pin.yMax()) // 2, core.yMin()), core.yMax() - port_buffer.getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    added_port_buffers.append(name)
+    return buffer
+
+
 def chain_input(index):
-    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    bterm = block.findBTerm(f"scan_in[{index}]")
+    net = bterm.getNet()
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     # A port buffer from buffer_ports is kept, and the chain starts at its output.
     if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
         return loads[0].getInst().findITerm("X").getNet()
-    return net
+    assert not loads, f"scan_in[{index}] already drives {loads[0].getInst().getName()}"
+    buffer = add_port_buffer(bterm, f"scan_in_buffer_{index}")
+    buffer.findITerm("A").connect(net)
+    return output_net(buffer, "X", f"scan_in_{index}_buffered")
 
 
 def chain_output(index):
-    net = block.findBTerm(f"scan_out[{index}]").getNet()
+    bterm = block.findBTerm(f"scan_out[{index}]")
+    net = bterm.getNet()
     source = driver(net)
     if source is not None and source.getInst().getMaster().getName().startswith("sg13g2_buf"):
         net = source.getInst().findITerm("A").getNet()
         source = driver(net)
+        buffered = True
+    else:
+        buffered = False
     if source is not None:
         assert source.getInst().getMaster().getName() == "sg13g2_tielo", \
             f"scan_out[{index}] is driven by {source.getInst().getName()}"
         odb.dbInst_destroy(source.getInst())
-    return net
+    if buffered:
+        return net
+    buffer = add_port_buffer(bterm, f"scan_out_buffer_{index}")
+    buffer.findITerm("X").connect(net)
+    return output_net(buffer, "A", f"scan_out_{index}_unbuffered")
 
 
 # Stitching
@@ -288,3 +321,4 @@ for index, record in enumerate(records):
           f"{sum(1 for item in record if item[0] == 'lockup')} lockups, {' '.join(clocks)}, "
           f"x {min(x_values):.0f} to {max(x_values):.0f} um")
 print(f"scan chains: {len(records)}, lengths {min(lengths)} to {max(lengths)}, {len(lockups)} lockup latches")
+print(f"scan port buffers added: {len(added_port_buffers)} ({' '.join(added_port_buffers) or 'none'})")
