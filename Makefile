@@ -48,11 +48,6 @@ export KEEP_INSTANCES := *.u_cell
 export CLOCK_ROOT_CELLS := u_system.u_clock_mux.*.u_cell
 export WEST_END_CELLS := u_servo.* u_servo_gate.*
 export WEST_END_REGION_UM := 150
-# Logic gates that feed only the region's cells and stand within this distance of it move into it
-# after placement (flow/west_end.tcl)
-export WEST_END_REACH_UM := 400
-# and the region grows this far west into the strip along the west edge at that point
-export WEST_END_WIDEN_UM := 50
 export MIN_ROUTING_LAYER := Metal1
 export MAX_ROUTING_LAYER := TopMetal1
 
@@ -151,7 +146,7 @@ place: $(BUILD)/4_place.odb
 
 # Trial clock tree
 $(BUILD)/5.hash: $(BUILD)/4_scan.hash flow/cts.tcl flow/clock_rc.tcl flow/common.tcl flow/west_end.tcl FORCE
-	$(call stamp,WEST_END_REACH_UM WEST_END_WIDEN_UM CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
+	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
 	  CTS_JOIN_RADIUS_UM CTS_PAD_ROUNDS CTS_PAD_MIN_NS CTS_APB_ROOT_PIN CTS_SOURCE_CLOCKS CTS_TRUNK_WIDTH)
 
 $(BUILD)/5_cts.odb: $(BUILD)/5.hash | $(BUILD)/4_scan.odb
@@ -181,12 +176,11 @@ export HOLD_MARGIN_NS := 0.05
 # clock pins (flow/grt.tcl)
 export HOLD_UNCERTAINTY_NS := 0.05
 export SRAM_HOLD_EXTRA_NS := 0.2
-# Margins (percent) on the slew and capacitance limits in the global-route repair
-export REPAIR_SLEW_MARGIN := 15
+# Margins (percent) on the slew and capacitance limits in the global-route repair. With 15% on the
+# slew, three SRAM inputs (Liberty limit 0.595 ns) read 0.596 to 0.628 ns at sign-off on the third
+# layout, up to 24% over this stage's estimate; set_max_transition takes no pins (STA-0100).
+export REPAIR_SLEW_MARGIN := 30
 export REPAIR_CAP_MARGIN := 25
-# Slew limit at the SRAM inputs in the global-route repair, below the 0.595 ns of their Liberty view:
-# on the third layout three of them read 0.596 to 0.628 ns at sign-off after 15% margin here
-export SRAM_INPUT_SLEW_NS := 0.45
 
 $(BUILD)/5_repair.hash: $(BUILD)/5.hash flow/repair.tcl flow/capture_hold.tcl flow/clock_rc.tcl flow/common.tcl \
   flow/port_buffers.tcl flow/west_end.tcl $(wildcard constraints/*) FORCE
@@ -203,7 +197,7 @@ export ROUTE_MIN_LAYER := Metal2
 
 $(BUILD)/6.hash: $(BUILD)/5_repair.hash flow/grt.tcl flow/port_buffers.tcl flow/common.tcl flow/west_end.tcl FORCE
 	$(call stamp,ROUTE_MIN_LAYER MAX_ROUTING_LAYER THREADS HOLD_UNCERTAINTY_NS SRAM_HOLD_EXTRA_NS REPAIR_SLEW_MARGIN \
-	  REPAIR_CAP_MARGIN SRAM_INPUT_SLEW_NS)
+	  REPAIR_CAP_MARGIN)
 
 $(BUILD)/6_grt.odb: $(BUILD)/6.hash | $(BUILD)/5_capture.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/6_grt.log

@@ -5,10 +5,7 @@ read_sdc $::env(SDC_FAST)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
-# The servo's logic into the west end's region, before the tree sees the placement
 source flow/west_end.tcl
-west_end_widen
-west_end_take_cones
 
 set db [ord::get_db]
 set block [ord::get_db_block]

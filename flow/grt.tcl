@@ -46,23 +46,6 @@ foreach cell [get_cells * -filter "ref_name == $::env(SRAM_CELL)"] {
 set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY_NS) + $::env(SRAM_HOLD_EXTRA_NS)}] $sram_clock_pins
 puts "grt: [llength $sram_clock_pins] SRAM clock pins with $::env(SRAM_HOLD_EXTRA_NS) ns more hold uncertainty"
 
-# Slew at the SRAM inputs
-#
-# The extracted wires into the SRAMs' pins, which all sit on the bottom edge inside the halo, ran
-# up to 24% slower in slew than this stage's estimate on the third layout, where three inputs
-# ended 1 to 33 ps over their 0.595 ns limit. Their limit here is SRAM_INPUT_SLEW_NS, before the
-# repair's own slew margin.
-set sram_input_pins {}
-foreach cell [get_cells * -filter "ref_name == $::env(SRAM_CELL)"] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if { [lsearch -exact {A_CLK B_CLK} [get_property $pin lib_pin_name]] < 0 } {
-      lappend sram_input_pins $pin
-    }
-  }
-}
-set_max_transition $::env(SRAM_INPUT_SLEW_NS) $sram_input_pins
-puts "grt: [llength $sram_input_pins] SRAM input pins with a slew limit of $::env(SRAM_INPUT_SLEW_NS) ns"
-
 estimate_parasitics -global_routing
 puts "after global route"
 report_worst_slack -max -digits 3
