@@ -222,7 +222,7 @@ export ECO_SETUP_MARGIN_NS := 0.02
 # 0.02 ns left +0.007 ns after the ECO's routing on the second layout
 export ECO_HOLD_MARGIN_NS := 0.05
 
-$(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco_rcx.tcl flow/eco.tcl flow/common.tcl FORCE
+$(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco_rcx.tcl flow/eco.tcl flow/clock_wires.tcl flow/common.tcl FORCE
 	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS RCX_RULES ROUTE_THREADS)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb

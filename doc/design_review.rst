@@ -125,6 +125,12 @@ has not run yet says so.
        1.281 ns at the fast one with extracted parasitics: met, with only
        3 ps to spare (runs/second_pass.rst). The third routed layout, with
        the same tree, measures 2.612 ns and 1.238 ns (runs/third_pass.rst).
+       The fourth misses by 6 ps in func_fast: 2.706 ns at the slow corner
+       (2.686 ns in func_slow) at slice 5's SRAM clock pin, whose leaf
+       buffer stands about 300 um away and also drives six flops beside
+       itself, and
+       1.268 ns at the fast corner (runs/fourth_pass.rst; own pending row
+       clock_insertion_ns).
    * - R12
      - A gate's clock pin arrives about 0.65 ns before its own flip-flops, so
        counting gate pins fails by construction, and stock tree building
@@ -136,8 +142,9 @@ has not run yet says so.
        the branch buffers with the slice taps beside them, so gated and free
        flops are four cells below the branch; skew on the second routed
        layout is 0.526 ns at the slow corner and 0.368 ns at the fast one
-       (runs/second_pass.rst), and on the third 0.459 ns and 0.332 ns
-       (runs/third_pass.rst).
+       (runs/second_pass.rst), on the third 0.459 ns and 0.332 ns
+       (runs/third_pass.rst), and on the fourth 0.589 ns and 0.383 ns
+       (runs/fourth_pass.rst).
    * - R13
      - Five to seven positions do not spread evenly over 8 bins, and 4
        positions ending at bins 0, 2, 4 and 6 see a coincidence that completes
@@ -255,8 +262,9 @@ has not run yet says so.
        fast corner (runs/first_full_pass.rst). With the pclk tree of the
        second pass, hold in capture passes on the routed layout with
        extracted parasitics, worst +0.060 ns at the fast corner
-       (runs/second_pass.rst), and +0.058 ns on the third
-       (runs/third_pass.rst).
+       (runs/second_pass.rst), +0.058 ns on the third
+       (runs/third_pass.rst) and +0.063 ns on the fourth
+       (runs/fourth_pass.rst).
    * - S6
      - Histogram reads take arbiter slots, so a pixel with one event every
        8 cycles loses events while reads run.

@@ -632,6 +632,27 @@ and hold at both corners with 0.05 ns margins. The tree's own cells are
 ``dont_touch`` meanwhile. Hold repair also covers the SRAM inputs, which need
 hold after the clock at the slow corner too.
 
+The floorplan holds the servo's flops and its clock gate in the region
+``west_end``, and both placers keep every other cell out of a region. No cell
+that a later stage adds joins a group, so until the fourth pass the tree,
+repair and hold buffers that their tools put inside the region, next to the
+servo's flops, were pushed out of it by legalization: up to 154 um in the
+third pass's global-route stage, where setup went from -0.086 ns before
+legalization to -0.557 ns after it. ``flow/west_end.tcl`` therefore adds
+every new cell that stands inside the region to its group before each
+legalization, in the tree, both repair stages and both global-route rounds.
+On the fourth pass the first global-route round's legalization still moved
+a cell by up to 170 um and the second by 8.6 um, and global route ended at
++0.075 ns of setup against -0.557 ns on the third pass; sign-off on the
+routed wires then read -0.414 ns (runs/fourth_pass.rst).
+
+Moving the servo's own logic gates into the region too was tried on the
+fourth pass's placement and dropped (runs/fourth_pass.rst). Flat synthesis
+names them ``_NNNNN_``, so the floorplan never held them, and 4,810 gates
+whose every load is a held cell stood on both sides of the region. Moved to
+their loads, they took setup at the tree from -0.048 to -1.007 ns, and the
+150 um region then overflowed in global routing past 57 extra rounds.
+
 In scan capture the APB domain and the core both run on ``scan_clk``, so the
 bridge's held address and data reach the core over short same-clock paths
 that no functional mode times. ``flow/capture_hold.tcl`` repairs their hold in
@@ -651,9 +672,12 @@ strips, where Metal5 is the only layer that runs east to west over a macro.
 Setup and hold are repaired again on the global routes, in two rounds: one
 before the antenna repair (30% ratio margin) and one after it, for the nets
 that the diodes and the new routes changed. A round repairs slew, capacitance
-and fanout with margins (``REPAIR_SLEW_MARGIN`` 15% and ``REPAIR_CAP_MARGIN``
-25%, since an SRAM output that this estimate put at 60 fF read 75 fF on the
-extracted second layout), then setup, then the electrical limits again (one
+and fanout with margins (``REPAIR_SLEW_MARGIN`` 30% and ``REPAIR_CAP_MARGIN``
+25%: an SRAM output that this estimate put at 60 fF read 75 fF on the
+extracted second layout, and with a 15% slew margin three SRAM inputs read
+0.596 to 0.628 ns at sign-off on the third layout, against their Liberty
+limit of 0.595 ns; ``set_max_transition`` takes no pins, so the margin is
+the design's), then setup, then the electrical limits again (one
 round on the second pass left a 1.75 ns edge on a servo net behind a setup
 miss), then hold. The setup repair removes no buffer (``-skip_buffer_removal``):
 on the second pass it removed five scan port buffers, and sign-off wants a
@@ -707,6 +731,19 @@ whose pins changed (where a buffer was added or removed), lose their wires.
 The incremental global route and ``detailed_route`` then route only those,
 after the fillers have been put back, and antennas are repaired and routed
 again up to three times, as in the routing stage.
+
+The router does not keep to those nets. On the third pass's ECO it moved
+``clock_tap_3``'s connection on ``clock_branch_1_clock`` from Metal5 to
+Metal3 and dropped the Metal4 run at x = 2131.68 um from y = 732.48 to
+841.26 um, so ``clock_pad_3/A`` was cut off, with no router violation
+(runs/fourth_pass.rst). ``flow/clock_wires.tcl`` therefore records every
+clock net's wire (its number of wire entries and shapes) and pins before the
+repair, and the ECO stage fails, writing ``7_eco.failed.odb`` instead of
+``7_eco.odb``, if the route changed the wire of a clock net whose pins stayed
+the same. It counts changes and does not trace connections: a net rerouted to
+the same counts would pass it. On the third pass's databases it listed 8
+clock nets for the ECO's (the three open branch nets among them) and none for
+the routed one.
 
 GDS
 ---

@@ -7,6 +7,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source flow/clock_wires.tcl
+set clock_wires_before [clock_wire_record]
 
 # Extracted parasitics, scaled for each corner, from a session of their own (flow/eco_rcx.tcl)
 read_spef -corner slow $build/7_route_slow.spef
@@ -123,4 +125,14 @@ while { [check_antennas] && $rounds < 3 } {
 }
 check_antennas -report_file $reports/eco_antennas.txt
 global_connect
+
+# Clock nets that the route changed though their pins did not: on the third layout such nets were
+# left open without a router violation (flow/clock_wires.tcl). The stage fails on any.
+set changed [changed_clock_wires $clock_wires_before]
+if { [llength $changed] > 0 } {
+  write_db $build/7_eco.failed.odb
+  puts "ERROR eco: the route changed [llength $changed] clock nets whose pins it was not asked to change: $changed"
+  exit 1
+}
+puts "eco: no clock net's wire changed unless its pins did"
 write_db $build/7_eco.odb

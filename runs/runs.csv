@@ -40,3 +40,8 @@ eco_trial_1,timing ECO on the second layout (repair_design; extracted after rout
 eco_trial_2,timing ECO on the second layout (no buffering; extracted after routing),0.032,0.000,0.014,,0,,third_pass.rst
 eco_5846751,timing ECO (before routing; clock branch nets opened by its route),0.023,0.000,0.052,,0,,third_pass.rst
 signoff_full_5846751,sign-off (extracted),-0.598,,0.028,0,,1527040,third_pass.rst
+servo_cones_bf068d4,repair on the tree (servo logic moved into the region; global route stopped after 57 extra rounds with overflow),-0.056,,0.050,,,,fourth_pass.rst
+servo_cones_wide_bf068d4,repair on the tree (servo logic moved into a region 50 um wider; stopped),-1.602,,0.050,,,,fourth_pass.rst
+grt_abeea9c,global route,0.075,0.000,0.053,0,,2306699,fourth_pass.rst
+route_abeea9c,detailed route,,,,0,0,,fourth_pass.rst
+signoff_full_abeea9c,sign-off (extracted),-0.414,,0.029,0,,1537140,fourth_pass.rst

@@ -16,38 +16,38 @@ and one clock tree behind a glitch-free clock multiplexer.
 ![Placement of trg](runs/place.png)
 
 The block is **not signed off**. The frozen RTL has been taken through the
-whole flow to GDS three times, and the full `signoff run` and every own check
-have been run on the third layout (runs/third_pass.rst). The misses stand below
-and in signoff/pending. RTL freeze is declared at commit 04d1f43
+whole flow to GDS four times, and the full `signoff run` and every own check
+have been run on the fourth layout (runs/fourth_pass.rst). The misses stand
+below and in signoff/pending. RTL freeze is declared at commit 04d1f43
 (runs/rtl_freeze.rst): from there on an RTL change needs a reason from a
 report, a review finding or a failing test. One such change followed, with its
 reason from the crossings report: the keep on `core_in_reset` (commit bb91256).
 
 ## Targets and results
 
-Figures from the final layout come from the third pass
-(runs/third_pass.rst): RTL of bb91256, flow of commit 5846751, `ECO=0`.
+Figures from the final layout come from the fourth pass
+(runs/fourth_pass.rst): RTL of bb91256, flow of commit abeea9c, `ECO=0`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, 04d1f43 |
 | Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, 04d1f43 |
-| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 99.2 % and 98.5 %, 29 of 30 and 20 of 20 | full `signoff run`, runs/third_pass.rst |
-| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | full `signoff run` |
+| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 99.2 % and 98.5 %, 29 of 30 and 20 of 20 | full `signoff run`, runs/third_pass.rst and runs/fourth_pass.rst |
+| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | full `signoff run`, runs/fourth_pass.rst |
 | Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,588 logic cells, 10,530 flip-flops | runs/rtl_freeze.rst, 04d1f43 |
 | Outline | 4:1, 48 % starting utilization | 4203 x 1051 um core, 47.7 % at floorplan | runs/rtl_freeze.rst |
-| clk_core insertion, both functional modes | under 2.7 ns | 2.612 ns slow corner, 1.238 ns fast corner, routed and extracted (met) | `make clock-report`, runs/third_pass.rst |
-| clk_core skew, both functional modes | under 0.6 ns | 0.459 ns slow corner, 0.332 ns fast corner, routed and extracted (met) | `make clock-report`, runs/third_pass.rst |
-| Setup, every mode and corner | met | -0.598 ns on 9 servo endpoints, slow corner, func_fast (not met) | full `signoff run`, runs/third_pass.rst |
-| Hold, every mode and corner | met | +0.028 ns worst over every mode and corner (met) | full `signoff run`, runs/third_pass.rst |
-| Static IR drop | at most 3 % per rail | passes | full `signoff run`, runs/third_pass.rst |
-| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | full `signoff run`, runs/third_pass.rst |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, open slack and electrical (pending rows) | `signoff run --record`, runs/third_pass.rst |
-| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | shortest phase 3.750 ns, nothing lost or skipped outside a window (RTL) | `make check-switch`, runs/reset_xcheck.rst |
-| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL, the synthesized and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/third_pass.rst |
-| Scan shift through every chain | pass on the final netlist | 8 chains of 1,312 to 1,313 flops pass | `make check-scan`, runs/third_pass.rst |
-| Hold in scan capture, APB to core | met | +0.058 ns worst, fast corner (met) | `make check-capture-hold`, runs/third_pass.rst |
-| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/third_pass.rst |
+| clk_core insertion, both functional modes | under 2.7 ns | 2.706 ns in func_fast and 2.686 ns in func_slow at the slow corner, 1.268 ns at the fast corner, routed and extracted (**not met** by 6 ps in func_fast; 2.612 ns on the third layout) | `make clock-report`, runs/fourth_pass.rst |
+| clk_core skew, both functional modes | under 0.6 ns | 0.589 ns slow corner, 0.383 ns fast corner, routed and extracted (met) | `make clock-report`, runs/fourth_pass.rst |
+| Setup, every mode and corner | met | -0.414 ns on 15 servo endpoints, slow corner, func_fast (**not met**; -0.598 ns on the third layout) | full `signoff run`, runs/fourth_pass.rst |
+| Hold, every mode and corner | met | +0.029 ns worst over every mode and corner (met) | full `signoff run`, runs/fourth_pass.rst |
+| Static IR drop | at most 3 % per rail | passes | full `signoff run`, runs/fourth_pass.rst |
+| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | full `signoff run`, runs/fourth_pass.rst |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, open slack and electrical (pending rows) | `signoff run --record`, runs/fourth_pass.rst |
+| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | shortest phase 3.750 ns, nothing lost or skipped outside a window (RTL) | `make check-switch`, runs/reset_xcheck.rst, runs/third_pass.rst |
+| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL, the synthesized and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/fourth_pass.rst |
+| Scan shift through every chain | pass on the final netlist | 8 chains of 1,312 to 1,313 flops pass | `make check-scan`, runs/fourth_pass.rst |
+| Hold in scan capture, APB to core | met | +0.063 ns worst, fast corner (met) | `make check-capture-hold`, runs/fourth_pass.rst |
+| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/fourth_pass.rst |
 
 ## Using the repository
 
@@ -81,9 +81,10 @@ floorplan and scan target check with its failing case.
 it in placement and detailed routing; it has not yet been run in one go from a
 clean checkout (the third pass ran from the second pass's placed database,
 whose stamps were unchanged, and its stages were started by hand from the same
-files). The final database comes from the timing ECO on the routed one
-(`flow/eco.tcl`, `ECO=1`, the default); `ECO=0` takes the routed database as
-it is.
+files). The final database is the routed one (`ECO=0`, the default);
+`ECO=1` takes it from the timing ECO on the routed database
+(`flow/eco.tcl`), whose detailed route opens buffer-only clock nets
+(runs/third_pass.rst).
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false` in
 signoff/trg.toml), as a release run leaves them out over 10,000 cells; every
@@ -107,21 +108,27 @@ to a cache folder.
 
 ## Open items
 
-Every miss stands in signoff/pending with its figure (runs/third_pass.rst):
+Every miss stands in signoff/pending with its figure (runs/fourth_pass.rst):
 
-- slack: setup -0.598 ns on 9 endpoints into the servo's codes at the slow
-  corner in func_fast. The paths launch from registers clocked 0.5 to 0.6 ns
-  after the servo's own (its west-end branch is the earliest), and their
-  servo nets grew in the last reroute. Hold is met in every mode and corner.
-- electrical: three SRAM inputs over their 0.595 ns slew limit at the slow
-  corner (up to 0.628 ns), and five scan ports with no buffer (scan
-  stitching joins them straight to the chain ends).
+- slack: setup -0.414 ns on 15 endpoints in the servo at the slow corner in
+  func_fast, the worst through the servo's code multiplexer. The servo's
+  flops are held in the west end's region, but its logic gates, which flat
+  synthesis leaves unnamed, are placed outside it, and their long nets are
+  driven by placement buffers that the last global-route estimate judged
+  fast enough (+0.075 ns). Hold is met in every mode and corner.
+- electrical: one SRAM output (A_DOUT[6] of slice 4) drives 66.67 fF against
+  its 64 fF limit at the slow corner. The SRAM input slews and the scan port
+  buffers of the third layout now pass.
+- clock_insertion_ns (own check): clk_core insertion 2.706 ns at the slow
+  corner in func_fast, 6 ps over 2.7, at slice 5's SRAM clock pin: one leaf
+  buffer drives both of that SRAM's clock pins, about 300 um away, and six
+  flops next to itself.
 - The timing ECO on the routed database (`ECO=1`) repairs setup on the
-  extracted wires and now routes without a router violation, but its
-  detailed route leaves buffer-only clock branch nets open, so it is not
-  used.
+  extracted wires, but its detailed route changes and opens buffer-only clock
+  nets that it was not asked to touch, so it is not used; the stage now fails
+  when that happens (flow/clock_wires.tcl).
 
-Not done yet: an ECO that keeps the clock nets' wires, useful skew or a
-closer placement for the paths into the servo, buffers on the five scan
-ports, `make signoff` in one go from a clean checkout, and a sign-off run that
-passes.
+Not done yet: the servo's logic held beside its flops from placement on (a
+move after placement was tried and made timing and routing worse), SRAM
+clock pins on leaves of their own, an ECO whose route keeps the clock nets'
+wires, and a sign-off run that passes.
