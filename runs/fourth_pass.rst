@@ -105,10 +105,9 @@ pass's figures through synthesis, placement, scan, the tree and the first
 global-route repair round (-0.217 ns and +0.049 ns, as in
 runs/third_pass.rst) and was then stopped by mistake, with an end signal
 meant for a trial run, 45 minutes in. A second clean clone, of commit
-abeea9c (this pass's flow), was started at 11:00 on 7 cores; its results are
-below under "make signoff from a clean checkout". Up to the end of global
-route it gave this pass's figures exactly (+0.075 ns, TNS 0, +0.053 ns), and
-its detailed route the same antenna rounds (84, 6, 1 nets).
+abeea9c (this pass's flow), ran ``make signoff THREADS=8`` in one go from
+11:00 (7 cores, 15 after 14:23) and gave this pass's layout byte for byte
+(below, "make signoff from a clean checkout").
 
 Clock tree on the routed layout
 -------------------------------
@@ -266,3 +265,36 @@ Causes and next steps
   flops and sit up to 300 um from the leaf buffer; giving each SRAM's clock
   pins a leaf of their own next to the SRAM would take the wire off the
   shared leaf.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit abeea9c (an empty
+``build/``, no cached stage), started at 11:00 on 7 cores (all 15 from 14:23,
+once this pass's own sign-off run had ended). Stage ends: synthesis 11:03,
+placement 11:30, scan 11:32, global route 11:59, detailed route 14:15, final
+database and GDS 14:19, views about 14:33, the signoff command 15:04, the own
+checks and bad-input cases 15:18. Its ``1_synth.v``, ``4_place.odb`` and ``8_final.odb`` are
+byte for byte those of this pass (sha256 ``87cac5bf...``, ``87b24a6e...`` and
+``6a4a65ed...``), and the signoff command's figures are the same.
+
+The signoff command ended ``SIGNOFF FAIL trg (not signed off): 26 passed;
+failed: record; open: slack, electrical; not applicable: lock, frozen,
+rebuilt, levels, faults``:
+
+- ``record`` failed on ``setup_slack_ns: -0.41364, recorded as -0.59828
+  (within 0.15)``: that commit's runs/signoff.csv still held the third pass's
+  figures. The fourth pass's figures are committed since (commit 7ef859d), so
+  a clone of the commit that carries them reads the same figures as recorded.
+- ``lock`` was not applicable: the clone stood where the locked
+  specification's folder is not beside it, so there was nothing to compare.
+- slack and electrical are open on the same items as above.
+
+Its own checks: clock report FAIL (insertion 2.706 ns, as above; everything
+else passes), capture hold, scan shift, four-state reset on the final
+netlist, floorplan 56 of 56, TopMetal2 spacing and the timed clock switch
+(20 switches each way under load, shortest phase 3.750 ns, 0 under 3.4 ns)
+pass; and each bad-input case (broken scan link, unreset valid flag, early
+clock enable, wide TopMetal2 pair, turned SRAM) failed its check as
+expected. ``make signoff`` then failed, as it must with checks open, naming
+``signoff-command`` and ``final-clock-report``, after every check had run.

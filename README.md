@@ -77,14 +77,16 @@ floorplan and scan target check with its failing case.
 | `make signoff` | everything to GDS, then `signoff run` and every own check on the final layout |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 
-`make signoff` runs outside CI. It takes about four hours on 12 cores, most of
-it in placement and detailed routing; it has not yet been run in one go from a
-clean checkout (the third pass ran from the second pass's placed database,
-whose stamps were unchanged, and its stages were started by hand from the same
-files). The final database is the routed one (`ECO=0`, the default);
+`make signoff` runs outside CI. From a clean checkout of commit abeea9c it
+ran in one go in about four and a half hours (7 cores up to detailed
+routing), over half of it in detailed routing, and its final
+database was byte for byte that of the fourth pass (runs/fourth_pass.rst). It
+ends by running the signoff command and every own check, and fails if any of
+them does. The final database is the routed one (`ECO=0`, the default);
 `ECO=1` takes it from the timing ECO on the routed database
-(`flow/eco.tcl`), whose detailed route opens buffer-only clock nets
-(runs/third_pass.rst).
+(`flow/eco.tcl`), whose detailed route opened buffer-only clock nets on the
+third layout (runs/third_pass.rst); that stage now fails when its route
+changes the wire of a clock net whose pins stayed.
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false` in
 signoff/trg.toml), as a release run leaves them out over 10,000 cells; every
