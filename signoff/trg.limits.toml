@@ -125,3 +125,9 @@ min = 7.8
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 4:1 core at 48% starting utilization, 4223.52 x 1073.52 um die
+[[goal]]
+figure = "die_area_um2"
+min = 4533900
+max = 4534100
