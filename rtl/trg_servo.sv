@@ -118,7 +118,10 @@ module trg_servo (
 
   assign error = !mapped || (bus_write && bad_write);
   assign write_accepted = request_held && bus_write && !error;
-  assign code_write = write_accepted && is_code;
+  // The register decodes are exclusive, so no other register's data check can
+  // refuse a code write. Leaving them out keeps the write data out of the write
+  // enable of all 64 codes, which did not fit one cycle through them.
+  assign code_write = request_held && bus_write && is_code && !enable && state == IDLE;
 
   // Read data
   logic [31:0] read_data;
@@ -275,12 +278,23 @@ module trg_servo (
   end
 
   // Code read, shared by the walk and the sends
+  // The read address is registered from the next state and the next send pixel,
+  // because the state decode ahead of the 64-way code multiplexer and its select
+  // fanout did not fit one cycle. It holds what the state and pixel registers
+  // select in the same cycle.
   logic [5:0] send_pixel;
+  logic [5:0] send_pixel_next;
   logic [5:0] send_last;
   logic [5:0] read_pixel;
   logic [7:0] code_now;
 
-  assign read_pixel = state == SEND ? send_pixel : walk_pixel[2];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pixel <= 6'd0;
+    end else begin
+      read_pixel <= state_next == SEND ? send_pixel_next : walk_pixel[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     code_now <= codes[read_pixel];
@@ -334,17 +348,24 @@ module trg_servo (
 
   assign send_reading = state == SEND;
 
+  always_comb begin
+    send_pixel_next = send_pixel;
+    if (code_write) begin
+      send_pixel_next = {code_word, 2'd0};
+    end else if (send_reading) begin
+      send_pixel_next = send_pixel + 6'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       send_pixel <= 6'd0;
       send_last <= 6'd63;
       send_out <= 1'b0;
     end else begin
+      send_pixel <= send_pixel_next;
       if (code_write) begin
-        send_pixel <= {code_word, 2'd0};
         send_last <= {code_word, 2'd3};
-      end else if (send_reading) begin
-        send_pixel <= send_pixel + 6'd1;
       end
       send_out <= send_reading;
     end
