@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint synth floorplan pdn place scan cts repair grt route eco finish clock-report check-floorplan check-floorplan-case \
+.PHONY: all rtl-lint synth floorplan pdn place scan cts repair grt route eco finish clock-report check-floorplan check-floorplan-case check-floorplan-spare-case \
         check-scan check-scan-case check-capture-hold place-timing \
         ci ci-function ci-place ci-early FORCE
 
@@ -34,6 +34,8 @@ export POSITIONS ?= 4
 export CLOCK_PERIOD_PS := 7500
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
 export AREA_NEEDED_MM2 := 0.73
+export SERVO_MODULE := trg_servo
+export SERVO_INSTANCE := u_servo
 
 # Floorplan
 export CORE_UTILIZATION := 0.48
@@ -46,7 +48,10 @@ export MACRO_HALO_UM := 20
 export SCAN_EXCLUDE := u_system.u_clock_mux.* u_system.enable_* u_system.divider_*
 export KEEP_INSTANCES := *.u_cell
 export CLOCK_ROOT_CELLS := u_system.u_clock_mux.*.u_cell
-export WEST_END_CELLS := u_servo.* u_servo_gate.*
+# The servo's registers (their names end in Yosys's cell suffix, such as $_DFF_P_) and its clock
+# gate. Holding its logic gates in the region too took setup at placement from -0.29 to -1.09 ns
+# (runs/fifth_pass.rst).
+export WEST_END_CELLS := u_servo.*$$_* u_servo_gate.*
 export WEST_END_REGION_UM := 150
 export MIN_ROUTING_LAYER := Metal1
 export MAX_ROUTING_LAYER := TopMetal1
@@ -63,6 +68,11 @@ export M5_PITCH_UM := 30.24
 # Placement and timing
 export PLACE_DENSITY := 0.60
 export PLACE_ROUTABILITY ?= 0
+export SRAM_OUTPUT_BUFFER := sg13g2_buf_2
+# Spare groups: columns and rows of groups in the west end, in each band and in each channel
+export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 \
+  sg13g2_mux2_1 sg13g2_and2_1 sg13g2_buf_4
+export SPARE_GROUPS := 1,8,3,2,1,4
 export FORWARDED_CLOCKS := fe_clk ser_clk
 export SDC_FLOW ?= constraints/flow.sdc
 export SDC_FAST ?= constraints/func_fast.sdc
@@ -104,7 +114,7 @@ rtl-lint:
 
 # Synthesis
 $(BUILD)/1.hash: $(RTL_FILES) flow/synth.tcl flow/synth_report.py FORCE
-	$(call stamp,POSITIONS CLOCK_PERIOD_PS DONT_USE_CELLS LIB_SLOW SRAM_LIB_SLOW)
+	$(call stamp,POSITIONS CLOCK_PERIOD_PS DONT_USE_CELLS LIB_SLOW SRAM_LIB_SLOW SERVO_MODULE SERVO_INSTANCE)
 
 $(BUILD)/1_synth.v: $(BUILD)/1.hash
 	yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
@@ -133,8 +143,9 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3.hash | $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 
 # Placement
-$(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/common.tcl $(wildcard constraints/*) FORCE
-	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY THREADS)
+$(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/sram_outputs.tcl flow/spares.tcl flow/moves.tcl flow/common.tcl \
+  $(wildcard constraints/*) FORCE
+	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY THREADS SRAM_OUTPUT_BUFFER SPARE_CELLS SPARE_GROUPS)
 
 $(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log \
@@ -145,7 +156,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
 # Trial clock tree
-$(BUILD)/5.hash: $(BUILD)/4_scan.hash flow/cts.tcl flow/clock_rc.tcl flow/common.tcl flow/west_end.tcl FORCE
+$(BUILD)/5.hash: $(BUILD)/4_scan.hash flow/cts.tcl flow/clock_rc.tcl flow/common.tcl flow/west_end.tcl flow/moves.tcl FORCE
 	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
 	  CTS_JOIN_RADIUS_UM CTS_PAD_ROUNDS CTS_PAD_MIN_NS CTS_APB_ROOT_PIN CTS_SOURCE_CLOCKS CTS_TRUNK_WIDTH)
 
@@ -183,7 +194,7 @@ export REPAIR_SLEW_MARGIN := 30
 export REPAIR_CAP_MARGIN := 25
 
 $(BUILD)/5_repair.hash: $(BUILD)/5.hash flow/repair.tcl flow/capture_hold.tcl flow/clock_rc.tcl flow/common.tcl \
-  flow/port_buffers.tcl flow/west_end.tcl $(wildcard constraints/*) FORCE
+  flow/port_buffers.tcl flow/west_end.tcl flow/moves.tcl $(wildcard constraints/*) FORCE
 	$(call stamp,SETUP_MARGIN_NS HOLD_MARGIN_NS THREADS)
 
 $(BUILD)/5_capture.odb: $(BUILD)/5_repair.hash | $(BUILD)/5_cts.odb
@@ -194,10 +205,14 @@ repair: $(BUILD)/5_capture.odb
 
 # Global route
 export ROUTE_MIN_LAYER := Metal2
+# Setup margin of the global-route repair. On the fourth layout, with the measured wire RC
+# (flow/layer_rc.tcl), the estimate was up to 0.35 ns optimistic on the servo's long nets against
+# extraction, and 0.34 ns pessimistic on paths of short nets (doc/flow.rst, Parasitic estimate).
+export GRT_SETUP_MARGIN_NS := 0.2
 
-$(BUILD)/6.hash: $(BUILD)/5_repair.hash flow/grt.tcl flow/port_buffers.tcl flow/common.tcl flow/west_end.tcl FORCE
+$(BUILD)/6.hash: $(BUILD)/5_repair.hash flow/grt.tcl flow/moves.tcl flow/layer_rc.tcl flow/port_buffers.tcl flow/common.tcl flow/west_end.tcl FORCE
 	$(call stamp,ROUTE_MIN_LAYER MAX_ROUTING_LAYER THREADS HOLD_UNCERTAINTY_NS SRAM_HOLD_EXTRA_NS REPAIR_SLEW_MARGIN \
-	  REPAIR_CAP_MARGIN)
+	  REPAIR_CAP_MARGIN GRT_SETUP_MARGIN_NS)
 
 $(BUILD)/6_grt.odb: $(BUILD)/6.hash | $(BUILD)/5_capture.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/6_grt.log
@@ -222,17 +237,22 @@ export ECO_SETUP_MARGIN_NS := 0.02
 # 0.02 ns left +0.007 ns after the ECO's routing on the second layout
 export ECO_HOLD_MARGIN_NS := 0.05
 
-$(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco_rcx.tcl flow/eco.tcl flow/clock_wires.tcl flow/common.tcl FORCE
-	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS RCX_RULES ROUTE_THREADS)
+$(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco_rcx.tcl flow/eco_repair.tcl flow/eco_route.py flow/eco.tcl \
+  flow/clock_wires.tcl flow/common.tcl FORCE
+	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS RCX_RULES ROUTE_THREADS ROUTE_MIN_LAYER MAX_ROUTING_LAYER \
+	  FILL_CELLS ROUTE_ITERATIONS)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb
 	$(OPENROAD) flow/eco_rcx.tcl 2>&1 | tee $(BUILD)/7_rcx.log
-	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(BUILD)/7_eco_repair.log
+	ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD_PYTHON) flow/eco_route.py 2>&1 | tee $(BUILD)/7_eco_route.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
 
 eco: $(BUILD)/7_eco.odb
 
-# Final database, from the routed database (ECO=0, the default) or, with ECO=1, from the timing ECO,
-# whose detailed route opens clock branch nets (runs/third_pass.rst)
+# Final database, from the routed database (ECO=0) or, with ECO=1, from the timing ECO, whose route
+# holds every net it was not asked to change as special wires (flow/eco_route.py), since a plain
+# incremental route opened clock branch nets on the third layout (runs/third_pass.rst)
 export ECO ?= 0
 export FINAL_INPUT := $(if $(filter 0,$(ECO)),7_route,7_eco)
 
@@ -310,6 +330,15 @@ check-floorplan-case: $(BUILD)/4_place.odb
 	while read -r line; do grep -qF "$$line" $(CASE_DIR)/check.log || { echo "missing: $$line"; exit 1; }; done \
 	  < tests/cases/floorplan_sram_turned.expect
 
+# and on a spare input that is not tied
+SPARE_CASE_DIR := $(BUILD)/cases/floorplan_spare_untied
+
+check-floorplan-spare-case: $(BUILD)/4_place.odb
+	$(OPENROAD_PYTHON) tests/cases/floorplan_spare_untied.py $(BUILD)/4_place.odb $(SPARE_CASE_DIR) > /dev/null 2>&1
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(SPARE_CASE_DIR)/4_place.odb > $(SPARE_CASE_DIR)/check.log 2>&1
+	while read -r line; do grep -qF "$$line" $(SPARE_CASE_DIR)/check.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/floorplan_spare_untied.expect
+
 # Hand-off views
 #
 # Every view is written from the final database. Each Liberty model has a session of its own with
@@ -350,8 +379,14 @@ $(VIEWS_DIR)/trg_%.sdc: $(BUILD)/views.hash $(VIEW_PARASITICS)
 $(VIEWS_DIR)/trg_%.lib: $(BUILD)/views.hash $(VIEW_PARASITICS)
 	$(call view_session,VIEW=model MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) CORNER=$(lastword $(subst _, ,$*)),model_$*,$@)
 
-.PHONY: views
-views: $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_LIBS) $(VIEW_PARASITICS)
+# The model sessions take about five minutes each, so the views are written four at a time.
+VIEW_JOBS ?= 4
+
+.PHONY: views view-files
+view-files: $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEW_LIBS) $(VIEW_PARASITICS)
+
+views:
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) view-files
 ifeq ($(VIEWS_NO_SPEF),1)
 	@rm -f $(VIEW_SPEF)
 	@echo "SKIPPED $(notdir $(VIEW_SPEF)) (VIEWS_NO_SPEF=1), and the models and SDCs use parasitics estimated from placement"
@@ -364,7 +399,9 @@ endif
 SIGNOFF_OUT ?= build/signoff/trg
 FINAL_SPEF := $(VIEWS_DIR)/trg_CORNER.spef
 FINAL_CHECKS := signoff-command final-clock-report final-capture-hold final-scan final-reset-x final-floorplan \
-  final-tm2 check-switch check-scan-case check-reset-x-case check-switch-case check-tm2-case check-floorplan-case
+  final-tm2 check-switch check-scan-case check-reset-x-case check-switch-case check-tm2-case check-floorplan-case \
+  check-floorplan-spare-case model-compare check-lef check-pin-order model-compare-case check-lef-case check-pin-order-case \
+  rc-compare rc-compare-case check-eco-case final-switch-netlist-slow final-switch-netlist-fast check-switch-netlist-case
 
 signoff-command: $(BUILD)/8_final.gds
 	signoff run signoff/trg.toml -j $(ROUTE_THREADS) --out $(SIGNOFF_OUT)
@@ -398,27 +435,39 @@ signoff: $(BUILD)/8_final.gds views
 
 # Continuous integration
 ci-function:
-	signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-place: $(BUILD)/4_place.odb
 	python3 flow/place_summary.py --strict $(BUILD)/4_place.log
 
 ci-early: $(BUILD)/4_place.odb
-	signoff run signoff/trg.toml --early $(BUILD)/4_place.odb
+	signoff run signoff/trg.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_early
 
-CI_CHECKS := ci-function ci-place ci-early check-floorplan check-floorplan-case
+CI_CHECKS := ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case
 
+# The RTL checks share no file with the flow, so they run beside it and their log follows.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-function > $(BUILD)/ci_function.log 2>&1 & function_job=$$!; \
+	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
 	done; \
+	echo "== ci-function"; \
+	if wait $$function_job; then passed=$$((passed + 1)); else failed=$$((failed + 1)); function_failed=1; fi; \
+	cat $(BUILD)/ci_function.log; \
+	if [ -n "$$function_failed" ]; then echo "FAILED ci-function"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 include tests/checks.mk
+include tests/switch_netlist.mk
+include tests/eco.mk
+include scripts/layout_figures.mk
+include tests/handoff.mk
+include tests/rc.mk
 
 FORCE:
 

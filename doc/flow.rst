@@ -164,6 +164,17 @@ spite of its name maps for delay. On IHP the default script gives slow logic.
 Adders go through the Kogge-Stone carry map, because the histogram increment is
 a 32-bit add in a loop that no pipelining removes.
 
+The servo is mapped as a module of its own. ``read_slang`` flattens the
+design, and ABC renames every gate it maps, so on the first four passes only
+the servo's registers kept a ``u_servo.`` name and its 4,810 logic gates left
+synthesis as ``_NNNNN_``. After the generic steps the cells whose source is
+``trg_servo.sv`` are moved into a module (``submod``), which is kept through
+mapping and flattened back at the end, and each of its cells is renamed to
+``u_servo.`` and its old name (registers) or ``u_servo.logic_N`` (gates). The
+servo's cells can then be found by name (5,723 cells, 847 of them
+flip-flops), for the floorplan's region and for reports. Mapping it apart
+costs no flip-flop and about 50 gates.
+
 The SRAM macros and the kit cells in the RTL's wrappers (clock gates, clock
 multiplexers, forwarded-clock buffers) are black boxes and pass through
 untouched. The platform's ``DONT_USE_CELLS`` list and the pad cells are barred.
@@ -277,16 +288,36 @@ Pins
      - Metal3
      - 4.2 um pitch, clocks first, starting at the height of the trunk
 
-The cells named in ``WEST_END_CELLS`` are held in a region at the east side of
-the west end, ``WEST_END_REGION_UM`` wide. The list is empty for now. Both
-placers keep every other cell out of a region, so the region leaves the strip
-along the west edge to the port buffers, and the ties and repair buffers that
+The cells named in ``WEST_END_CELLS`` (the servo's registers and its clock
+gate ``u_servo_gate.*``) are held in a region at the east side of the west
+end, ``WEST_END_REGION_UM`` wide. Both placers keep every other cell out of a
+region, so the region leaves the strip along the west edge to the port
+buffers and the clock multiplexer, and the ties and repair buffers that
 placement adds beside held cells must be able to step out of it within the
 legalizer's reach (240 um). A region over the whole west end failed on exactly
 those cells at 150, 200 and 250 um (see the run records). Left free, the placer
 puts most of the servo in slices 0 to 2 but leaves about 80 of its flops along
 the strip beside the rate counters they read, and the servo's one gate then
 drives a clock tree as wide as the block.
+
+On the fifth pass the region was tried with the servo's logic in it as well
+(``WEST_END_CELLS`` of ``u_servo.*``, every cell that synthesis now names for
+the servo), 200 um wide. The servo has 847 flip-flops (53,800 um2 as scan
+flops), 4,240 logic gates (36,400 um2) and 622 synthesis buffers (5,100 um2),
+95,000 um2 in all, and with the tree and repair growth of earlier passes
+about 114,000 um2, which at the placement density of 0.60 needs 190,000 um2.
+The region of 200 by 1,050.8 um gave 210,000 um2 and the placer filled it
+evenly (43% to 50% in every 100 um band of height). Setup at placement was
+-1.092 ns (TNS -96.8 ns) against -0.294 ns (TNS -1.19 ns) with the registers
+alone held in 150 um, on the same netlist. Its worst paths ran from the core
+reset's hold counter into the codes' write logic, which then spanned the
+full height of the region. After the repair on the tree the legalizer moved
+4,570 of the region's cells by 205 mm in all (up to 344 um) to fit upsized
+buffers at the region's edge, and setup went from -0.223 ns before
+legalization to -1.509 ns after it (TNS -323 ns). So the region holds the
+registers and the clock gate only (``u_servo.*$_*``, the registers' names
+ending in Yosys's cell suffix), 150 um wide, and the servo's logic is placed
+freely (runs/fifth_pass.rst).
 
 The clock multiplexer's kit cells are placed by the script in one row at the
 west edge beside the clock pins. Left to the placer, the root of a net with
@@ -354,6 +385,28 @@ full-size placement it ran 523 extra iterations over about half an hour and
 moved the router's congestion estimate only from 1.086 to 1.081, which CI's
 20 minutes cannot afford (see the run record). It can be turned on for a
 single run with ``make place PLACE_ROUTABILITY=1``.
+
+Right after global placement every used SRAM output (``A_DOUT``, 32 per
+SRAM; ``B_DOUT`` is unused) gets a ``sg13g2_buf_2`` at its pin
+(``flow/sram_outputs.tcl``), named ``sram_<bank>_a_dout_<bit>_buffer`` and
+``dont_touch``, so that the SRAM drives only a short net. The output pins may
+drive 64 fF, and on the fourth layout one read data net that ran to a
+capture flop read 66.67 fF after extraction.
+
+Spare cells for metal-only changes are added after the electrical repair
+(``flow/spares.tcl``), in 88 groups of nine: a ``sg13g2_dfrbpq_1``, two
+``nand2_1``, two ``nor2_1``, an ``inv_2``, a ``mux2_1``, an ``and2_1`` and a
+``buf_4``, with their inputs on three ``sg13g2_tielo`` cells of their own (at
+most eight pins each). ``SPARE_GROUPS`` spreads one column of eight groups over
+the servo's region in the west end (they join its group), three by two groups
+over each slice's band and one column of four in each channel. That is 792
+spare cells, 1.1% of the 74,132 synthesized cells without buffers and ties.
+The gates, ties and tie nets are ``dont_touch``. The flip-flops are left free,
+as the kit note on the tree commands advises, and stay off the scan chains
+because scan stitching takes only scan flops. Their names start with
+``spare_`` (``spare_band3_2_4_sg13g2_nor2_1`` is the fifth cell of the third
+group of band 3), and ``make check-floorplan`` finds them by that name and
+checks their count, their ties, their areas and that none is on a chain.
 
 The global router's layer adjustment is left at the kit's 0.05 during
 placement, because the placer reads it too and inflates cells when it is high.
@@ -559,8 +612,13 @@ buffers until at most eight are left for the root. The last level, which
 drives the flops, is ``sg13g2_buf_8``; the levels above it, whose nets carry
 eight buffer inputs and a few hundred microns of wire, are ``sg13g2_buf_16``
 (a ``buf_8`` took about 0.3 ns there). A bank of 411 sinks thus gets 52 leaves
-and 7 buffers above them. The SRAM clock pins are sinks like any other, so
-they arrive with the bank's registers. We left the tree builder
+and 7 buffers above them. Each SRAM's two clock pins get a leaf
+``sg13g2_buf_8`` of their own (``..._level0_sram_N``), placed beside the
+SRAM's pin edge just outside its halo, which joins the next level with the
+flops' leaves. Until the fourth pass the SRAM pins were sinks like any other,
+and bisection put both pins of slice 5's SRAM on a leaf about 300 um away
+with six flops beside it: that pin came last in the tree, at 2.706 ns against
+the limit of 2.7 ns. We left the tree builder
 (``clock_tree_synthesis``) for this because its H-trees put five or six
 buffers between a gate's buffer and the flops, about 0.3 ns more than three
 fanout-8 levels at the slow corner, and because it gave the SRAM pins a net of
@@ -699,6 +757,79 @@ the constraints' 0.05 ns (``HOLD_UNCERTAINTY_NS``). ``flow/route.tcl`` fills the
 a fixed seed, then repairs any antenna left and routes again, at most three
 times. ``flow/final.tcl`` checks placement, antennas and the grid and writes
 ``8_final.odb``.
+
+Parasitic estimate
+------------------
+
+Global route times the design on ``estimate_parasitics -global_routing``,
+which multiplies each net's global-route wire on every layer by that layer's
+resistance and capacitance per um, adds a resistance for each via, and treats
+all of it as capacitance to ground. The kit's ``setRC.tcl`` was fitted on other
+designs. On the fourth pass it left global route at +0.075 ns of setup in
+``func_fast`` at the slow corner, while the extracted layout read -0.414 ns on
+the servo's paths. Since the fifth pass ``flow/layer_rc.tcl`` is sourced after
+it in global route and sets the values we measured on the fourth pass. The
+stages before it keep the kit's values, because ``flow/clock_rc.tcl`` derives
+the trunk's wire from the technology's Metal5 figures, which ``set_layer_rc``
+overwrites: with both loaded, the repair on the tree of the fifth pass read the
+trunk at 0.388 fF/um instead of 0.171 and its clock arrivals 0.2 to 0.7 ns late.
+
+We took each net's routed wire per layer from the fourth pass's final database
+and fitted capacitance and resistance per um by least squares over its 100,871
+signal nets, against the sign-off SPEF at the slow corner. That SPEF carries
+the corner's factor of 1.12 on every capacitance, and 42% of its 1,164 pF is
+coupling, which the timer grounds as the estimate does. The values therefore
+hold for the slow corner as they stand, and the fast corner gets them with 0.88
+in place of 1.12. Capacitance is in fF/um and resistance in ohm/um.
+
+=========  ===========  =====  ==========  =====  ==========
+Layer      Routed (mm)  Kit C  Measured C  Kit R  Measured R
+=========  ===========  =====  ==========  =====  ==========
+Metal2     1,684        0.169  0.169       2.54   0.44
+Metal3     2,257        0.183  0.187       1.54   0.44
+Metal4     849          0.166  0.175       0.63   0.44
+Metal5     1,317        0.086  0.194       0.68   0.44
+TopMetal1  19           none   0.136       none   0.011
+=========  ===========  =====  ==========  =====  ==========
+
+Metal5 had the largest error. The kit's 0.086 fF/um is about the edge
+capacitance of a lone line, but Metal5 is the only layer that runs east to west
+over the SRAM strips and is crowded there. The extraction rules give Metal2 to
+Metal5 the same 0.44 ohm/um, so the kit charged long Metal2 and Metal3 wires
+three to six times too much, and it charged 2 ohm for a via cut where
+extraction charges 20 (4 on TopVia1). The kit sets nothing for TopMetal1, so the
+estimate took those wires as free. Before routing, ``set_wire_rc`` gets the
+totals per um of routed wire with the vias included: 0.183 fF and 2.47 ohm for
+signal nets and 0.159 fF and 2.98 ohm for clock nets.
+
+On the fourth pass's global-route database the new values give the following
+slack, in ns. The last two columns are the mean of the estimated slack less the
+extracted one over the 20 and the 200 worst endpoints at extraction.
+
+=================  ===========  ======  ========  =========
+Global route with  Worst slack  TNS     Worst 20  Worst 200
+=================  ===========  ======  ========  =========
+Kit values         +0.075       0.000   +0.538    +0.132
+Measured values    -0.390       -2.311  +0.102    -0.166
+Extraction         -0.414       -1.692
+=================  ===========  ======  ========  =========
+
+Single paths still differ by up to 0.35 ns, for two reasons that no layer
+value removes. Global route puts 1.61 times the routed length on Metal2 because
+it counts pin access from the gcell, mostly on short nets (a net routed in
+under 10 um gets 2.4 times its length). Paths of many short nets, such as the
+slices' write data, therefore read about 0.34 ns pessimistic. Nets in the
+servo region carry 7 to 11% more capacitance per um than the block average, so
+the servo's long nets read 15 to 25% light. On the servo's paths the two
+roughly cancel. A Metal2 value matched to global route's length made the worst
+servo path optimistic again, so we kept the measured values. Among the
+endpoints that failed at extraction the estimate was at most 0.35 ns
+optimistic. The global-route repair therefore works to a setup margin of
+0.2 ns (``GRT_SETUP_MARGIN_NS``) instead of the 0.05 ns of the other stages:
+the servo's cells now stand together, which shortens the long nets behind the
+worst optimism, and a larger margin would repair hundreds of paths of short
+nets that the estimate reads pessimistic. ``make rc-compare`` repeats the
+measurement on each pass and is one of ``make signoff``'s checks.
 
 Timing ECO
 ----------

@@ -6,6 +6,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 source flow/west_end.tcl
+source flow/moves.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -275,13 +276,38 @@ foreach trunk_net $trunk_nets {
 # levels are enough, and each level costs about 0.2 ns at the slow corner. The roots and the
 # buffers that drive buffers are CTS_ROOT_BUFFER: their nets carry eight buffer inputs and a few
 # hundred microns of wire, and a buf_8 took about 0.3 ns there against 0.2 for the last level.
+#
+# An SRAM's clock pins get a leaf buffer of their own beside the SRAM, which joins the tree one
+# level up like the flops' leaves. Grouped with flops, on the fourth layout, both pins of one
+# SRAM hung on a leaf 300 um away and came last in the tree (2.706 ns against a limit of 2.7).
 set tree_buffers 0
+set sram_leaves 0
 foreach { root_name root_net } $roots {
   set loads {}
+  set macro_pins {}
   foreach iterm [$root_net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      dict lappend macro_pins [[$iterm getInst] getName] $iterm
+    } else {
       lappend loads $iterm
     }
+  }
+  set leaves {}
+  set index 0
+  dict for { name pins } $macro_pins {
+    lassign [centroid $pins] x y
+    set x [expr {$x + $::env(MACRO_HALO_UM) + 2.0}]
+    set net [add_buffer "${root_name}_level0_sram_$index" $::env(CTS_BUFFER) $x $root_net $y]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend leaves [[[$net getFirstOutput] getInst] findITerm A]
+    incr index
+    incr sram_leaves
   }
   set level 0
   while { [llength $loads] > $fanout } {
@@ -299,11 +325,12 @@ foreach { root_name root_net } $roots {
       incr index
       incr tree_buffers
     }
-    set loads $next
+    set loads [concat $next $leaves]
+    set leaves {}
     incr level
   }
 }
-puts "trees: [expr {[llength $roots] / 2}] roots, $tree_buffers buffers"
+puts "trees: [expr {[llength $roots] / 2}] roots, $tree_buffers buffers, $sram_leaves SRAM leaves"
 
 # Trees of the other clocks
 #
@@ -506,7 +533,9 @@ foreach iterm $forwarded {
 global_connect
 estimate_parasitics -placement
 west_end_hold_new
+moves_record
 detailed_placement
+moves_report cts
 check_placement -verbose
 
 write_db $::env(BUILD)/5_cts.odb

@@ -1,134 +1,14 @@
-# Timing ECO on the routed database
-read_db $::env(BUILD)/7_route.odb
+# Timing ECO: the routed patch, checked for the final stage
+read_db $::env(BUILD)/7_eco_routed.odb
 source flow/common.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FLOW)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-source flow/clock_wires.tcl
-set clock_wires_before [clock_wire_record]
 
-# Extracted parasitics, scaled for each corner, from a session of their own (flow/eco_rcx.tcl)
-read_spef -corner slow $build/7_route_slow.spef
-read_spef -corner fast $build/7_route_fast.spef
-
-puts "before the ECO"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-
-# Cells and connections as routed
-proc net_pins { net } {
-  lsort [lmap iterm [$net getITerms] {$iterm getName}]
-}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    set pins_before([$net getName]) [net_pins $net]
-  }
-}
-
-# Repair: setup by sizing and pin swaps only, then hold
-#
-# A net that the repair creates has no extracted wire, so the timer sees it without wire load. On
-# the second layout, repair_design here split a servo net of 600 um into sg13g2_buf_1 groups that it
-# saw unloaded, and after routing they drove 0.3 pF at 2.1 ns of slew (setup -1.903 ns after the
-# ECO, from -0.772 before). So the ECO adds no buffer for slew, capacitance, fanout or setup and
-# clones no gate; the electrical limits are met with margins on the global routes. Hold buffers
-# stand next to their loads, so their nets are short.
-remove_fillers
-global_route -start_incremental
-set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
-set_dont_touch $tree_cells
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_buffering \
-  -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -setup_margin $::env(ECO_SETUP_MARGIN_NS)
-unset_dont_touch $tree_cells
-puts "after the repair, before routing (new nets without wires)"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-
-# Only new and resized cells move: every other cell is locked while they are legalized.
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists before($name)] && [lindex $before($name) 1] == [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend was_placed $inst
-    incr locked
-  }
-}
-puts "eco: $locked cells locked while new and resized cells are legalized"
-detailed_placement
-foreach inst $was_placed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets of new, moved or resized cells, and nets whose pins changed (where a buffer was added or
-# removed), lose their wires and are routed again.
-set touched {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  if { ![info exists pins_before([$net getName])] || $pins_before([$net getName]) != [net_pins $net] } {
-    dict set touched [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if { [info exists before($name)] && $before($name) == $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-# Fillers and routing
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1
-
-# Antennas on the nets routed again
-set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  remove_fillers
-  repair_antennas -ratio_margin 10
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -or_seed 1 -verbose 1
-  incr rounds
-}
-check_antennas -report_file $reports/eco_antennas.txt
-global_connect
+check_placement -verbose
 
 # Clock nets that the route changed though their pins did not: on the third layout such nets were
 # left open without a router violation (flow/clock_wires.tcl). The stage fails on any.
-set changed [changed_clock_wires $clock_wires_before]
+source flow/clock_wires.tcl
+set changed [changed_clock_wires [read_clock_wire_record $build/7_eco_clock_wires.txt]]
 if { [llength $changed] > 0 } {
   write_db $build/7_eco.failed.odb
   puts "ERROR eco: the route changed [llength $changed] clock nets whose pins it was not asked to change: $changed"

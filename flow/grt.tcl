@@ -2,9 +2,11 @@
 read_db $::env(BUILD)/5_capture.odb
 source flow/common.tcl
 source flow/west_end.tcl
+source flow/moves.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_propagated_clock [all_clocks]
 
 # Layers
@@ -66,11 +68,13 @@ proc repair_round { name } {
   report_worst_slack -min -digits 3
   global_route -start_incremental
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -skip_buffer_removal
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_NS) -skip_buffer_removal
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(SETUP_MARGIN_NS)
   west_end_hold_new
+  moves_record
   detailed_placement
+  moves_report $name
   global_route -end_incremental -congestion_report_file $::reports/congestion_$name.rpt
 }
 repair_round repair

@@ -1,6 +1,7 @@
 # Placement
 read_db $::env(BUILD)/3_pdn.odb
 source flow/common.tcl
+source flow/moves.tcl
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
@@ -28,19 +29,23 @@ if { $::env(PLACE_ROUTABILITY) } {
 }
 lappend placement_options -timing_driven
 global_placement {*}$placement_options
+source flow/sram_outputs.tcl
 estimate_parasitics -placement
 
 # Electrical repair
 repair_design
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+source flow/spares.tcl
 
 # Setup repair on the placed netlist
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 
 # Detailed placement
+moves_record
 detailed_placement
+moves_report place
 optimize_mirroring
 check_placement -verbose
 

@@ -2,6 +2,7 @@
 read_db $::env(BUILD)/5_cts.odb
 source flow/common.tcl
 source flow/west_end.tcl
+source flow/moves.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -24,7 +25,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(SETUP_MARGIN_NS)
 west_end_hold_new
+moves_record
 detailed_placement
+moves_report repair
 check_placement -verbose
 unset_dont_touch $tree_cells
 report_lost_port_buffers $buffered

@@ -23,6 +23,16 @@ hierarchy -check -top $top
 
 # Generic synthesis, flat
 synth -flatten -top $top -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# The servo on its own
+#
+# The reader flattens the design and mapping renames every gate, so the servo's logic would leave
+# synthesis unnamed. Its cells, found by their source file, are mapped in a module of their own
+# and flattened back at the end with the servo's prefix, so that the floorplan can hold its logic
+# and registers together in the west end's region by name.
+set servo $::env(SERVO_MODULE)
+submod -name $servo a:src=*$servo.sv*
+setattr -mod -set keep_hierarchy 1 $servo
 synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
@@ -49,9 +59,33 @@ close $file
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $::env(LIB_SLOW) {*}$dont_use \
   -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 
-# Clean up and ties
+# Clean up, then flat with the servo's names
 splitnets
 opt_clean -purge
+yosys rename -enumerate -pattern logic_% $servo
+setattr -mod -unset keep_hierarchy $servo
+flatten
+opt_clean -purge
+tee -q -o $out/servo_cells.txt select -list $top/c:$servo.*
+set instance $::env(SERVO_INSTANCE)
+set count 0
+yosys cd $top
+foreach line [split [read [open $out/servo_cells.txt]] "\n"] {
+  if { $line == "" } {
+    continue
+  }
+  set old [string range $line [string length "$top/"] end]
+  set name [string range $old [string length "$servo."] end]
+  if { ![string match "$instance.*" $name] } {
+    set name $instance.$name
+  }
+  yosys rename $old $name
+  incr count
+}
+yosys cd ..
+puts "servo: $count cells named $instance.*"
+
+# Ties
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 check -assert -mapped

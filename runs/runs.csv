@@ -45,3 +45,7 @@ servo_cones_wide_bf068d4,repair on the tree (servo logic moved into a region 50 
 grt_abeea9c,global route,0.075,0.000,0.053,0,,2306699,fourth_pass.rst
 route_abeea9c,detailed route,,,,0,0,,fourth_pass.rst
 signoff_full_abeea9c,sign-off (extracted),-0.414,,0.029,0,,1537140,fourth_pass.rst
+place_servo_logic_region_s6,placement (servo logic and registers held in a 200 um region; RTL before the read-ahead change),-0.446,-3.487,-0.275,,,2236157,servo_read_ahead.rst
+place_servo_logic_region_read_ahead_s6,placement (servo logic and registers held in a 200 um region),-1.092,-96.838,-0.312,,,2225431,fifth_pass.rst
+repair_servo_logic_region_read_ahead_s6,repair on the tree (servo logic and registers held in a 200 um region; stopped),-1.509,-323.014,0.051,,,,fifth_pass.rst
+place_fifth,placement (servo registers held in a 150 um region),-0.294,-1.191,-0.253,,,2233857,fifth_pass.rst

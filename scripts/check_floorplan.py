@@ -253,9 +253,10 @@ check("TopMetal2 spacing", not close, f"{len(close)} pairs closer than 5 um")
 # Scan
 flops = [inst for inst in cells if inst.getMaster().isSequential()]
 excluded = settings.get("SCAN_EXCLUDE", "").split()
+spare_pattern = settings.get("SPARE_PATTERN", "spare_*")
 plain = [inst.getName() for inst in flops
          if not inst.getMaster().getName().startswith("sg13g2_sdf") and inst.getMaster().getName().startswith("sg13g2_df")
-         and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in excluded)]
+         and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in excluded + [spare_pattern])]
 check("every flop a scan flop", not plain, f"{len(plain)} plain, e.g. {', '.join(plain[:3])}" if plain else
       f"{len(flops)} flops")
 
@@ -378,6 +379,51 @@ else:
                  and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in excluded)]
     check("every scan flop on a chain", not off_chain,
           f"{len(off_chain)} off, e.g. {', '.join(off_chain[:3])}" if off_chain else f"{len(on_chain)} flops")
+
+# Supply pins of every cell and SRAM on a supply net. A cell that global_connect skipped (it skips
+# dont_touch cells) has open supply pins in the netlist, which LVS then finds.
+open_supply = [inst.getName() for inst in block.getInsts()
+               if any(iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None for iterm in inst.getITerms())]
+check("every supply pin connected", not open_supply,
+      f"{len(open_supply)} cells, e.g. {', '.join(open_supply[:3])}" if open_supply else "")
+
+# Spare cells
+#
+# About 1% of the synthesized cells (without buffers and ties), in the west end, every band and
+# every channel, each input on a tie cell and none on a scan chain.
+synthesized = sum(1 for inst in floorplan.getInsts() if not inst.getMaster().isBlock()
+                  and not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_tie")))
+spares = [inst for inst in cells if fnmatch.fnmatchcase(inst.getName(), spare_pattern)
+          and not inst.getMaster().getName().startswith("sg13g2_tie")]
+spare_flops = [inst for inst in spares if inst.getMaster().isSequential()]
+check("spare cells about 1%", len(spares) >= 0.01 * synthesized,
+      f"{len(spares)} spares ({len(spare_flops)} flip-flops) for {synthesized} synthesized cells")
+untied = []
+for inst in spares:
+    for iterm in inst.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        source = driver(iterm.getNet())
+        if source is None or not source.getInst().getMaster().getName().startswith("sg13g2_tie"):
+            untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+unpowered = [inst.getName() for inst in cells if fnmatch.fnmatchcase(inst.getName(), spare_pattern)
+             and any(iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None for iterm in inst.getITerms())]
+check("spare supply pins connected", not unpowered,
+      f"{len(unpowered)} cells, e.g. {', '.join(unpowered[:3])}" if unpowered else "")
+check("spare inputs tied", bool(spares) and not untied,
+      f"{len(untied)} untied, e.g. {', '.join(untied[:3])}" if untied else f"{len(spares)} cells")
+chain_members = {inst.getName() for chain, _ in chains for inst in chain}
+chained = [inst.getName() for inst in spares if inst.getName() in chain_members]
+check("spares off the scan chains", not chained, f"{len(chained)} on a chain" if chained else "")
+empty = []
+for name, region in regions.items():
+    inside = sum(1 for inst in spares
+                 if overlap(region, (um(inst.getBBox().xMin()), um(inst.getBBox().yMin()),
+                                     um(inst.getBBox().xMax()), um(inst.getBBox().yMax()))) > 0)
+    if inside == 0:
+        empty.append(name)
+check("spares in the west end, every band and every channel", not empty,
+      f"none in {', '.join(empty)}" if empty else f"{len(regions)} areas")
 
 print(f"check_floorplan: {sum(results)} passed, {len(results) - sum(results)} failed")
 sys.exit(0 if all(results) else 1)

@@ -1,0 +1,120 @@
+# Timing repair of the ECO on the routed database, ahead of its route
+read_db $::env(BUILD)/7_route.odb
+source flow/common.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source flow/clock_wires.tcl
+write_clock_wire_record [clock_wire_record] $build/7_eco_clock_wires.txt
+
+# Extracted parasitics, scaled for each corner, from a session of their own (flow/eco_rcx.tcl)
+read_spef -corner slow $build/7_route_slow.spef
+read_spef -corner fast $build/7_route_fast.spef
+
+puts "before the ECO"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Cells and connections as routed
+proc net_pins { net } {
+  lsort [lmap iterm [$net getITerms] {$iterm getName}]
+}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# Repair: setup by sizing and pin swaps only, then hold
+#
+# A net that the repair creates has no extracted wire, so the timer sees it without wire load. On
+# the second layout, repair_design here split a servo net of 600 um into sg13g2_buf_1 groups that it
+# saw unloaded, and after routing they drove 0.3 pF at 2.1 ns of slew (setup -1.903 ns after the
+# ECO, from -0.772 before). So the ECO adds no buffer for slew, capacitance, fanout or setup and
+# clones no gate; the electrical limits are met with margins on the global routes. Hold buffers
+# stand next to their loads, so their nets are short.
+remove_fillers
+global_route -start_incremental
+set tree_cells [get_cells {clock_* *_clock_buffer* *_free_* *_level*}]
+set_dont_touch $tree_cells
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -setup_margin $::env(ECO_SETUP_MARGIN_NS)
+unset_dont_touch $tree_cells
+puts "after the repair, before routing (new nets without wires)"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Only new and resized cells move: every other cell is locked while they are legalized.
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists before($name)] && [lindex $before($name) 1] == [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend was_placed $inst
+    incr locked
+  }
+}
+puts "eco: $locked cells locked while new and resized cells are legalized"
+detailed_placement
+foreach inst $was_placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of new, moved or resized cells, and nets whose pins changed (where a buffer was added or
+# removed), lose their wires and are routed again.
+set touched {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { ![info exists pins_before([$net getName])] || $pins_before([$net getName]) != [net_pins $net] } {
+    dict set touched [$net getName] $net
+  }
+}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if { [info exists before($name)] && $before($name) == $now } {
+    continue
+  }
+  incr changed_cells
+  puts "eco: cell $name [expr {[info exists before($name)] ? [lindex $before($name) 1] : "new"}] -> [lindex $now 1]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed_cells cells new, moved or resized, [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental
+set output [open $build/7_eco_nets.txt w]
+puts $output [join [dict keys $touched] "\n"]
+close $output
+
+# Fillers, then the patched layout for the route session
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $build/7_eco_patch.odb
+write_def $build/7_eco_patch.def
