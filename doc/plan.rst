@@ -624,3 +624,101 @@ its own cycle. The trigger resolution is one cycle over ``POSITIONS``, 0.94 ns
 with 8 at 133 MHz. The row sums, patch sums and fire bits scale with the
 parameter, and the rest of the block does not. The first synthesis sets it to
 whichever of the two values comes nearer to 32,000 placed cells.
+
+Measured size
+-------------
+
+The figure of about 32,000 placed cells in this plan (introduction, Block
+overview, Budgets) was the estimate made before the first synthesis, for
+eight window positions, and the floorplan estimates above rest on it. The
+frozen design has four positions and is more than three times as large.
+``make cell-census`` counts the cells of the final database by kind and by
+region with ``scripts/cell_census.py``. On the fourth pass's final database
+(RTL of commit bb91256, flow of commit abeea9c) it printed::
+
+   kind                                  cells     mm2  west end    bands  channels  strips
+   logic                                 61693   0.579      2014    26328     33351       0
+   flip-flops                            10531   0.670       950     3654      5927       0
+   scan lockup latches                       4   0.000         2        0         2       0
+   clock gates                              17   0.001         1        8         8       0
+   clock tree buffers                     1614   0.043       150      581       883       0
+   clock multiplexer and forwarding          9   0.000         8        0         1       0
+   port buffers                            687   0.010       106      523        58       0
+   repair buffers                        13431   0.124       883     4463      8085       0
+   hold buffers                           1135   0.019        95      216       824       0
+   ties                                  12561   0.091       680     3925      7956       0
+   antenna diodes                          171   0.001        23       50        98       0
+   fillers                              526216   1.849     45857   204889    275470       0
+   macros                                    8   0.770         0        0         0       8
+   placed cells (no fillers, macros)    101853   1.537      4912    39748     57193       0
+
+So 101,853 cells with 1.537 mm2 are placed, against the estimate of 32,000
+cells and 0.84 mm2. Synthesis gives about 72,250 of them (logic, flip-flops,
+clock gates and the wrapped clock cells). The flow adds the other 29,600 or
+so, most of them repair buffers and ties. Each flip-flop without a reset gets
+a tie-high on its reset pin, and the SRAMs' constant pins take the rest of
+the ties. The flow places no tap cells and no decap cells. The clock tree
+cells are those that the clock tree script builds (trunk, branches, taps,
+pads, the fanout-8 levels and the APB clock's tree), and the repair buffers
+are those of placement, repair and global route. Cells are counted in the
+region that holds their centre, and nothing stands over a strip.
+
+The same run gave the cell area of each region over the region's own area.
+The west end holds 4,912 cells, 37.6% of its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Band cells
+     - Band area used
+     - Channel cells
+     - Channel area used
+   * - 0
+     - 4,955
+     - 38.9%
+     - 7,179
+     - 44.0%
+   * - 1
+     - 5,158
+     - 47.2%
+     - 6,890
+     - 48.0%
+   * - 2
+     - 5,336
+     - 48.8%
+     - 7,409
+     - 50.4%
+   * - 3
+     - 5,439
+     - 48.1%
+     - 7,757
+     - 49.9%
+   * - 4
+     - 5,195
+     - 48.5%
+     - 8,149
+     - 47.1%
+   * - 5
+     - 5,372
+     - 48.4%
+     - 7,513
+     - 50.6%
+   * - 6
+     - 5,245
+     - 47.3%
+     - 6,553
+     - 47.2%
+   * - 7
+     - 3,048
+     - 27.6%
+     - 5,743
+     - 39.3%
+
+Against the estimates of the Floorplan section, the bands are a little
+emptier (up to 49% against about 55%) and the channels far fuller (up to 51%
+against about 20%), because the channels take most of the repair buffers
+and ties. The west end, widened to 250 um, is at 37.6% against the 70%
+estimated for 150 um. Channels 0 and 7 are the emptiest, since patch row r
+sits in the channel of sensor row r + 1 and those two channels hold none.
+Every figure in this section will change with the next layout.

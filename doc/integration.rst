@@ -1,0 +1,586 @@
+Liardel-TRG integration notes
+=============================
+
+``trg`` is a flat hard block of 4223.52 x 1073.52 um in IHP SG13G2. It sits
+between the analog front end to the north and the readout serializer to the
+south, takes its clocks, resets, APB and scan from the west, and gets its
+supply from TopMetal2 straps that run the full length of the block. Inside,
+a glitch-free multiplexer at the west edge picks ``clk_bp`` or ``clk_loc`` and
+drives one clock tree, clk_core, for the whole block. The front end and the
+serializer get copies of clk_core on ``fe_clk`` and ``ser_clk``, so their port
+registers run on the same stretched phases as ours when the clock is switched.
+
+The port behaviour is specified in Liardel-TRG interface, and the
+constraints are explained in Liardel-TRG timing constraints. Every measured
+figure here comes from the fourth pass (RTL of commit bb91256, flow of commit
+abeea9c, final database without the timing ECO) and its sign-off run
+(``build/signoff/trg_s5_record``), as recorded in Fourth pass to GDS. The
+block is not signed off, and the figures measured on the layout will change
+with the next pass.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Use
+   * - ``clk_bp``
+     - west
+     - 7.5 ns
+     - backplane reference, clk_core in fast mode
+   * - ``clk_loc``
+     - west
+     - 10 ns
+     - local oscillator, clk_core in slow mode, asynchronous to ``clk_bp``
+   * - ``pclk``
+     - west
+     - 20 ns
+     - APB clock, asynchronous to both sources
+   * - ``scan_clk``
+     - west
+     - 40 ns
+     - both domains while ``test_mode`` is high
+   * - ``fe_clk``
+     - north, west end
+     - as clk_core
+     - forwarded clk_core for the front end's port registers
+   * - ``ser_clk``
+     - south, centre
+     - as clk_core
+     - forwarded clk_core for the serializer's port registers
+
+The core registers see clk_core about 2.5 ns after the edge at the source
+pin at the slow corner and 1.2 ns after it at the fast corner. Every core
+port budget counts from the mean of those register arrivals, not from the
+source pin. ``fe_clk`` and ``ser_clk`` are taken from the tree one level above
+the register leaves and are held within 0.3 ns of that mean, so a neighbour
+that launches and captures on them sees the budgets as written. The table
+gives the arrivals that ``make clock-report`` measured on the fourth pass's
+final database with the extracted SPEF of each corner. The offsets are read
+at the output of each forwarded clock's buffer, which stands in the row
+beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Mean register arrival (ns)
+     - Latest sink (ns)
+     - Skew (ns)
+     - ``fe_clk`` from the mean (ns)
+     - ``ser_clk`` from the mean (ns)
+   * - ``func_fast``
+     - slow
+     - 2.526
+     - 2.706
+     - 0.589
+     - -0.002
+     - +0.155
+   * - ``func_fast``
+     - fast
+     - 1.187
+     - 1.268
+     - 0.383
+     - -0.120
+     - +0.053
+   * - ``func_slow``
+     - slow
+     - 2.506
+     - 2.686
+     - 0.589
+     - -0.002
+     - +0.155
+   * - ``func_slow``
+     - fast
+     - 1.181
+     - 1.262
+     - 0.383
+     - -0.120
+     - +0.053
+
+The latest sink in ``func_fast`` at the slow corner is slice 5's SRAM clock
+pin, 6 ps over the 2.7 ns insertion limit of the specification. Skew and
+both forwarded clocks are inside their limits in every mode and corner.
+
+Port timing
+-----------
+
+Input and output delays count from the mean register arrival of the port's
+clock. Every minimum delay is 0 ns, so the outside gives no hold credit and
+the block closes hold on its own. Clock inputs are driven by
+``sg13g2_buf_8``, other inputs by ``sg13g2_buf_4``, and every output carries
+20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func_fast`` (ns)
+     - ``func_slow`` (ns)
+     - ``scan_shift`` (ns)
+   * - ``fe_thermo`` in
+     - clk_core
+     - 3.0
+     - 4.0
+     - 10
+   * - ``fe_dac_*`` out
+     - clk_core
+     - 3.4
+     - 4.5
+     - 10
+   * - ``ser_valid``, ``ser_data`` out
+     - clk_core
+     - 3.4
+     - 4.5
+     - 10
+   * - ``ser_ready`` in
+     - clk_core
+     - 3.4
+     - 4.5
+     - 10
+   * - APB in and out
+     - ``pclk`` (``scan_clk`` in shift)
+     - 10
+     - 10
+     - 10
+   * - ``scan_in`` in, ``scan_out`` out
+     - clk_core
+     - held
+     - held
+     - 10
+
+In the functional modes ``test_mode``, ``scan_en`` and ``scan_in`` must be
+held low, and ``scan_out`` is then constant. The reset pins are asynchronous
+and need no timing at the pin.
+
+The slack left inside the block at each interface shows how much of the
+budget the neighbours may really use. We read it on the fourth pass's final
+database with the extracted SPEF and the mode's SDC, the same way as the
+sign-off run, whose worst port figures agree (hold 0.029 ns at
+``fe_thermo[279]``, output hold 0.095 ns at ``apb_prdata[0]``, both at the fast
+corner). Setup slack is taken at the slow corner and hold slack at the fast
+corner, where each is worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack, ``func_fast`` (ns)
+     - Setup slack, ``func_slow`` (ns)
+     - Hold slack, both modes (ns)
+   * - ``fe_thermo`` in
+     - 2.462
+     - 3.887
+     - 0.029
+   * - ``fe_dac_*`` out
+     - 2.263
+     - 3.588
+     - 0.234
+   * - ``ser_valid``, ``ser_data`` out
+     - 2.982
+     - 4.307
+     - 0.155
+   * - ``ser_ready`` in
+     - 1.532
+     - 2.857
+     - 0.147
+   * - APB in
+     - 3.965
+     - 3.965
+     - 0.193
+   * - APB out
+     - 7.667
+     - 7.667
+     - 0.095
+
+Because the neighbours run on the forwarded clocks, their offsets from the
+mean move the budgets a little. The worst cases on the fourth pass are these:
+
+- The front end launches ``fe_thermo`` on ``fe_clk``, which leaves up to
+  0.120 ns before the mean at the fast corner. Its shortest clock-to-output
+  and wire must therefore be at least 0.120 - 0.029 = 0.091 ns, or the
+  first input registers lose hold. Against the 0.3 ns limit on the offset
+  this would be 0.271 ns.
+- The front end captures ``fe_dac_*`` on the same early ``fe_clk``, so it gets
+  3.4 - 0.120 = 3.28 ns of the fast-mode output budget for its wire and
+  setup.
+- The serializer captures ``ser_valid`` and ``ser_data`` on ``ser_clk``, which
+  leaves 0.053 ns after the mean at the fast corner. Our outputs change at
+  the earliest 0.05 + 0.155 = 0.205 ns after the mean, so the serializer's
+  hold time plus its wire skew must stay under 0.152 ns.
+- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.155 ns late at
+  the slow corner, so it has 3.4 - 0.155 = 3.245 ns for its clock-to-output
+  and wire in fast mode.
+
+Resets
+------
+
+Both reset pins are active low and asynchronous. Each is captured in every
+domain that it resets and released there through two flip-flops, so the
+block needs no timing between the pins and the clocks. While the core is
+in reset, ``ser_valid`` and ``fe_dac_valid`` stay low and an APB access to a
+core register ends with PSLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+     - Clears
+     - Keeps
+   * - ``presetn``
+     - 2 ``pclk`` cycles
+     - APB slave, clock control, both bridge halves
+     - everything else in clk_core, SRAM contents
+   * - ``core_rst_n``
+     - 2 cycles of a running clk_core
+     - trigger pipeline and former, histogram control and counters, rate
+       counters, servo and DAC codes, core registers, both bridge halves
+     - SRAM contents, clock select
+
+At power-up the chip must apply them in this order:
+
+1. Release ``presetn`` first, with ``pclk`` running.
+2. The clock control watches both sources for 32 ``pclk`` cycles and then
+   starts ``clk_bp`` if it runs, or ``clk_loc`` otherwise. clk_core, and with
+   it ``fe_clk`` and ``ser_clk``, starts about 36 ``pclk`` cycles and 3 source
+   cycles after the release, about 0.74 us with ``clk_bp``.
+3. Release ``core_rst_n`` only after 2 rising edges of the started clk_core.
+   A core reset that ends before clk_core starts is seen only by the stray
+   edges that may pass the multiplexer before ``presetn`` takes hold, so the
+   core reset would then last an unknown number of cycles.
+4. The core stays in reset for 32 more clk_core cycles after it sees
+   ``core_rst_n`` high. The APB half of the bridge answers PSLVERR to core
+   accesses until then.
+
+After every core reset the servo sends all 64 DAC codes at their reset
+value (0x80) once, pixel 0 to 63, one per cycle, so the front end sees 64
+``fe_dac_valid`` strobes. A later ``presetn`` alone stops clk_core for about
+0.7 us while the clock control decides again, and the core keeps its state
+through that pause.
+
+Clock switch
+------------
+
+Software switches clk_core between the two sources over APB while the block
+runs. The procedure is:
+
+1. Read ``CLK_STATUS`` and check that the new source runs (bit 2 for
+   ``clk_bp``, bit 3 for ``clk_loc``).
+2. Write ``CLK_SELECT`` bit 0 (0 for ``clk_bp``, 1 for ``clk_loc``).
+3. Read ``CLK_STATUS`` until bit 1 (switch in progress) is low and bit 0
+   shows the new source. If bit 4 (refused) is set, the new source was not
+   running and nothing changed. Write 1 to bit 4 to clear it.
+
+The block first closes histogram intake and lets the banks drain. The old
+source's enable then falls on its own falling edge, and the new one rises on
+the new clock's falling edge once the old enable is seen low. The drain
+window, in which arriving histogram events are counted in ``BANK_SKIPPED``
+instead of being added, lasts from the ``CLK_SELECT`` write until intake
+reopens, 16 to 32 clk_core cycles after the new enable rises. If the old
+source had stopped, the clock control clears its enable asynchronously and
+the window can last up to 48 cycles after the new enable rises.
+
+The neighbours see the following during a switch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - What is seen
+   * - ``fe_clk``, ``ser_clk``
+     - Low for up to about 3 cycles of each source between the last old and
+       the first new phase, then the new period. No high or low phase is
+       shorter than the shorter phase of the two sources.
+   * - ``fe_thermo``
+     - Captured on every clk_core edge. The front end's port registers run
+       on ``fe_clk`` and see the same long cycle.
+   * - ``ser_valid``, ``ser_data``, ``ser_ready``
+     - Held through the gap. Triggers are formed before and after it with
+       the same latency in cycles. The coarse time counts clk_core cycles,
+       so it does not advance during the gap.
+   * - ``fe_dac_*``
+     - Unchanged through the gap. The servo's gate counts clk_core cycles,
+       so its length in time follows the source.
+   * - APB
+     - ``pclk`` is not affected. A core access waits for clk_core and ends
+       with PSLVERR if no answer comes within 256 ``pclk`` cycles (5.12 us),
+       which happens when the new source stops during a switch.
+
+The timed switch simulation checks this on the RTL with 20 switches each way
+under sustained hits. In the clean-checkout run of the fourth pass's flow it
+passed with a shortest phase of 3.750 ns on ``fe_clk`` against the 3.4 ns
+limit, and nothing lost or skipped outside a drain window. It runs at zero
+delay, so duty-cycle distortion in the multiplexer and tree is not in that
+figure. The plan keeps 0.35 ns for it.
+
+Supply and power grid
+---------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal and
+1.08 V at the slow corner. Its pins are the TopMetal2 straps of its own grid,
+4.0 um wide, which run east to west across the whole die and end at both the
+west and the east edge. Signals use Metal1 to TopMetal1 only, so TopMetal2
+carries nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Where
+   * - Metal1
+     - east-west
+     - 0.44
+     - 7.56
+     - rails on every row boundary, the nets alternating
+   * - Metal5
+     - east-west
+     - 1.6
+     - 30.24
+     - over the logic only, kept off the SRAM strips and their halos
+   * - TopMetal1
+     - north-south
+     - 2.2
+     - 75.6
+     - whole core, down to the SRAMs' Metal4 supply stripes by via stacks
+   * - TopMetal2
+     - east-west
+     - 4.0
+     - 91.0
+     - whole die width, the block's supply pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 straps
+     - Centre lines (y, um)
+   * - ``VSS``
+     - 12
+     - 31.34, then every 91.0 up to 1032.34
+   * - ``VDD``
+     - 11
+     - 76.84, then every 91.0 up to 986.84
+
+VDD and VSS straps alternate 45.5 um apart. No TopMetal2 line of the block
+is wider than 5 um, so the kit's TM2.bR spacing rule applies only where the
+chip runs its own wider TopMetal2 beside the straps for more than 50 um
+(``make check-tm2`` found no violation over the block's 23 TopMetal2 polygons
+on the fourth pass). The chip connects the straps where they end at the west
+and east edges, or lays its own TopMetal2 of the same net exactly over them.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run on the fourth pass computed power from the workload test
+(``test=workload``, a sustained hit load that saturates every histogram
+bank) in ``func_fast`` at 7.5 ns, on the typical corner (1.2 V, 25 C), over
+85.4 us of activity, with all 315,091 pins annotated. The activity comes from
+a simulation without cell delays, so glitch power is not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Flip-flops and latches
+     - 36.77
+   * - Clock network
+     - 20.69
+   * - Combinational logic
+     - 2.43
+   * - SRAM macros, all eight
+     - 0.94
+   * - Total
+     - 60.82
+
+Leakage is 0.02 mW of the total. The SRAM figure rests on the power tables
+of the kit's SRAM Liberty and is far below the plan's estimate from the
+datasheet (up to 10 mW per bank at full load). We have not traced the
+difference, so the chip budget should keep the plan's figure for the SRAMs
+until it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Where
+   * - ``VDD``
+     - 1.18 mV (0.098%)
+     - ``clock_tap_3_free_0_root_level0_15`` at (2118.2, 430.5) um
+   * - ``VSS``
+     - 1.25 mV (0.104%)
+     - ``g_slice[7].u_slice.g_pixel[7].u_encoder.history_previous[4]``
+       at (3707.5, 494.9) um
+
+The drop was computed at 1.2 V with the same workload power and with ideal
+supplies on every TopMetal2 pin shape, so it covers the grid below TopMetal2
+only. The straps themselves add drop
+when they are fed at their ends. A strap is 4223.52 / 4.0 = 1,056 squares
+of TopMetal2 at 0.0145 ohm per square (the platform's technology LEF), which is
+15.3 ohm. The 50.7 mA of the workload spread evenly over 11 VDD straps gives
+4.6 mA per strap. Fed from both ends, a strap with evenly spread load drops
+I R / 8 = 8.8 mV in its middle (0.73%), and fed from one end I R / 2 =
+35 mV (2.9%). The drops add, so with both ends fed the block's VDD sees
+about 10 mV (0.83%) at the workload, and a feed from one end alone would use
+almost the whole 3% limit of the specification (estimate).
+
+Pins and keep-outs
+------------------
+
+Every signal pin is a 0.2 x 1.0 um rectangle at the die edge, on the track
+grid. The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, so the chip routes nothing over the block and reaches each pin from
+outside it. Between the die edge and its core rows the block keeps 10.08 um
+at the west and east and 11.34 um at the north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, in order
+     - Side
+     - Layer
+     - Position (um)
+   * - ``fe_clk``, ``fe_dac_valid``, ``fe_dac_pixel[0]`` to ``[5]``,
+       ``fe_dac_code[0]`` to ``[7]``, west to east
+     - north
+     - Metal4
+     - x = 24.48 to 245.28, about 14.7 apart
+   * - ``fe_thermo[0]`` to ``fe_thermo[511]``, west to east
+     - north
+     - Metal4
+     - x = 263.52 to 4209.12, 7.68 or 8.16 apart
+   * - ``ser_clk``, ``ser_valid``, ``ser_ready``, ``ser_data[0]`` to
+       ``[55]``, west to east
+     - south
+     - Metal4
+     - x = 2055.84 to 2167.20, 1.92 apart
+   * - ``clk_bp``, ``clk_loc``, ``scan_clk``, ``pclk``, ``core_rst_n``,
+       ``presetn``, ``test_mode``, ``scan_en``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[0..13]``, ``apb_pwdata[0..31]``,
+       ``apb_prdata[0..31]``, ``apb_pready``, ``apb_pslverr``,
+       ``scan_in[0..7]``, ``scan_out[0..7]``, north to south
+     - west
+     - Metal3
+     - y = 776.16 to 330.96, 4.2 apart
+   * - ``VDD``, ``VSS``
+     - west and east
+     - TopMetal2
+     - the straps above
+
+The north pins follow the front end's order. Pixel p owns ``fe_thermo[8p+7:8p]``
+with bin 0 west, and the 64 pins of sensor row r stand above slice r, whose
+west edge is at x = 260.08 + 494.17 r. Within a slice the pins sit every
+494.17 / 64 = 7.72 um, rounded down to the 0.48 um track grid, so for
+example ``fe_thermo[64]``, bin 0 of pixel 8, is at x = 757.92. The same
+positions stand in the LEF and as labels in the GDS.
+
+Views
+-----
+
+``make gds views THREADS=8`` builds everything that the chip takes from the
+final database. The GDS goes to ``build/trg/8_final.gds`` and the views to
+``build/trg/views/``. Each view is written in an OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - How to read it
+   * - ``8_final.gds``
+     - Top cell ``trg`` with the kit's cell and SRAM layouts, pins labelled
+     - Merge into the chip GDS. DRC and LVS at the top use the kit's decks.
+   * - ``trg.lef``
+     - Abstract, ``CLASS BLOCK``, 694 signal pins and the supply straps, full
+       obstruction on every layer
+     - Read after the kit's technology LEF.
+   * - ``trg.v``
+     - Final netlist without fill cells
+     - With the kit's cell Liberty and the SRAM Liberty for flat STA or
+       simulation.
+   * - ``trg.pg.v``
+     - The same netlist with supply connections
+     - For LVS at the top.
+   * - ``trg_slow.spef``, ``trg_fast.spef``, ``trg_typical.spef``
+     - Extracted parasitics of the slow, fast and typical corner
+     - With ``trg.v`` in flat STA, one corner each.
+   * - ``trg_func_fast.sdc``, ``trg_func_slow.sdc``, ``trg_scan_shift.sdc``
+     - The block's constraints of each mode as read on the final database
+     - For flat STA of the block. Each port budget refers to the register
+       nearest the mean arrival as it was found when the file was written
+       (on the fourth pass ``g_slice[6].u_slice.u_bank.copy1_count[17]`` for
+       the core ports in the functional modes).
+   * - ``trg_MODE_CORNER.lib``
+     - Timing model of each mode at the slow, fast and typical corner,
+       nine in all
+     - For STA of the chip with the block as one cell (below).
+
+In each functional model the core ports refer to the mode's source clock
+pin (``clk_bp`` in ``func_fast``, ``clk_loc`` in ``func_slow``) and the APB
+ports to ``pclk``. In ``scan_shift`` every port refers to ``scan_clk``.
+``fe_clk`` and ``ser_clk`` have clock-to-output arcs from the source, so the
+chip creates its forwarded clocks on those pins. The models carry no
+on-chip variation, because ``write_timing_model`` ignores derates, so the
+chip must derate the ``trg`` cell itself (5%, as inside the block). ``VDD``
+and ``VSS`` are pg_pins with a voltage map at the corner's voltage.
+
+The scan chain order is written to ``build/trg/scan_chains.txt`` by
+``make scan``. The fourth pass has 8 chains of 1,312 to 1,313 flip-flops, each
+starting and ending on a clk_core flip-flop at ``scan_in[i]`` and
+``scan_out[i]``.
+
+What is open
+------------
+
+The fourth pass is not signed off. Its sign-off run ends SIGNOFF OPEN with
+two open checks, and one target of our own is missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fourth pass
+     - What it means for the chip
+   * - Setup
+     - -0.414 ns on 15 endpoints in the servo, ``func_fast``, slow corner
+     - Paths into the servo's DAC codes may fail at 133 MHz in the slow
+       corner. Every port and the trigger path meet timing.
+   * - Capacitance
+     - ``A_DOUT[6]`` of slice 4's SRAM drives 66.67 fF against 64 fF at the
+       slow corner
+     - Internal to the block.
+   * - Insertion delay
+     - 2.706 ns against 2.7 ns at slice 5's SRAM clock pin, ``func_fast``,
+       slow corner
+     - None at the ports. Skew and both forwarded clocks are within their
+       limits.
+   * - Timing ECO on the routed database
+     - not used, because its route opens clock nets
+     - None. The views come from the routed database.
+   * - Extra DRC rules of the kit
+     - left out, the main deck passes
+     - They have not been checked over the block.
+
+What changes with the next layout
+---------------------------------
+
+Every figure measured on the layout will change with the next pass. These
+are the clock arrivals, skew and forwarded-clock offsets, the slack at the
+ports and the margins derived from them, the power and drop figures, the
+reference register of the written SDC, the scan chain lengths, and the
+timing models and SPEF. They must be taken again from the next pass before
+they are used at the top. The outline, the pin positions, the supply straps,
+the port budgets, the reset rules and the switch procedure are set by the
+floorplan settings, the constraints and the specification, and will stay as
+they are.
