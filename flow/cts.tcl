@@ -501,22 +501,27 @@ foreach pin $registers {
 set mean_arrival [expr {$arrival_sum / [llength $registers]}]
 puts [format "mean register clock arrival %.3f ns" $mean_arrival]
 
-foreach iterm $forwarded {
+# The port's clock leaves the forwarded buffer one cell delay and a wire after the joined net's
+# driver. On the fifth pass, with the target at the mean itself, fe_clk read +0.318 ns from the mean
+# after the tree (limit 0.3). So each buffer joins the best net first, the delay from that net's
+# driver to the buffer's output is measured, and the buffer then joins the net closest to the mean
+# less that delay.
+proc forwarded_join { iterm target } {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_cost 1e12
-  foreach inst $own_buffers {
+  foreach inst $::own_buffers {
     set name [$inst getName]
     if { ![string match "*_free_*_level*" $name] } {
       continue
     }
     set net [[$inst findITerm X] getNet]
-    if { [llength [$net getITerms]] > $fanout } {
+    if { [llength [$net getITerms]] > $::fanout } {
       continue
     }
     lassign [$inst getLocation] buffer_x buffer_y
-    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / $scale}]
-    set cost [expr {abs([get_property [get_pins $name/X] arrival_max_rise] - $mean_arrival) + 0.0005 * $distance}]
+    set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / $::scale}]
+    set cost [expr {abs([get_property [get_pins $name/X] arrival_max_rise] - $target) + 0.0005 * $distance}]
     if { $distance > $::env(CTS_JOIN_RADIUS_UM) } {
       set cost [expr {$cost + 1000}]
     }
@@ -526,7 +531,21 @@ foreach iterm $forwarded {
     }
   }
   $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$best getName]"
+  return $best
+}
+
+foreach iterm $forwarded {
+  set buffer [$iterm getInst]
+  set output [get_pins "[$buffer getName]/[[[$buffer getFirstOutput] getMTerm] getName]"]
+  set net [forwarded_join $iterm $mean_arrival]
+  set driver [$net getFirstOutput]
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set delay [expr {[get_property $output arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
+  $iterm disconnect
+  set best [forwarded_join $iterm [expr {$mean_arrival - $delay}]]
+  puts [format "%s/%s joins %s (%.3f ns from the net's driver to the buffer's output, %.3f ns from the mean)" \
+    [$buffer getName] [[$iterm getMTerm] getName] [$best getName] $delay \
+    [expr {[get_property $output arrival_max_rise] - $mean_arrival}]]
 }
 
 # Legal places for the tree's buffers

@@ -9,6 +9,33 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/layer_rc.tcl
 set_propagated_clock [all_clocks]
 
+# The west end's region ends here
+#
+# The region keeps the servo's registers together through global placement, the tree and the
+# repair on it. From global route on it is released, and its cells stay where those stages put
+# them. With it, the first repair round's legalization on the fifth pass moved 3,899 cells by
+# 245 mm in all, servo flip-flops up to 537 um along the region, although no 50 um band of the
+# region was over 68% full (runs/fifth_pass.rst); legalization moves the region's cells locally,
+# like any other, once they belong to no group.
+proc west_end_release {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup west_end]
+  set region [$block findRegion west_end]
+  set released 0
+  if { $group != "NULL" } {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr released
+    }
+    odb::dbGroup_destroy $group
+  }
+  if { $region != "NULL" } {
+    odb::dbRegion_destroy $region
+  }
+  puts "west end: region released, $released cells left its group"
+}
+west_end_release
+
 # Layers
 #
 # Metal2 carries most pin access and Metal3 the rest, so both lose more of their capacity to the
