@@ -389,7 +389,9 @@ single run with ``make place PLACE_ROUTABILITY=1``.
 Right after global placement every used SRAM output (``A_DOUT``, 32 per
 SRAM; ``B_DOUT`` is unused) gets a ``sg13g2_buf_2`` at its pin
 (``flow/sram_outputs.tcl``), named ``sram_<bank>_a_dout_<bit>_buffer`` and
-``dont_touch``, so that the SRAM drives only a short net. The output pins may
+``dont_touch`` once ``global_connect`` has joined their supply pins (it skips
+``dont_touch`` cells, and the first placement of the fifth pass left all 512
+of them open), so that the SRAM drives only a short net. The output pins may
 drive 64 fF, and on the fourth layout one read data net that ran to a
 capture flop read 66.67 fF after extraction.
 
@@ -657,7 +659,15 @@ held off the root net while the tree is built and then join the free tree net
 whose clock arrives closest to the mean register arrival, among the nets with
 room under the fanout limit. A net below a clock gate is never taken, since the
 gate would stop the port's clock with its branch. A net within
-``CTS_JOIN_RADIUS_UM`` (400 um) of the buffer is preferred.
+``CTS_JOIN_RADIUS_UM`` (400 um) of the buffer is preferred. The port's clock
+leaves the buffer a cell delay and a wire after the joined net's driver, so
+since the fifth pass each buffer joins the best net first, the stage measures
+the delay from that net's driver to the buffer's output, and the buffer then
+joins the net closest to the mean less that delay. With the mean itself as the
+target, fe_clk read +0.318 ns from the mean on the fifth pass's repaired tree
+(limit 0.3 ns) and +0.242 ns this way; the measured delay (0.12 ns) is
+estimated without the port's wire and so falls short of the report's
+(runs/fifth_pass.rst).
 
 ``scripts/clock_report.tcl`` then measures clk_core in each functional mode at
 each corner, one OpenROAD session per corner (with two corners loaded, the
@@ -703,6 +713,22 @@ On the fourth pass the first global-route round's legalization still moved
 a cell by up to 170 um and the second by 8.6 um, and global route ended at
 +0.075 ns of setup against -0.557 ns on the third pass; sign-off on the
 routed wires then read -0.414 ns (runs/fourth_pass.rst).
+
+On the fifth pass the region held more cells (the servo's registers, the
+tree's buffers below its gate and a column of spare groups), and legalization
+no longer kept them near their places once the repairs grew them: at
+placement, 982 new cells joining the group before legalization took setup from
++0.161 to -1.107 ns and moved the region's flip-flops by up to 442 um, and in a
+trial global route the first round's legalization moved servo flip-flops by up
+to 537 um, although no 50 um band of the region was more than 68% full. So
+placement legalizes without adding its new cells to the group (they are pushed
+out of the region, about 1,000 ties and buffers by 100 to 166 um), the tree and
+the repair on it add theirs (133 and 14 cells, moves up to 93 and 156 um,
+the largest of them buffers put over an SRAM), and global route releases the
+region (``west_end_release`` in ``flow/grt.tcl``): from there on its cells move
+like any other, and the first round's legalization moved no cell more than
+93 um. Every legalization prints its largest moves and the moves by name
+prefix (``moves <stage>:`` lines, ``flow/moves.tcl``).
 
 Moving the servo's own logic gates into the region too was tried on the
 fourth pass's placement and dropped (runs/fourth_pass.rst). Flat synthesis

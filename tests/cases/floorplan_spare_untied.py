@@ -17,6 +17,8 @@ spare = next(inst for inst in block.getInsts() if inst.getName().startswith("spa
 spare.setDoNotTouch(False)
 signal = block.findNet("core_rst_n")
 iterm = spare.findITerm("A")
+# The tie nets are dont_touch too, and odb refuses to disconnect a pin from one (ODB-0372).
+iterm.getNet().setDoNotTouch(False)
 iterm.disconnect()
 iterm.connect(signal)
 odb.write_db(database, os.path.join(folder, "4_place.odb"))
