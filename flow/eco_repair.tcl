@@ -48,6 +48,13 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -
   -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -setup_margin $::env(ECO_SETUP_MARGIN_NS)
 unset_dont_touch $tree_cells
+
+# Antennas
+#
+# The route's three antenna rounds left one net over the rule on the fifth layout (net42357, a
+# Metal4 cumulative ratio of 240.64 against 200 at _231386_/A0). Each net that still breaks the
+# rule gets its diodes here, and is routed again with the other touched nets.
+repair_antennas -ratio_margin 10
 puts "after the repair, before routing (new nets without wires)"
 report_worst_slack -max -digits 3
 report_tns -digits 3
