@@ -95,11 +95,12 @@ export INSERTION_LIMIT_NS := 2.7
 export SKEW_LIMIT_NS := 0.6
 export FORWARDED_OFFSET_NS := 0.3
 
-# Content stamps: a stage reruns when the hash of its inputs and settings changes.
+# Content stamps: a stage reruns when the hash of its inputs and settings changes. The temporary
+# file is named by the shell's process, so that two make runs side by side do not race on it.
 define stamp
 	@mkdir -p $(@D) $(REPORT_DIR)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))'); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Lint
@@ -250,10 +251,11 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb
 
 eco: $(BUILD)/7_eco.odb
 
-# Final database, from the routed database (ECO=0) or, with ECO=1, from the timing ECO, whose route
-# holds every net it was not asked to change as special wires (flow/eco_route.py), since a plain
-# incremental route opened clock branch nets on the third layout (runs/third_pass.rst)
-export ECO ?= 0
+# Final database, from the timing ECO (ECO=1, the default since the fifth pass, where it routed clean
+# and kept every clock net's wire) or from the routed database (ECO=0). The ECO's route holds every
+# net it was not asked to change as special wires (flow/eco_route.py), since a plain incremental
+# route opened clock branch nets on the third layout (runs/third_pass.rst).
+export ECO ?= 1
 export FINAL_INPUT := $(if $(filter 0,$(ECO)),7_route,7_eco)
 
 $(BUILD)/8.hash: $(BUILD)/$(FINAL_INPUT:7_route=7).hash flow/final.tcl FORCE

@@ -26,9 +26,26 @@ proc net_pins { net } {
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
+# A wire's length and its first and last entries, enough to tell one wire from another
+proc wire_signature { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return none
+  }
+  set length [$wire length]
+  set entries [list $length]
+  foreach index [concat [lrange {0 1 2 3 4 5} 0 [expr {$length - 1}]] \
+                   [lmap k {6 5 4 3 2 1} {expr {$length - $k}}]] {
+    if { $index >= 0 && $index < $length } {
+      lappend entries [$wire getData $index]
+    }
+  }
+  return $entries
+}
 foreach net [$block getNets] {
   if { ![$net isSpecial] } {
     set pins_before([$net getName]) [net_pins $net]
+    set wire_before([$net getName]) [wire_signature $net]
   }
 }
 
@@ -89,6 +106,23 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+
+# Nets whose wire the repair changed while their pins stayed. On the fifth layout the hold repair's
+# buffers behind two fe_thermo port buffers left the ports' nets (fe_thermo[329] and [334]) with the
+# long wire of the nets that their buffers drive, and the extraction then found no pin on them.
+set swapped 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] || [dict exists $touched $name] || ![info exists wire_before($name)] } {
+    continue
+  }
+  if { $wire_before($name) != [wire_signature $net] } {
+    puts "eco: net $name has a wire other than its route's, with its pins unchanged"
+    dict set touched $name $net
+    incr swapped
+  }
+}
+puts "eco: $swapped nets with another wire than their route's"
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
