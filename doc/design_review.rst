@@ -129,8 +129,13 @@ has not run yet says so.
        (2.686 ns in func_slow) at slice 5's SRAM clock pin, whose leaf
        buffer stands about 300 um away and also drives six flops beside
        itself, and
-       1.268 ns at the fast corner (runs/fourth_pass.rst; own pending row
-       clock_insertion_ns).
+       1.268 ns at the fast corner (runs/fourth_pass.rst). The fifth,
+       with a leaf of its own for each SRAM's clock pins, misses by 65 ps:
+       2.765 ns in func_fast and 2.747 ns in func_slow at the slow corner,
+       at a rate counter of slice 2, since the tree is padded to its
+       latest branch on estimated wires (a bank branch with leaf groups up
+       to 400 um wide), and 1.283 ns at the fast corner
+       (runs/fifth_pass.rst; own pending row clock_insertion_ns).
    * - R12
      - A gate's clock pin arrives about 0.65 ns before its own flip-flops, so
        counting gate pins fails by construction, and stock tree building
@@ -143,8 +148,9 @@ has not run yet says so.
        flops are four cells below the branch; skew on the second routed
        layout is 0.526 ns at the slow corner and 0.368 ns at the fast one
        (runs/second_pass.rst), on the third 0.459 ns and 0.332 ns
-       (runs/third_pass.rst), and on the fourth 0.589 ns and 0.383 ns
-       (runs/fourth_pass.rst).
+       (runs/third_pass.rst), on the fourth 0.589 ns and 0.383 ns
+       (runs/fourth_pass.rst), and on the fifth 0.482 ns and 0.291 ns
+       (runs/fifth_pass.rst).
    * - R13
      - Five to seven positions do not spread evenly over 8 bins, and 4
        positions ending at bins 0, 2, 4 and 6 see a coincidence that completes
@@ -263,8 +269,9 @@ has not run yet says so.
        second pass, hold in capture passes on the routed layout with
        extracted parasitics, worst +0.060 ns at the fast corner
        (runs/second_pass.rst), +0.058 ns on the third
-       (runs/third_pass.rst) and +0.063 ns on the fourth
-       (runs/fourth_pass.rst).
+       (runs/third_pass.rst), +0.063 ns on the fourth
+       (runs/fourth_pass.rst) and +0.009 ns on the fifth
+       (runs/fifth_pass.rst).
    * - S6
      - Histogram reads take arbiter slots, so a pixel with one event every
        8 cycles loses events while reads run.

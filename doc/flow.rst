@@ -861,11 +861,22 @@ Timing ECO
 ----------
 
 ``make eco`` repairs the routed database on its own extracted wires, and with
-``ECO=1`` the final database is taken from it. The default is ``ECO=0``, the
-routed database as it is: on the third pass the ECO met setup and hold and
-routed without a router violation, but its detailed route left three
-buffer-only clock nets open, which only sign-off's extraction showed
-(runs/third_pass.rst). ``flow/eco_rcx.tcl`` extracts ``7_route.odb`` with
+``ECO=1``, the default since the fifth pass, the final database is taken from
+it (``ECO=0`` takes the routed database as it is). On the third pass the ECO
+met setup and hold and routed without a router violation, but its detailed
+route left three buffer-only clock nets open, which only sign-off's extraction
+showed (runs/third_pass.rst). It now runs in three sessions:
+``flow/eco_rcx.tcl`` (extraction), ``flow/eco_repair.tcl`` (repair, patched
+database) and ``flow/eco_route.py``, which routes the touched nets in a
+scratch design read from the patched DEF in which every other routed net is a
+special net with its shapes as special wires, so that the router cannot change
+them, and copies the new wires back. ``flow/eco.tcl`` then checks the clock
+wires and writes ``7_eco.odb``. On the fifth pass the ECO also repairs the
+antennas that the route left (one net), and it routes again every net whose
+wire its repair changed while its pins stayed: there the hold repair behind
+two port buffers left the ports' nets with the long wires of the nets their
+buffers drive, and the extraction wrote those nets without pins
+(runs/fifth_pass.rst). ``flow/eco_rcx.tcl`` extracts ``7_route.odb`` with
 OpenRCX and the platform's rules in a session of its own and writes the slow
 and fast corners' SPEF, scaled by +12% and -12% as the hand-off SPEF is.
 ``flow/eco.tcl`` then reads the routed database and those two files. The

@@ -1,7 +1,9 @@
 Liardel-TRG integration notes
 =============================
 
-``trg`` is a flat hard block of 4223.52 x 1073.52 um in IHP SG13G2. It sits
+``trg`` is a flat hard block of 4223.52 x 1073.52 um in IHP SG13G2 (the
+outline frozen at RTL freeze; the fifth pass's layout came out at
+4208.64 x 1069.74 um, which is open, below). It sits
 between the analog front end to the north and the readout serializer to the
 south, takes its clocks, resets, APB and scan from the west, and gets its
 supply from TopMetal2 straps that run the full length of the block. Inside,
@@ -14,9 +16,11 @@ The port behaviour is specified in Liardel-TRG interface, and the
 constraints are explained in Liardel-TRG timing constraints. Every measured
 figure here comes from the fourth pass (RTL of commit bb91256, flow of commit
 abeea9c, final database without the timing ECO) and its sign-off run
-(``build/signoff/trg_s5_record``), as recorded in Fourth pass to GDS. The
-block is not signed off, and the figures measured on the layout will change
-with the next pass.
+(``build/signoff/trg_s5_record``), as recorded in Fourth pass to GDS, except
+in "What is open", which gives the fifth pass (RTL of commit a6a7297, final
+database from the timing ECO) as recorded in Fifth pass to GDS. The block is
+not signed off, and the figures measured on the layout will change with the
+next pass.
 
 Clocks
 ------
@@ -543,31 +547,32 @@ starting and ending on a clk_core flip-flop at ``scan_in[i]`` and
 What is open
 ------------
 
-The fourth pass is not signed off. Its sign-off run ends SIGNOFF OPEN with
-two open checks, and one target of our own is missed:
+The fifth pass is not signed off. Its sign-off run ends SIGNOFF OPEN with
+one open check, and targets of our own are missed:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Fourth pass
+     - Fifth pass
      - What it means for the chip
-   * - Setup
-     - -0.414 ns on 15 endpoints in the servo, ``func_fast``, slow corner
-     - Paths into the servo's DAC codes may fail at 133 MHz in the slow
-       corner. Every port and the trigger path meet timing.
-   * - Capacitance
-     - ``A_DOUT[6]`` of slice 4's SRAM drives 66.67 fF against 64 fF at the
-       slow corner
-     - Internal to the block.
+   * - Outline
+     - 4208.64 x 1069.74 um against the frozen 4223.52 x 1073.52 um
+     - The block is 14.88 um narrower and 3.78 um lower than planned; the
+       pins keep their sides and order. The next pass returns to the frozen
+       outline.
    * - Insertion delay
-     - 2.706 ns against 2.7 ns at slice 5's SRAM clock pin, ``func_fast``,
-       slow corner
-     - None at the ports. Skew and both forwarded clocks are within their
-       limits.
-   * - Timing ECO on the routed database
-     - not used, because its route opens clock nets
-     - None. The views come from the routed database.
+     - 2.765 ns against 2.7 ns, ``func_fast``, slow corner (1.283 ns at the
+       fast corner)
+     - The port registers stand about 2.6 ns after ``clk_core``'s pin; skew
+       (0.482 ns) and both forwarded clocks (+0.133 and +0.098 ns from the
+       mean) are within their limits, and setup and hold are met at every
+       port and inside.
+   * - Timing models
+     - at the slow corner up to 0.083 ns more pessimistic than flat timing on
+       ``fe_thermo`` and ``ser_ready`` hold
+     - A top timed with the models sees less hold margin at those inputs
+       than there is.
    * - Extra DRC rules of the kit
      - left out, the main deck passes
      - They have not been checked over the block.
@@ -580,7 +585,7 @@ are the clock arrivals, skew and forwarded-clock offsets, the slack at the
 ports and the margins derived from them, the power and drop figures, the
 reference register of the written SDC, the scan chain lengths, and the
 timing models and SPEF. They must be taken again from the next pass before
-they are used at the top. The outline, the pin positions, the supply straps,
+they are used at the top. The pin positions, the supply straps,
 the port budgets, the reset rules and the switch procedure are set by the
 floorplan settings, the constraints and the specification, and will stay as
 they are.

@@ -49,3 +49,11 @@ place_servo_logic_region_s6,placement (servo logic and registers held in a 200 u
 place_servo_logic_region_read_ahead_s6,placement (servo logic and registers held in a 200 um region),-1.092,-96.838,-0.312,,,2225431,fifth_pass.rst
 repair_servo_logic_region_read_ahead_s6,repair on the tree (servo logic and registers held in a 200 um region; stopped),-1.509,-323.014,0.051,,,,fifth_pass.rst
 place_fifth,placement (servo registers held in a 150 um region),-0.294,-1.191,-0.253,,,2233857,fifth_pass.rst
+place_join_region_s7,placement (new cells inside the region join it before legalization; taken out),-1.107,-7.086,-0.297,,,2233637,fifth_pass.rst
+place_fifth_s7,placement (servo registers in a 150 um region; SRAM output buffers; spares),0.161,0.000,-0.297,,,2233637,fifth_pass.rst
+repair_fifth_s7,repair on the tree,0.040,0.000,0.050,,,,fifth_pass.rst
+grt_trial_region_kept_s7,global route (region kept; first round's legalization moved servo flops up to 537 um; stopped),-2.139,-23.193,-0.264,,,,fifth_pass.rst
+grt_fifth_s7,global route (region released),0.178,0.000,0.051,0,,2315570,fifth_pass.rst
+route_fifth_s7,detailed route (one antenna violation left),,,,0,0,,fifth_pass.rst
+eco_fifth_s7,timing ECO on the routed database (extracted before the ECO: +0.180 / +0.026),0.180,0.000,0.050,0,0,,fifth_pass.rst
+signoff_full_fifth_s7,sign-off (extracted),0.180,,0.046,0,0,1546530,fifth_pass.rst
