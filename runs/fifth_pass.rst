@@ -587,3 +587,19 @@ CI: ``make ci`` passed with the placement built in 4 minutes 45 seconds
 (``build/trg``); from an empty ``build/`` its placement takes 24 minutes and
 synthesis with the floorplan 3, so about 31 minutes, with the RTL checks now
 beside the placement (49 minutes on the last recorded clean run).
+
+Reproducibility
+---------------
+
+A clean clone of commit 203cd3b in another folder, running ``make ci`` on
+this machine, synthesized a netlist that differs from this pass's
+``1_synth.v`` in 517 lines, every one a name inside the servo
+(``\trg_servo.n14`` against ``\trg_servo.n16``, ``\trg_servo.logic_267``
+against ``logic_366``): ``flow/synth.tcl`` numbers the servo's cells and wires
+with ``rename -enumerate``, whose order was not the same in the two runs. Its
+placement then differed from the first timing-driven iteration on (HPWL
+3,623,763,350 against 3,622,047,714). So ``make`` from a clean checkout gives a
+layout of the same flow but not this one byte for byte, unlike the fourth
+pass. The renaming has to take a fixed order (for example by sorting on the
+cells' old names before numbering them); until then a clean-checkout run must
+be judged on its own sign-off run.

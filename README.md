@@ -164,6 +164,12 @@ Every miss stands in signoff/pending with its figure (runs/fifth_pass.rst):
   passes its clock phases and lost counters at both corners, but in some
   banks events offered inside drain windows are neither all written nor all
   skipped; the RTL run passes, and the cause is not found.
+- Reproducibility: synthesis numbers the servo's cells and wires in an order
+  that differed between two runs (`rename -enumerate` in flow/synth.tcl), so
+  a clean checkout builds a layout of the same flow but not the fifth pass's
+  byte for byte (runs/fifth_pass.rst, Reproducibility). `make signoff` has
+  not been run from a clean checkout of the fifth pass's commit.
+
 The timing ECO (`ECO=1`, now the default) ran clean on the fifth layout:
 14 hold buffers and one antenna diode, no clock wire changed. Release 1.0
 has not been made.
