@@ -585,8 +585,9 @@ Causes and next steps
 
 CI: ``make ci`` passed with the placement built in 4 minutes 45 seconds
 (``build/trg``); from an empty ``build/`` its placement takes 24 minutes and
-synthesis with the floorplan 3, so about 31 minutes, with the RTL checks now
-beside the placement (49 minutes on the last recorded clean run).
+synthesis with the floorplan 3. In a clean clone of commit 203cd3b
+``make ci`` passed (6 passed, 0 failed) in 2,088 s, with the RTL checks beside
+the placement (the last landing's CI took 2,204 s).
 
 Reproducibility
 ---------------

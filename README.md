@@ -79,9 +79,10 @@ beside the flow through placement (which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 then `signoff run signoff/trg.toml --early` on the placed database, and the
 floorplan and scan target check (`make check-floorplan`) with its two failing
-cases (a turned SRAM, an untied spare input). On this machine `make ci` takes
-about 31 minutes from an empty `build/`, 24 of them in placement; with the
-placement built it took 4 minutes 45 seconds (runs/fifth_pass.rst).
+cases (a turned SRAM, an untied spare input). On this machine `make ci` passed
+in a clean clone of commit 203cd3b in 34 minutes 48 seconds, most of it in
+placement (about 24 minutes); with the placement built it took 4 minutes 45
+seconds (runs/fifth_pass.rst).
 
 | Command | What it does |
 |---|---|
