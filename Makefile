@@ -38,8 +38,9 @@ export SERVO_MODULE := trg_servo
 export SERVO_INSTANCE := u_servo
 
 # Floorplan
-export CORE_UTILIZATION := 0.48
-export CORE_ASPECT := 4
+# Core frozen at RTL freeze: 4:1, filled to 48% by the frozen netlist
+export CORE_WIDTH_UM := 4203.36
+export CORE_HEIGHT_UM := 1050.84
 export CORE_MIN_HEIGHT_UM := 880
 export CORE_MARGIN_UM := 10
 export WEST_END_UM := 250
@@ -90,6 +91,8 @@ export CTS_SLICES_PER_BRANCH := 2
 export CTS_JOIN_RADIUS_UM := 400
 export CTS_PAD_ROUNDS := 16
 export CTS_PAD_MIN_NS := 0.12
+export CTS_BRANCH_MAX_SINKS := 448
+export CTS_LEAF_SPAN_UM := 200
 export CTS_TRUNK_WIDTH := 2
 export INSERTION_LIMIT_NS := 2.7
 export SKEW_LIMIT_NS := 0.6
@@ -125,7 +128,7 @@ synth: $(BUILD)/1_synth.v
 
 # Floorplan, macros, pins and scan flops
 $(BUILD)/2.hash: $(BUILD)/1.hash flow/floorplan.py flow/common.tcl FORCE
-	$(call stamp,CORE_UTILIZATION CORE_ASPECT CORE_MIN_HEIGHT_UM CORE_MARGIN_UM WEST_END_UM SLICES \
+	$(call stamp,CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MIN_HEIGHT_UM CORE_MARGIN_UM WEST_END_UM SLICES \
 	  MACRO_HALO_UM SCAN_EXCLUDE KEEP_INSTANCES CLOCK_ROOT_CELLS WEST_END_CELLS WEST_END_REGION_UM MIN_ROUTING_LAYER \
 	  MAX_ROUTING_LAYER)
 
@@ -159,7 +162,7 @@ place: $(BUILD)/4_place.odb
 # Trial clock tree
 $(BUILD)/5.hash: $(BUILD)/4_scan.hash flow/cts.tcl flow/clock_rc.tcl flow/common.tcl flow/west_end.tcl flow/moves.tcl FORCE
 	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
-	  CTS_JOIN_RADIUS_UM CTS_PAD_ROUNDS CTS_PAD_MIN_NS CTS_APB_ROOT_PIN CTS_SOURCE_CLOCKS CTS_TRUNK_WIDTH)
+	  CTS_JOIN_RADIUS_UM CTS_PAD_ROUNDS CTS_PAD_MIN_NS CTS_BRANCH_MAX_SINKS CTS_LEAF_SPAN_UM CTS_APB_ROOT_PIN CTS_SOURCE_CLOCKS CTS_TRUNK_WIDTH)
 
 $(BUILD)/5_cts.odb: $(BUILD)/5.hash | $(BUILD)/4_scan.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
@@ -400,10 +403,11 @@ endif
 # final layout. Every check runs even after a failure, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/trg
 FINAL_SPEF := $(VIEWS_DIR)/trg_CORNER.spef
-FINAL_CHECKS := signoff-command final-clock-report final-capture-hold final-scan final-reset-x final-floorplan \
+SERIAL_CHECKS := final-clock-report final-capture-hold final-scan final-reset-x final-floorplan \
   final-tm2 check-switch check-scan-case check-reset-x-case check-switch-case check-tm2-case check-floorplan-case \
   check-floorplan-spare-case model-compare check-lef check-pin-order model-compare-case check-lef-case check-pin-order-case \
-  rc-compare rc-compare-case check-eco-case final-switch-netlist-slow final-switch-netlist-fast check-switch-netlist-case
+  rc-compare rc-compare-case check-eco-case check-switch-netlist-case
+FINAL_CHECKS := signoff-command final-switch-netlist-slow final-switch-netlist-fast $(SERIAL_CHECKS)
 
 signoff-command: $(BUILD)/8_final.gds
 	signoff run signoff/trg.toml -j $(ROUTE_THREADS) --out $(SIGNOFF_OUT)
@@ -414,7 +418,7 @@ final-clock-report: views
 final-capture-hold: views
 	$(MAKE) --no-print-directory check-capture-hold CLOCK_DB=$(BUILD)/8_final.odb CLOCK_SPEF=$(FINAL_SPEF)
 
-final-scan: $(BUILD)/8_final.odb
+final-scan: views
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/8_final.odb
 
 final-reset-x: views
@@ -426,13 +430,26 @@ final-floorplan: $(BUILD)/8_final.odb
 final-tm2: $(BUILD)/8_final.gds
 	$(MAKE) --no-print-directory check-tm2 GDS=$(BUILD)/8_final.gds
 
+# The signoff command and the two netlist switch runs take about an hour each, so they run side by
+# side with the other checks, which run one after another. Each lane keeps its own log, and the
+# summary lists every check in FINAL_CHECKS order. Both SDF files are written before the lanes
+# start, since the slow one is shared by two of them.
 .PHONY: signoff signoff-command $(filter final-%,$(FINAL_CHECKS))
 signoff: $(BUILD)/8_final.gds views
-	@for check in $(FINAL_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || echo "FAILED $$check"; \
-	done 2>&1 | tee $(REPORT_DIR)/signoff_log.txt
+	@$(MAKE) --no-print-directory $(CHECK_DIR)/sdf/trg_slow.sdf $(CHECK_DIR)/sdf/trg_fast.sdf
+	@mkdir -p $(REPORT_DIR)/signoff_lanes
+	@for check in signoff-command final-switch-netlist-slow final-switch-netlist-fast; do \
+	  { echo "== $$check"; $(MAKE) --no-print-directory $$check || echo "FAILED $$check"; } \
+	    > $(REPORT_DIR)/signoff_lanes/$$check.log 2>&1 & \
+	done; \
+	for check in $(SERIAL_CHECKS); do \
+	  { echo "== $$check"; $(MAKE) --no-print-directory $$check || echo "FAILED $$check"; } \
+	    > $(REPORT_DIR)/signoff_lanes/$$check.log 2>&1; \
+	done; \
+	wait
+	@for check in $(FINAL_CHECKS); do cat $(REPORT_DIR)/signoff_lanes/$$check.log; done > $(REPORT_DIR)/signoff_log.txt
 	@grep -E '^(== |FAILED )' $(REPORT_DIR)/signoff_log.txt > $(REPORT_DIR)/signoff_summary.txt
+	@cat $(REPORT_DIR)/signoff_summary.txt
 	@! grep '^FAILED' $(REPORT_DIR)/signoff_summary.txt
 
 # Continuous integration

@@ -175,6 +175,15 @@ servo's cells can then be found by name (5,723 cells, 847 of them
 flip-flops), for the floorplan's region and for reports. Mapping it apart
 costs no flip-flop and about 50 gates.
 
+``submod`` fills the new module and names the nets that cross its boundary in
+the order of the objects' addresses in memory, which differs from one checkout
+to another. On the fifth pass a clean clone numbered the servo's nets in
+another order than the working copy, so its layout differed. The script
+therefore names the servo's unnamed nets in module order before ``submod``, and
+sorts the design (``sort``) after it and again before the servo's cells are
+numbered. Two syntheses in different folders then give the same netlist byte
+for byte.
+
 The SRAM macros and the kit cells in the RTL's wrappers (clock gates, clock
 multiplexers, forwarded-clock buffers) are black boxes and pass through
 untouched. The platform's ``DONT_USE_CELLS`` list and the pad cells are barred.
@@ -200,7 +209,7 @@ Floorplan
 3. Ties are added, one for each load. Every flop of the kit has a reset pin,
    so each flop without a reset gets a tie of its own (about 11,000 here), and
    they are counted before the core is sized.
-4. The core is sized so that cells and macros fill 48% at an aspect of 4:1.
+4. The core is set to the outline frozen at RTL freeze, 4203.36 x 1050.84 um.
 5. The eight SRAMs, the pins, the clock multiplexer's cells and the
    forwarded-clock buffers are placed.
 
@@ -213,16 +222,21 @@ and 0.915 mm tall. The die adds a margin of about 10 um on each side for the
 pins, and there is no ring because the TopMetal2 straps carry the supply to the
 block edge.
 
-The current netlist (POSITIONS = 4) has 1.33 mm2 of cells at the floorplan,
-scan flops and ties included, so the core comes out at 4188.5 x 1047.1 um and
-the die at 4208.6 x 1069.7 um. That gives slices of 504.8 um, a band 324.2 um
-tall and channels 327.8 um wide.
+At RTL freeze the netlist (POSITIONS = 4) had 1.33 mm2 of cells at the
+floorplan, scan flops and ties included, which gave a core of 4203.36 x
+1050.84 um and a die of 4223.52 x 1073.52 um. That outline is now frozen and
+set directly (``CORE_WIDTH_UM``, ``CORE_HEIGHT_UM``), so that a later RTL or
+synthesis change cannot move it. On the fifth pass the core was still sized
+from the cell area, and the servo's read-ahead change had lowered that area by
+2%, so the die came out 4208.64 x 1069.74 um and missed the frozen outline.
+The floorplan script prints the utilization that the current netlist gives in
+the frozen core, and the floorplan check holds it to 48% within one point and
+the die to the frozen size. The slices are then 505.4 um wide.
 
 The height has a floor. An upright SRAM is 703 um tall, the band above it needs
 about 150 um for the input and aligned-hit registers, and the clock trunk runs
 in the halo between them. That is 880 um, which at 4:1 and 48% needs
-0.73 mm2 of cells. If synthesis gives less, the script keeps the 880 um and the
-utilization falls below 48%, which the floorplan check reports.
+0.73 mm2 of cells. The frozen core is 1050.84 um tall, so it has room.
 
 Slices
 ~~~~~~
@@ -601,10 +615,11 @@ wider wire adds capacitance.
 
 A gated flop and a free flop are the same number of cells from the branch:
 gate, gate buffer and two levels, or tap, group root and two levels. Each gate
-drives one ``sg13g2_buf_16`` beside it for each 512 of its loads (the servo's
-gate drives two), and the free flops of a slice are split by location into
-groups of at most 512, each with a ``sg13g2_buf_16`` root at its centre. Three
-fanout-8 levels serve 512 sinks.
+drives one ``sg13g2_buf_16`` beside it for each ``CTS_BRANCH_MAX_SINKS``
+(448) of its loads (the servo's gate drives two), and the free flops of a slice
+are split by location into groups of at most 448, each with a
+``sg13g2_buf_16`` root at its centre. Three fanout-8 levels serve 512 sinks,
+and the rest is room for leaves that are split for their width (below).
 
 Below each gate's buffer and each free group's root we build the tree
 ourselves, bottom up. The sinks are split by recursive bisection (each cut
@@ -614,7 +629,13 @@ buffers until at most eight are left for the root. The last level, which
 drives the flops, is ``sg13g2_buf_8``; the levels above it, whose nets carry
 eight buffer inputs and a few hundred microns of wire, are ``sg13g2_buf_16``
 (a ``buf_8`` took about 0.3 ns there). A bank of 411 sinks thus gets 52 leaves
-and 7 buffers above them. Each SRAM's two clock pins get a leaf
+and 7 buffers above them. A leaf whose pins span more than
+``CTS_LEAF_SPAN_UM`` (200 um, half perimeter) is bisected again, widest first,
+as long as the tree keeps its three levels. Bisection by count puts the few
+flops that stand far from the rest of their bank into one group with nearer
+ones: on the fifth pass such leaves spanned up to 684 um, and the one in slice
+7's bank set the latest branch before padding (2.718 ns on the estimate, 0.19 ns
+after that branch's median), so that every other branch was padded up to it. Each SRAM's two clock pins get a leaf
 ``sg13g2_buf_8`` of their own (``..._level0_sram_N``), placed beside the
 SRAM's pin edge just outside its halo, which joins the next level with the
 flops' leaves. Until the fourth pass the SRAM pins were sinks like any other,

@@ -147,8 +147,9 @@ for { set slot 0 } { $slot <= $slices } { incr slot } {
 # Gates and free flops
 #
 # A gate hangs on its slice's branch and drives buffers beside it. The free flops of a slice are
-# split into groups of at most the 512 sinks of three fanout-8 levels, and each group's root
-# stands at its centre under the slice's tap.
+# split into groups of at most CTS_BRANCH_MAX_SINKS, and each group's root stands at its centre
+# under the slice's tap. Three fanout-8 levels take 512 sinks; the rest of that is left for
+# leaves that are split for their width.
 set fanout $::env(CTS_CLUSTER_SIZE)
 set roots {}
 set gate_loads {}
@@ -190,6 +191,44 @@ proc split_groups { iterms count } {
     [split_groups [lrange $sorted $cut end] [expr {$count - $left}]]
 }
 
+proc span { iterms } {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::scale}
+}
+
+# Leaf groups wider than CTS_LEAF_SPAN_UM are bisected again while the tree keeps its depth
+# (at most limit groups). On the fifth pass a few far flops shared a leaf with the rest of
+# their group, and those leaves (up to 684 um of wire) set the latest branch that every
+# other branch was padded to.
+proc compact_groups { groups limit } {
+  while { [llength $groups] < $limit } {
+    set widest -1
+    set widest_span $::env(CTS_LEAF_SPAN_UM)
+    set index 0
+    foreach group $groups {
+      set width [span $group]
+      if { [llength $group] > 1 && $width > $widest_span } {
+        set widest $index
+        set widest_span $width
+      }
+      incr index
+    }
+    if { $widest < 0 } {
+      break
+    }
+    set groups [concat [lreplace $groups $widest $widest] [split_groups [lindex $groups $widest] 2]]
+  }
+  return $groups
+}
+
 proc slot_of { x } {
   if { $x < $::core_x0 + $::west_end } {
     return 0
@@ -217,13 +256,13 @@ foreach iterm $sinks {
   lappend gate_loads $inst $loads
 }
 
-# A gate drives one buffer beside it for each 512 of its loads, so that below the gate there are
-# never more than three fanout-8 levels, as below a free group's root.
+# A gate drives one buffer beside it for each CTS_BRANCH_MAX_SINKS of its loads, so that below the
+# gate there are never more than three fanout-8 levels, as below a free group's root.
 set gates [expr {[llength $gate_loads] / 2}]
 foreach { inst loads } $gate_loads {
   lassign [$inst getLocation] x y
   set gated [[$inst findITerm GCLK] getNet]
-  set count [expr {max(1, int(ceil([llength $loads] / double($fanout ** 3))))}]
+  set count [expr {max(1, int(ceil([llength $loads] / double($::env(CTS_BRANCH_MAX_SINKS)))))}]
   set index 0
   foreach group [split_groups $loads $count] {
     set buffer_name "[$inst getName]_clock_buffer[expr {$index == 0 ? "" : "_$index"}]"
@@ -241,7 +280,7 @@ foreach { inst loads } $gate_loads {
 for { set slot 0 } { $slot <= $slices } { incr slot } {
   set tap [lindex $tap_nets $slot]
   set tap_name [string map {_clock ""} [$tap getName]]
-  set groups [expr {int(ceil([llength $free_of($slot)] / double($fanout ** 3)))}]
+  set groups [expr {int(ceil([llength $free_of($slot)] / double($::env(CTS_BRANCH_MAX_SINKS))))}]
   set index 0
   foreach group [split_groups $free_of($slot) $groups] {
     lassign [centroid $group] x y
@@ -313,7 +352,11 @@ foreach { root_name root_net } $roots {
   while { [llength $loads] > $fanout } {
     set next {}
     set index 0
-    foreach group [split_groups $loads [expr {int(ceil([llength $loads] / double($fanout)))}]] {
+    set groups [split_groups $loads [expr {int(ceil([llength $loads] / double($fanout)))}]]
+    if { $level == 0 } {
+      set groups [compact_groups $groups [expr {$fanout * $fanout - [llength $leaves]}]]
+    }
+    foreach group $groups {
       lassign [centroid $group] x y
       set cell [expr {$level == 0 ? $::env(CTS_BUFFER) : $::env(CTS_ROOT_BUFFER)}]
       set net [add_buffer "${root_name}_level${level}_$index" $cell $x $root_net $y]
@@ -506,7 +549,7 @@ puts [format "mean register clock arrival %.3f ns" $mean_arrival]
 # after the tree (limit 0.3). So each buffer joins the best net first, the delay from that net's
 # driver to the buffer's output is measured, and the buffer then joins the net closest to the mean
 # less that delay.
-proc forwarded_join { iterm target } {
+proc forwarded_best { iterm target } {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_cost 1e12
@@ -530,19 +573,24 @@ proc forwarded_join { iterm target } {
       set best_cost $cost
     }
   }
-  $iterm connect $best
   return $best
 }
 
+# Arrivals are only read while the buffer is connected: with its input open, the timer crashed
+# tracing the generated clock's source path (sixth pass, Genclks::copyGenClkSrcPaths).
 foreach iterm $forwarded {
   set buffer [$iterm getInst]
   set output [get_pins "[$buffer getName]/[[[$buffer getFirstOutput] getMTerm] getName]"]
-  set net [forwarded_join $iterm $mean_arrival]
+  set net [forwarded_best $iterm $mean_arrival]
+  $iterm connect $net
   set driver [$net getFirstOutput]
   set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set delay [expr {[get_property $output arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
-  $iterm disconnect
-  set best [forwarded_join $iterm [expr {$mean_arrival - $delay}]]
+  set best [forwarded_best $iterm [expr {$mean_arrival - $delay}]]
+  if { $best != $net } {
+    $iterm disconnect
+    $iterm connect $best
+  }
   puts [format "%s/%s joins %s (%.3f ns from the net's driver to the buffer's output, %.3f ns from the mean)" \
     [$buffer getName] [[$iterm getMTerm] getName] [$best getName] $delay \
     [expr {[get_property $output arrival_max_rise] - $mean_arrival}]]

@@ -6,8 +6,8 @@ check_placement -verbose
 
 # A net may not share its name with a cell: the written netlist then declares a wire and an instance
 # of one name, which Verilog readers refuse, and the SPEF's node names (net:index) read as that
-# cell's pins. The spare groups' tie nets were named after their tie cells (flow/spares.tcl) on the
-# fifth pass; such nets get a _net suffix here.
+# cell's pins. Such a net gets a _net suffix here. The spare tie nets are named apart from their
+# cells since the sixth pass, so this should rename none.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -95,19 +95,18 @@ cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
 macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in macros)
 
-utilization = float(os.environ["CORE_UTILIZATION"])
-aspect = float(os.environ["CORE_ASPECT"])
 site = next(s for lib in tech.getDB().getLibs() for s in lib.getSites() if s.getName() == "CoreSite")
 site_width = um(site.getWidth())
 row_height = um(site.getHeight())
 
-core_height = math.sqrt((cell_area + macro_area) / utilization / aspect)
-if core_height < float(os.environ["CORE_MIN_HEIGHT_UM"]):
-    print(f"warning: cells fill 48% only at a core {core_height:.0f} um tall, "
-          f"below the {os.environ['CORE_MIN_HEIGHT_UM']} um the strips and band need")
-    core_height = float(os.environ["CORE_MIN_HEIGHT_UM"])
-core_height = math.ceil(core_height / row_height) * row_height
-core_width = math.ceil(aspect * core_height / site_width) * site_width
+# The core was frozen at RTL freeze (48% of it filled by the frozen netlist), so it is not sized
+# again from the cell area, which moves a little with every synthesis change.
+core_width = float(os.environ["CORE_WIDTH_UM"])
+core_height = float(os.environ["CORE_HEIGHT_UM"])
+assert abs(core_width / site_width - round(core_width / site_width)) < 1e-6, "core width off the site grid"
+assert abs(core_height / row_height - round(core_height / row_height)) < 1e-6, "core height off the row grid"
+print(f"core {core_width:.2f} x {core_height:.2f} um, "
+      f"utilization {100 * (cell_area + macro_area) / (core_width * core_height):.1f}% at the floorplan")
 
 # Rows start on a multiple of the row height from the die origin, and tracks on one of the pitches.
 margin_x = math.ceil(float(os.environ["CORE_MARGIN_UM"]) / site_width) * site_width

@@ -64,7 +64,7 @@ proc add_spare_group { name x y } {
   for { set first 0 } { $first < [llength $pins] } { incr first 8 } {
     set inst [odb::dbInst_create $::block $::tie_master ${name}_tie_$tie]
     spare_place $inst [expr {$x + 18.0}] [expr {$y + 3.78 * $tie}]
-    set net [odb::dbNet_create $::block ${name}_tie_$tie]
+    set net [odb::dbNet_create $::block ${name}_tie_${tie}_net]
     [$inst findITerm L_LO] connect $net
     foreach iterm [lrange $pins $first [expr {$first + 7}]] {
       $iterm connect $net

@@ -31,7 +31,13 @@ synth -flatten -top $top -run :fine -extra-map $::env(FLOW_HOME)/platforms/commo
 # and flattened back at the end with the servo's prefix, so that the floorplan can hold its logic
 # and registers together in the west end's region by name.
 set servo $::env(SERVO_MODULE)
+
+# submod names the unnamed nets that cross the new boundary and fills the new module in pointer
+# order, which differs from one checkout to the next. So the servo's nets are named in module order
+# first, and the objects are sorted by name before mapping and before they are numbered.
+yosys rename -enumerate -pattern servo_net_% a:src=*$servo.sv* %x w:* %i
 submod -name $servo a:src=*$servo.sv*
+sort
 setattr -mod -set keep_hierarchy 1 $servo
 synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
@@ -62,6 +68,7 @@ abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $::env(LIB_SLOW) 
 # Clean up, then flat with the servo's names
 splitnets
 opt_clean -purge
+sort
 yosys rename -enumerate -pattern logic_% $servo
 setattr -mod -unset keep_hierarchy $servo
 flatten

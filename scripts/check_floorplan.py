@@ -43,8 +43,9 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 macro_area = sum(area(inst.getMaster()) for inst in macros)
 
 # Settings
-check("setting: utilization 48%", abs(float(settings["CORE_UTILIZATION"]) - 0.48) < 1e-6, settings["CORE_UTILIZATION"])
-check("setting: outline 4:1", float(settings["CORE_ASPECT"]) == 4.0, settings["CORE_ASPECT"])
+check("setting: core frozen at 4203.36 x 1050.84 um",
+      (float(settings["CORE_WIDTH_UM"]), float(settings["CORE_HEIGHT_UM"])) == (4203.36, 1050.84),
+      f"{settings['CORE_WIDTH_UM']} x {settings['CORE_HEIGHT_UM']}")
 check("setting: signal layers end at TopMetal1", settings["MAX_ROUTING_LAYER"] == "TopMetal1",
       f"{settings['MIN_ROUTING_LAYER']}..{settings['MAX_ROUTING_LAYER']}")
 check("setting: supply pins on TopMetal2", settings["SUPPLY_LAYER"] == "TopMetal2", settings["SUPPLY_LAYER"])
@@ -55,6 +56,9 @@ floorplan_cells = sum(area(inst.getMaster()) for inst in floorplan.getInsts() if
 utilization = (floorplan_cells + macro_area) / (core_width * core_height)
 check("utilization at floorplan", abs(utilization - 0.48) <= 0.01, f"{100 * utilization:.1f}%")
 check("outline 4:1", abs(core_width / core_height - 4.0) <= 0.04, f"core {core_width:.1f} x {core_height:.1f} um")
+die = block.getDieArea()
+check("die as frozen, 4223.52 x 1073.52 um", (die.dx(), die.dy()) == (round(4223.52 * microns), round(1073.52 * microns)),
+      f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um")
 check("core tall enough for strip, band and trunk", core_height >= float(settings["CORE_MIN_HEIGHT_UM"]),
       f"{core_height:.1f} um")
 
