@@ -68,9 +68,13 @@ def read_netlist(netlist):
         sys.exit(f"{netlist}: only a flat netlist with one module is supported")
     cells = []
     statement = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
-    connection = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+|[^()\s]+)\s*\)")
+    connection = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s+\[\d+\]|\\\S+|[^()\s]+)\s*\)")
     for match in statement.finditer(text):
         pins = {pin: " ".join(net.split()) for pin, net in connection.findall(match.group(3))}
+
+        # A connection that the pattern misses would leave its pin open in the copy
+        if len(pins) != len(re.findall(r"\.\w+\(\s*[^\s)]", match.group(3))):
+            sys.exit(f"{netlist}: cannot read every connection of {match.group(2)}")
         cells.append((match.group(1), match.group(2).lstrip("\\"), pins))
     return text, cells
 
@@ -103,11 +107,13 @@ def grouped_netlist(text, cells, out):
     outside.update(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^]]*\]\s*)?(\w+)", header, re.MULTILINE))
 
     def base(net):
-        return net if net.startswith("\\") else net.split("[")[0]
+        return net.split(" ")[0] if net.startswith("\\") else net.split("[")[0]
 
+    # One bit of an escaped bus is written as the name, a space and the select
     bus_nets = {member for _, _, pins in cells for net in pins.values() if net.startswith("{") for member in members(net)}
     bus_nets.update(net for _, _, pins in cells for net in pins.values()
                     if not net.startswith("\\") and "[" in net and base(net) in outside)
+    bus_nets.update(net for _, _, pins in cells for net in pins.values() if net.startswith("\\") and " [" in net)
 
     def on_bus(pins):
         return any(member in bus_nets for net in pins.values() for member in members(net))

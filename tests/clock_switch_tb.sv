@@ -512,6 +512,8 @@ module clock_switch_tb;
     for (int b = 0; b < 8; b++) begin
       read_ok(ADDR_BANK_LOST + 14'(16 * b), lost);
       read_ok(ADDR_BANK_SKIPPED + 14'(16 * b), skipped);
+      if ($isunknown(skipped))
+        fail($sformatf("bank %0d skipped count reads %h", b, skipped));
       if (lost !== 32'd0)
         fail($sformatf("bank %0d lost %0d events", b, lost));
       if (skipped > inside_bank[b])
@@ -519,6 +521,10 @@ module clock_switch_tb;
       written = 0;
       for (int a = 0; a < 256; a++) begin
         read_ok(ADDR_HISTOGRAM + 14'(1024 * b + 4 * a), data);
+
+        // An unknown word would add as zero and pass the comparisons below
+        if ($isunknown(data))
+          fail($sformatf("bank %0d word %0d reads %h", b, a, data));
         written += data;
         if (a % 32 < LONG_FIRST_WORD && data != offered[b][a])
           fail($sformatf("bank %0d word %0d holds %0d, but %0d events were offered outside drain windows",

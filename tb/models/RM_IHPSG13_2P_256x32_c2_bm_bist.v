@@ -45,43 +45,47 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     reg  [7:0] read_address;
     realtime   write_time;
     reg  [7:0] write_address;
-    realtime   collision_time;
+    realtime   read_collision_time;
+    realtime   write_collision_time;
 
     initial begin
         read_time = -1.0;
         write_time = -2.0;
-        collision_time = -3.0;
+        read_collision_time = -3.0;
+        write_collision_time = -3.0;
     end
 
     wire read_access = A_MEN && A_REN && !A_BIST_EN;
     wire write_access = B_MEN && B_WEN && !B_BIST_EN;
 
+    // A read on the edge that writes its word is undefined. Each port updates its own record
+    // with blocking assignments and checks the other's, so the port that runs second on a shared
+    // edge sees both. Icarus ran a check on nonblocking records between their updates and
+    // marked reads that did not collide.
     always @(posedge A_CLK) begin
         if (read_access) begin
-            read_time <= $realtime;
-            read_address <= A_ADDR;
+            read_time = $realtime;
+            read_address = A_ADDR;
+            if (write_time == read_time && write_address == read_address) begin
+                read_collision_time = read_time;
+            end
             read_data <= memory[A_ADDR];
         end
     end
 
     always @(posedge B_CLK) begin
         if (write_access) begin
-            write_time <= $realtime;
-            write_address <= B_ADDR;
+            write_time = $realtime;
+            write_address = B_ADDR;
+            if (read_time == write_time && read_address == write_address) begin
+                write_collision_time = write_time;
+            end
             memory[B_ADDR] <= (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM);
         end
     end
 
-    // A read on the edge that writes its word is undefined. The records are updated with
-    // nonblocking assignments, so the check does not depend on which port's process runs
-    // first, and the mark holds until port A reads again.
-    always @(read_time or write_time or read_address or write_address) begin
-        if (read_time == write_time && read_address == write_address) begin
-            collision_time = read_time;
-        end
-    end
-
-    assign A_DOUT = (collision_time == read_time) ? 32'hxxxxxxxx : read_data;
+    // The mark holds until port A reads again
+    assign A_DOUT = (read_collision_time == read_time || write_collision_time == read_time) ? 32'hxxxxxxxx : read_data;
     assign B_DOUT = 32'hxxxxxxxx;
 
     // the bank never writes on A, reads on B or runs BIST
