@@ -69,6 +69,7 @@ export M5_PITCH_UM := 30.24
 # Placement and timing
 export PLACE_DENSITY := 0.60
 export PLACE_ROUTABILITY ?= 0
+export PLACE_TIMING ?= 1
 export SRAM_OUTPUT_BUFFER := sg13g2_buf_2
 # Spare groups: columns and rows of groups in the west end, in each band and in each channel
 export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 \
@@ -149,7 +150,7 @@ pdn: $(BUILD)/3_pdn.odb
 # Placement
 $(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/sram_outputs.tcl flow/spares.tcl flow/moves.tcl flow/common.tcl \
   $(wildcard constraints/*) FORCE
-	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY THREADS SRAM_OUTPUT_BUFFER SPARE_CELLS SPARE_GROUPS)
+	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING THREADS SRAM_OUTPUT_BUFFER SPARE_CELLS SPARE_GROUPS)
 
 $(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log \
@@ -464,19 +465,23 @@ ci-early: $(BUILD)/4_place.odb
 
 CI_CHECKS := ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case
 
-# The RTL checks share no file with the flow, so they run beside it and their log follows.
+# The RTL checks share no file with the flow, so they run beside it and their log follows. The flow
+# runs in a folder of its own and places without timing (PLACE_TIMING=0), which none of the CI
+# checks depends on: unconstrained endpoints, constraints that match nothing, macros, supplies,
+# the early sign-off and the floorplan and scan targets.
+CI_BUILD := build/ci
 ci:
-	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory ci-function > $(BUILD)/ci_function.log 2>&1 & function_job=$$!; \
+	@mkdir -p $(CI_BUILD)
+	@$(MAKE) --no-print-directory ci-function > $(CI_BUILD)/ci_function.log 2>&1 & function_job=$$!; \
 	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$check BUILD=$(CI_BUILD) PLACE_TIMING=0; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
 	done; \
 	echo "== ci-function"; \
 	if wait $$function_job; then passed=$$((passed + 1)); else failed=$$((failed + 1)); function_failed=1; fi; \
-	cat $(BUILD)/ci_function.log; \
+	cat $(CI_BUILD)/ci_function.log; \
 	if [ -n "$$function_failed" ]; then echo "FAILED ci-function"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

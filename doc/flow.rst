@@ -1240,10 +1240,20 @@ CI
 ``.ci/run`` installs the few Debian packages it uses and runs ``make ci``,
 which counts each of these as one check and ends with ``N passed, N failed``.
 
-1. ``signoff run signoff/trg.toml --only lock,design,bench``
-2. The flow through placement. It fails on an unconstrained endpoint or
-   unclocked register, on an SDC name that matches nothing, on an illegal
-   placement or macro, and on an unconnected supply pin.
-3. ``signoff run signoff/trg.toml --early build/trg/4_place.odb``
-4. ``make check-floorplan``
-5. ``make check-floorplan-case``
+1. ``signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants``,
+   beside the flow
+2. The flow through placement, in ``build/ci``. It fails on an unconstrained
+   endpoint or unclocked register, on an SDC name that matches nothing, on an
+   illegal placement or macro, and on an unconnected supply pin.
+3. ``signoff run signoff/trg.toml --early build/ci/4_place.odb``
+4. ``make check-floorplan`` on the scanned database
+5. ``make check-floorplan-case`` and ``make check-floorplan-spare-case``
+
+CI places with ``PLACE_TIMING=0``: global placement without its timing-driven
+mode, and no ``repair_design`` or ``repair_timing``. The stage then takes 4.5
+minutes against 27 for the layout's placement on the sixth pass, and none of
+the checks above depends on what it leaves out. Constraints, taps,
+macros, supplies, pin sides, chains and the regions' contents are the same,
+and the setup figure at placement is still printed, though it is not the
+flow's. The flow for the layout keeps ``PLACE_TIMING=1``, and CI's folder of
+its own leaves ``build/trg`` alone.

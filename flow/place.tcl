@@ -27,20 +27,29 @@ set placement_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_righ
 if { $::env(PLACE_ROUTABILITY) } {
   lappend placement_options -routability_driven
 }
-lappend placement_options -timing_driven
+
+# CI places without timing and repair (PLACE_TIMING=0): nothing that it fails on depends on
+# them, and they are most of the stage's time.
+if { $::env(PLACE_TIMING) } {
+  lappend placement_options -timing_driven
+}
 global_placement {*}$placement_options
 source flow/sram_outputs.tcl
 estimate_parasitics -placement
 
 # Electrical repair
-repair_design
+if { $::env(PLACE_TIMING) } {
+  repair_design
+}
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 source flow/spares.tcl
 
 # Setup repair on the placed netlist
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+if { $::env(PLACE_TIMING) } {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05
+}
 
 # Detailed placement
 moves_record
