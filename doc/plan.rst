@@ -633,38 +633,43 @@ overview, Budgets) was the estimate made before the first synthesis, for
 eight window positions, and the floorplan estimates above rest on it. The
 frozen design has four positions and is more than three times as large.
 ``make cell-census`` counts the cells of the final database by kind and by
-region with ``scripts/cell_census.py``. On the fourth pass's final database
-(RTL of commit bb91256, flow of commit abeea9c) it printed::
+region with ``scripts/cell_census.py``. On the sixth pass's final database
+(RTL of commit a6a7297, flow of commit 392473d, built from a clean checkout
+with the timing ECO, runs/sixth_pass.rst) it printed::
 
    kind                                  cells     mm2  west end    bands  channels  strips
-   logic                                 61693   0.579      2014    26328     33351       0
-   flip-flops                            10531   0.670       950     3654      5927       0
-   scan lockup latches                       4   0.000         2        0         2       0
-   clock gates                              17   0.001         1        8         8       0
-   clock tree buffers                     1614   0.043       150      581       883       0
+   logic                                 62903   0.578      2288    25825     34790       0
+   flip-flops                            10625   0.675      1042     3797      5786       0
+   scan lockup latches                       2   0.000         2        0         0       0
+   clock gates                              17   0.001         1        7         9       0
+   clock tree buffers                     1744   0.046       170      628       946       0
    clock multiplexer and forwarding          9   0.000         8        0         1       0
-   port buffers                            687   0.010       106      523        58       0
-   repair buffers                        13431   0.124       883     4463      8085       0
-   hold buffers                           1135   0.019        95      216       824       0
-   ties                                  12561   0.091       680     3925      7956       0
-   antenna diodes                          171   0.001        23       50        98       0
-   fillers                              526216   1.849     45857   204889    275470       0
+   port buffers                            687   0.010       107      522        58       0
+   repair buffers                        13612   0.128       946     4723      7943       0
+   hold buffers                           1258   0.021       103      341       814       0
+   ties                                  12829   0.093       804     4142      7883       0
+   antenna diodes                          243   0.001        63       38       142       0
+   fillers                              522580   1.834     42815   204741    275024       0
    macros                                    8   0.770         0        0         0       8
-   placed cells (no fillers, macros)    101853   1.537      4912    39748     57193       0
+   placed cells (no fillers, macros)    103929   1.552      5534    40023     58372       0
 
-So 101,853 cells with 1.537 mm2 are placed, against the estimate of 32,000
-cells and 0.84 mm2. Synthesis gives about 72,250 of them (logic, flip-flops,
-clock gates and the wrapped clock cells). The flow adds the other 29,600 or
-so, most of them repair buffers and ties. Each flip-flop without a reset gets
-a tie-high on its reset pin, and the SRAMs' constant pins take the rest of
-the ties. The flow places no tap cells and no decap cells. The clock tree
-cells are those that the clock tree script builds (trunk, branches, taps,
-pads, the fanout-8 levels and the APB clock's tree), and the repair buffers
-are those of placement, repair and global route. Cells are counted in the
-region that holds their centre, and nothing stands over a strip.
+So 103,929 cells with 1.552 mm2 are placed, against the estimate of 32,000
+cells and 0.84 mm2. Logic, flip-flops, clock gates and the wrapped clock
+cells make 73,554 of them, which synthesis gave except for the spare cells:
+the 792 spares are counted by their kind (flip-flops, logic gates and
+buffers), and the repair buffers' row also holds the 256 buffers at the SRAM
+outputs. The flow adds the other 30,400 or so, most of them repair buffers
+and ties. Each flip-flop
+without a reset gets a tie-high on its reset pin, and the SRAMs' constant
+pins and the spares' inputs take the rest of the ties. The flow places no tap
+cells and no decap cells. The clock tree cells are those that the clock tree
+script builds (trunk, branches, taps, pads, the fanout-8 levels, the SRAM
+leaves and the APB clock's tree), and the repair buffers are those of
+placement, repair and global route. Cells are counted in the region that
+holds their centre, and nothing stands over a strip.
 
 The same run gave the cell area of each region over the region's own area.
-The west end holds 4,912 cells, 37.6% of its area.
+The west end holds 5,534 cells, 42.0% of its area.
 
 .. list-table::
    :header-rows: 1
@@ -675,50 +680,51 @@ The west end holds 4,912 cells, 37.6% of its area.
      - Channel cells
      - Channel area used
    * - 0
-     - 4,955
-     - 38.9%
-     - 7,179
-     - 44.0%
+     - 5,278
+     - 41.8%
+     - 7,253
+     - 41.9%
    * - 1
-     - 5,158
-     - 47.2%
-     - 6,890
+     - 4,885
+     - 44.5%
+     - 7,049
      - 48.0%
    * - 2
-     - 5,336
-     - 48.8%
-     - 7,409
-     - 50.4%
+     - 5,222
+     - 47.0%
+     - 7,435
+     - 51.8%
    * - 3
-     - 5,439
-     - 48.1%
-     - 7,757
-     - 49.9%
+     - 5,416
+     - 48.5%
+     - 8,029
+     - 49.0%
    * - 4
+     - 5,463
+     - 47.8%
+     - 8,092
+     - 48.5%
+   * - 5
      - 5,195
      - 48.5%
-     - 8,149
-     - 47.1%
-   * - 5
-     - 5,372
-     - 48.4%
-     - 7,513
-     - 50.6%
+     - 7,550
+     - 51.0%
    * - 6
-     - 5,245
+     - 5,309
+     - 47.6%
+     - 7,141
      - 47.3%
-     - 6,553
-     - 47.2%
    * - 7
-     - 3,048
-     - 27.6%
-     - 5,743
-     - 39.3%
+     - 3,255
+     - 29.4%
+     - 5,823
+     - 40.1%
 
 Against the estimates of the Floorplan section, the bands are a little
-emptier (up to 49% against about 55%) and the channels far fuller (up to 51%
+emptier (up to 49% against about 55%) and the channels far fuller (up to 52%
 against about 20%), because the channels take most of the repair buffers
-and ties. The west end, widened to 250 um, is at 37.6% against the 70%
-estimated for 150 um. Channels 0 and 7 are the emptiest, since patch row r
-sits in the channel of sensor row r + 1 and those two channels hold none.
-Every figure in this section will change with the next layout.
+and ties. The west end, widened to 250 um, is at 42.0% against the 70%
+estimated for 150 um. Channels 0 and 7 and band 7 are the emptiest, since
+patch row r sits in the channel of sensor row r + 1 and those two channels
+hold none. Every figure in this section is the sixth pass's and will change
+with the next layout.
