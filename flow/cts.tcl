@@ -395,7 +395,14 @@ proc build_tree { root_name root_net } {
   while { [llength $loads] > $::fanout } {
     set next {}
     set index 0
-    foreach group [split_groups $loads [expr {int(ceil([llength $loads] / double($::fanout)))}]] {
+    set groups [split_groups $loads [expr {int(ceil([llength $loads] / double($::fanout)))}]]
+
+    # These trees are not balanced, so a wide leaf may add a level. On the sixth pass one pclk leaf
+    # drove a flop 530 um from the other six (159 ps of slew at the typical corner, limit 150).
+    if { $level == 0 } {
+      set groups [compact_groups $groups [expr {2 * [llength $groups] + $::fanout}]]
+    }
+    foreach group $groups {
       lassign [centroid $group] x y
       set net [add_buffer "${root_name}_level${level}_$index" $::env(CTS_BUFFER) $x $root_net $y]
       foreach iterm $group {
