@@ -1,26 +1,23 @@
 Liardel-TRG integration notes
 =============================
 
-``trg`` is a flat hard block of 4223.52 x 1073.52 um in IHP SG13G2 (the
-outline frozen at RTL freeze; the fifth pass's layout came out at
-4208.64 x 1069.74 um, which is open, below). It sits
-between the analog front end to the north and the readout serializer to the
-south, takes its clocks, resets, APB and scan from the west, and gets its
-supply from TopMetal2 straps that run the full length of the block. Inside,
-a glitch-free multiplexer at the west edge picks ``clk_bp`` or ``clk_loc`` and
-drives one clock tree, clk_core, for the whole block. The front end and the
-serializer get copies of clk_core on ``fe_clk`` and ``ser_clk``, so their port
-registers run on the same stretched phases as ours when the clock is switched.
+``trg`` is a flat hard block of 4223.52 x 1073.52 um in IHP SG13G2, the
+outline frozen at RTL freeze. It sits between the analog front end to the
+north and the readout serializer to the south, takes its clocks, resets, APB
+and scan from the west, and gets its supply from TopMetal2 straps that run
+the full length of the block. Inside, a glitch-free multiplexer at the west
+edge picks ``clk_bp`` or ``clk_loc`` and drives one clock tree, clk_core, for
+the whole block. The front end and the serializer get copies of clk_core on
+``fe_clk`` and ``ser_clk``, so their port registers run on the same stretched
+phases as ours when the clock is switched.
 
 The port behaviour is specified in Liardel-TRG interface, and the
 constraints are explained in Liardel-TRG timing constraints. Every measured
-figure here comes from the fourth pass (RTL of commit bb91256, flow of commit
-abeea9c, final database without the timing ECO) and its sign-off run
-(``build/signoff/trg_s5_record``), as recorded in Fourth pass to GDS, except
-in "What is open", which gives the fifth pass (RTL of commit a6a7297, final
-database from the timing ECO) as recorded in Fifth pass to GDS. The block is
-not signed off, and the figures measured on the layout will change with the
-next pass.
+figure here comes from the sixth pass (RTL of commit a6a7297, flow of commit
+392473d, final database from the timing ECO), built from a clean checkout,
+and its sign-off run (``build/signoff/trg`` of that checkout), as recorded in
+Sixth pass to GDS, from a clean checkout. The block is not signed off, and
+the figures measured on the layout will change with the next pass.
 
 Clocks
 ------
@@ -57,16 +54,18 @@ Clocks
      - as clk_core
      - forwarded clk_core for the serializer's port registers
 
-The core registers see clk_core about 2.5 ns after the edge at the source
+The core registers see clk_core about 2.6 ns after the edge at the source
 pin at the slow corner and 1.2 ns after it at the fast corner. Every core
 port budget counts from the mean of those register arrivals, not from the
-source pin. ``fe_clk`` and ``ser_clk`` are taken from the tree one level above
-the register leaves and are held within 0.3 ns of that mean, so a neighbour
-that launches and captures on them sees the budgets as written. The table
-gives the arrivals that ``make clock-report`` measured on the fourth pass's
-final database with the extracted SPEF of each corner. The offsets are read
-at the output of each forwarded clock's buffer, which stands in the row
-beside its pin.
+source pin. ``fe_clk`` and ``ser_clk`` each have a buffer that hangs on the
+leaf net of the tree whose arrival, with the buffer's own delay added, comes
+closest to that mean (``fe_clk`` on a leaf of the west end, ``ser_clk`` on one
+of slice 3). They are held within 0.3 ns of the mean, so a neighbour that
+launches and captures on them sees the budgets as written. The table gives
+the arrivals that ``make clock-report`` measured on the sixth pass's final
+database with the extracted SPEF of each corner. The offsets are read at the
+output of each forwarded clock's buffer, which stands in the row beside its
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -80,36 +79,40 @@ beside its pin.
      - ``ser_clk`` from the mean (ns)
    * - ``func_fast``
      - slow
-     - 2.526
-     - 2.706
-     - 0.589
-     - -0.002
-     - +0.155
+     - 2.628
+     - 2.795
+     - 0.456
+     - +0.009
+     - +0.093
    * - ``func_fast``
      - fast
-     - 1.187
-     - 1.268
-     - 0.383
-     - -0.120
-     - +0.053
+     - 1.216
+     - 1.366
+     - 0.386
+     - -0.100
+     - +0.038
    * - ``func_slow``
      - slow
-     - 2.506
-     - 2.686
-     - 0.589
-     - -0.002
-     - +0.155
+     - 2.644
+     - 2.811
+     - 0.456
+     - +0.009
+     - +0.093
    * - ``func_slow``
      - fast
-     - 1.181
-     - 1.262
-     - 0.383
-     - -0.120
-     - +0.053
+     - 1.220
+     - 1.370
+     - 0.386
+     - -0.100
+     - +0.038
 
-The latest sink in ``func_fast`` at the slow corner is slice 5's SRAM clock
-pin, 6 ps over the 2.7 ns insertion limit of the specification. Skew and
-both forwarded clocks are inside their limits in every mode and corner.
+The latest sink at the slow corner is a flip-flop of slice 5's histogram
+bank (``g_slice[5].u_slice.u_bank.skipped_count[27]``), 95 ps over the
+2.7 ns insertion limit of the specification in ``func_fast`` and 111 ps over
+it in ``func_slow``. Its branch, below the bank's clock gate, has a median
+arrival of 2.691 ns in ``func_fast``, and the bank's SRAM clock pins arrive
+at 2.785 ns. Skew and both forwarded clocks are inside their limits in every
+mode and corner.
 
 Port timing
 -----------
@@ -164,12 +167,13 @@ held low, and ``scan_out`` is then constant. The reset pins are asynchronous
 and need no timing at the pin.
 
 The slack left inside the block at each interface shows how much of the
-budget the neighbours may really use. We read it on the fourth pass's final
+budget the neighbours may really use. We read it on the sixth pass's final
 database with the extracted SPEF and the mode's SDC, the same way as the
-sign-off run, whose worst port figures agree (hold 0.029 ns at
-``fe_thermo[279]``, output hold 0.095 ns at ``apb_prdata[0]``, both at the fast
-corner). Setup slack is taken at the slow corner and hold slack at the fast
-corner, where each is worst.
+sign-off run, whose worst port figures agree (hold 0.038 ns at
+``fe_thermo[254]``, output hold 0.127 ns at ``fe_dac_pixel[4]``, both at the
+fast corner). Setup slack is taken at the slow corner and hold slack at the
+fast corner, where each is worst. The table gives the worst port of each
+group.
 
 .. list-table::
    :header-rows: 1
@@ -179,47 +183,48 @@ corner, where each is worst.
      - Setup slack, ``func_slow`` (ns)
      - Hold slack, both modes (ns)
    * - ``fe_thermo`` in
-     - 2.462
-     - 3.887
-     - 0.029
+     - 2.488
+     - 3.913
+     - 0.038
    * - ``fe_dac_*`` out
-     - 2.263
-     - 3.588
-     - 0.234
+     - 1.995
+     - 3.320
+     - 0.127
    * - ``ser_valid``, ``ser_data`` out
-     - 2.982
-     - 4.307
-     - 0.155
+     - 2.909
+     - 4.234
+     - 0.142
    * - ``ser_ready`` in
-     - 1.532
-     - 2.857
-     - 0.147
+     - 0.960
+     - 2.285
+     - 0.150
    * - APB in
-     - 3.965
-     - 3.965
-     - 0.193
+     - 4.962
+     - 4.962
+     - 0.044
    * - APB out
-     - 7.667
-     - 7.667
-     - 0.095
+     - 8.221
+     - 8.221
+     - 0.156
 
 Because the neighbours run on the forwarded clocks, their offsets from the
-mean move the budgets a little. The worst cases on the fourth pass are these:
+mean move the budgets a little. The worst cases on the sixth pass, from the
+offsets in the clock table and the slacks above, are these:
 
 - The front end launches ``fe_thermo`` on ``fe_clk``, which leaves up to
-  0.120 ns before the mean at the fast corner. Its shortest clock-to-output
-  and wire must therefore be at least 0.120 - 0.029 = 0.091 ns, or the
+  0.100 ns before the mean at the fast corner. Its shortest clock-to-output
+  and wire must therefore be at least 0.100 - 0.038 = 0.062 ns, or the
   first input registers lose hold. Against the 0.3 ns limit on the offset
-  this would be 0.271 ns.
+  this would be 0.262 ns.
 - The front end captures ``fe_dac_*`` on the same early ``fe_clk``, so it gets
-  3.4 - 0.120 = 3.28 ns of the fast-mode output budget for its wire and
+  3.4 - 0.100 = 3.30 ns of the fast-mode output budget for its wire and
   setup.
 - The serializer captures ``ser_valid`` and ``ser_data`` on ``ser_clk``, which
-  leaves 0.053 ns after the mean at the fast corner. Our outputs change at
-  the earliest 0.05 + 0.155 = 0.205 ns after the mean, so the serializer's
-  hold time plus its wire skew must stay under 0.152 ns.
-- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.155 ns late at
-  the slow corner, so it has 3.4 - 0.155 = 3.245 ns for its clock-to-output
+  leaves 0.038 ns after the mean at the fast corner. Our outputs change at
+  the earliest 0.05 + 0.142 = 0.192 ns after the mean, so the serializer's
+  hold time plus its wire skew must stay under 0.154 ns.
+- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.093 ns late at
+  the slow corner, so it has 3.4 - 0.093 = 3.307 ns for its clock-to-output
   and wire in fast mode.
 
 Resets
@@ -318,11 +323,11 @@ The neighbours see the following during a switch:
        which happens when the new source stops during a switch.
 
 The timed switch simulation checks this on the RTL with 20 switches each way
-under sustained hits. In the clean-checkout run of the fourth pass's flow it
-passed with a shortest phase of 3.750 ns on ``fe_clk`` against the 3.4 ns
-limit, and nothing lost or skipped outside a drain window. It runs at zero
-delay, so duty-cycle distortion in the multiplexer and tree is not in that
-figure. The plan keeps 0.35 ns for it.
+under sustained hits. In the clean-checkout run of the sixth pass it passed
+with a shortest phase of 3.750 ns on ``fe_clk`` against the 3.4 ns limit, and
+nothing lost or skipped outside a drain window. It runs at zero delay, so
+duty-cycle distortion in the multiplexer and tree is not in that figure. The
+plan keeps 0.35 ns for it.
 
 Supply and power grid
 ---------------------
@@ -379,16 +384,16 @@ VDD and VSS straps alternate 45.5 um apart. No TopMetal2 line of the block
 is wider than 5 um, so the kit's TM2.bR spacing rule applies only where the
 chip runs its own wider TopMetal2 beside the straps for more than 50 um
 (``make check-tm2`` found no violation over the block's 23 TopMetal2 polygons
-on the fourth pass). The chip connects the straps where they end at the west
+on the sixth pass). The chip connects the straps where they end at the west
 and east edges, or lays its own TopMetal2 of the same net exactly over them.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run on the fourth pass computed power from the workload test
+The sign-off run on the sixth pass computed power from the workload test
 (``test=workload``, a sustained hit load that saturates every histogram
 bank) in ``func_fast`` at 7.5 ns, on the typical corner (1.2 V, 25 C), over
-85.4 us of activity, with all 315,091 pins annotated. The activity comes from
+85.4 us of activity, with all 319,664 pins annotated. The activity comes from
 a simulation without cell delays, so glitch power is not included.
 
 .. list-table::
@@ -397,15 +402,15 @@ a simulation without cell delays, so glitch power is not included.
    * - Part
      - Power (mW)
    * - Flip-flops and latches
-     - 36.77
+     - 36.76
    * - Clock network
-     - 20.69
+     - 21.67
    * - Combinational logic
-     - 2.43
+     - 2.44
    * - SRAM macros, all eight
-     - 0.94
+     - 0.93
    * - Total
-     - 60.82
+     - 61.80
 
 Leakage is 0.02 mW of the total. The SRAM figure rests on the power tables
 of the kit's SRAM Liberty and is far below the plan's estimate from the
@@ -420,24 +425,24 @@ until it is.
      - Worst static drop
      - Where
    * - ``VDD``
-     - 1.18 mV (0.098%)
-     - ``clock_tap_3_free_0_root_level0_15`` at (2118.2, 430.5) um
-   * - ``VSS``
      - 1.25 mV (0.104%)
-     - ``g_slice[7].u_slice.g_pixel[7].u_encoder.history_previous[4]``
-       at (3707.5, 494.9) um
+     - ``clock_tap_4_free_0_root_level1_3`` at (2432.4, 605.3) um
+   * - ``VSS``
+     - 2.42 mV (0.202%)
+     - ``clock_tap_1_free_0_root_level0_20`` at (967.2, 540.8) um
 
 The drop was computed at 1.2 V with the same workload power and with ideal
 supplies on every TopMetal2 pin shape, so it covers the grid below TopMetal2
-only. The straps themselves add drop
-when they are fed at their ends. A strap is 4223.52 / 4.0 = 1,056 squares
-of TopMetal2 at 0.0145 ohm per square (the platform's technology LEF), which is
-15.3 ohm. The 50.7 mA of the workload spread evenly over 11 VDD straps gives
-4.6 mA per strap. Fed from both ends, a strap with evenly spread load drops
-I R / 8 = 8.8 mV in its middle (0.73%), and fed from one end I R / 2 =
-35 mV (2.9%). The drops add, so with both ends fed the block's VDD sees
-about 10 mV (0.83%) at the workload, and a feed from one end alone would use
-almost the whole 3% limit of the specification (estimate).
+only. The straps themselves add drop when they are fed at their ends. A strap
+is 4223.52 / 4.0 = 1,056 squares of TopMetal2 at 0.0145 ohm per square (the
+platform's technology LEF), which is 15.3 ohm. The 51.5 mA of the workload
+(61.80 mW at 1.2 V) spread evenly over 11 VDD straps gives 4.7 mA per strap.
+Fed from both ends, a strap with evenly spread load drops I R / 8 = 9.0 mV
+in its middle (0.75%), and fed from one end I R / 2 = 36 mV (3.0%). The
+drops add, so with both ends fed the block's VDD sees about 10 mV (0.85%) at
+the workload. Fed from one end alone it would see about 37 mV (3.1%), over
+the 3% limit of the specification, so the chip must feed both ends
+(estimate).
 
 Pins and keep-outs
 ------------------
@@ -523,8 +528,8 @@ final database. The GDS goes to ``build/trg/8_final.gds`` and the views to
      - The block's constraints of each mode as read on the final database
      - For flat STA of the block. Each port budget refers to the register
        nearest the mean arrival as it was found when the file was written
-       (on the fourth pass ``g_slice[6].u_slice.u_bank.copy1_count[17]`` for
-       the core ports in the functional modes).
+       (on the sixth pass ``g_slice[3].u_slice.u_bank.u_ram.write_data[23]``
+       for the core ports in the functional modes).
    * - ``trg_MODE_CORNER.lib``
      - Timing model of each mode at the slow, fast and typical corner,
        nine in all
@@ -540,39 +545,55 @@ chip must derate the ``trg`` cell itself (5%, as inside the block). ``VDD``
 and ``VSS`` are pg_pins with a voltage map at the corner's voltage.
 
 The scan chain order is written to ``build/trg/scan_chains.txt`` by
-``make scan``. The fourth pass has 8 chains of 1,312 to 1,313 flip-flops, each
+``make scan``. The sixth pass has 8 chains of 1,313 to 1,314 flip-flops, each
 starting and ending on a clk_core flip-flop at ``scan_in[i]`` and
-``scan_out[i]``.
+``scan_out[i]``. Chain 0 also carries the 169 flip-flops of the APB domain
+between 2 lockup latches. In scan capture the worst hold slack on the final
+layout is +0.092 ns, at the fast corner from ``scan_clk`` to clk_core.
 
 What is open
 ------------
 
-The fifth pass is not signed off. Its sign-off run ends SIGNOFF OPEN with
-one open check, and targets of our own are missed:
+The sixth pass is not signed off. Its sign-off run ends SIGNOFF FAIL with 27
+checks passed and three failed. Two of them fail on bookkeeping alone. The
+goals check asks for the outline's pending row to be removed, because the
+outline now meets its goal, and the record check counts 670 endpoints under
+timing exceptions against the 678 recorded on the fifth pass. The third
+failure and some targets of our own are real misses:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Fifth pass
+     - Sixth pass
      - What it means for the chip
-   * - Outline
-     - 4208.64 x 1069.74 um against the frozen 4223.52 x 1073.52 um
-     - The block is 14.88 um narrower and 3.78 um lower than planned; the
-       pins keep their sides and order. The next pass returns to the frozen
-       outline.
+   * - Clock slew (sign-off clocks check)
+     - 159.04 ps against 150 ps at the typical corner, at the clock pin of
+       ``u_system.held_wdata[17]`` in the APB domain, 1 of 10,539 clock pins,
+       in every mode
+     - Nothing at the ports. The APB ports meet setup and hold with it (see
+       the slack table).
    * - Insertion delay
-     - 2.765 ns against 2.7 ns, ``func_fast``, slow corner (1.283 ns at the
-       fast corner)
-     - The port registers stand about 2.6 ns after ``clk_core``'s pin; skew
-       (0.482 ns) and both forwarded clocks (+0.133 and +0.098 ns from the
+     - 2.795 ns in ``func_fast`` and 2.811 ns in ``func_slow`` against
+       2.7 ns at the slow corner (1.366 and 1.370 ns at the fast corner)
+     - The port registers stand about 2.6 ns after ``clk_core``'s pin. Skew
+       (0.456 ns) and both forwarded clocks (+0.009 and +0.093 ns from the
        mean) are within their limits, and setup and hold are met at every
-       port and inside.
+       port and inside (worst setup +0.151 ns, worst hold +0.038 ns).
    * - Timing models
-     - at the slow corner up to 0.083 ns more pessimistic than flat timing on
-       ``fe_thermo`` and ``ser_ready`` hold
-     - A top timed with the models sees less hold margin at those inputs
-       than there is.
+     - at the slow corner up to 0.085 ns more pessimistic than flat timing on
+       ``fe_thermo`` and ``ser_ready`` hold, and 0.050 ns on ``fe_thermo``
+       setup in ``func_slow`` (the fast corner differs by at most 0.036 ns)
+     - A top timed with the models sees less margin at those inputs than
+       there is.
+   * - Clock switch on the final netlist
+     - The fifth layout's netlist run failed its bookkeeping of drain-window
+       events. The cause was found in the testbench's SRAM model and fixed
+       after commit 392473d (Clock switch on the netlist: a false collision
+       in the SRAM model). The result of the rerun on this netlist is
+       recorded in Sixth pass to GDS, from a clean checkout.
+     - Until that rerun passes, the switch is shown on the RTL only, at zero
+       delay (Clock switch, above).
    * - Extra DRC rules of the kit
      - left out, the main deck passes
      - They have not been checked over the block.
@@ -585,7 +606,7 @@ are the clock arrivals, skew and forwarded-clock offsets, the slack at the
 ports and the margins derived from them, the power and drop figures, the
 reference register of the written SDC, the scan chain lengths, and the
 timing models and SPEF. They must be taken again from the next pass before
-they are used at the top. The pin positions, the supply straps,
+they are used at the top. The outline, the pin positions, the supply straps,
 the port budgets, the reset rules and the switch procedure are set by the
 floorplan settings, the constraints and the specification, and will stay as
 they are.
