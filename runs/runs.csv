@@ -57,3 +57,10 @@ grt_fifth_s7,global route (region released),0.178,0.000,0.051,0,,2315570,fifth_p
 route_fifth_s7,detailed route (one antenna violation left),,,,0,0,,fifth_pass.rst
 eco_fifth_s7,timing ECO on the routed database (extracted before the ECO: +0.180 / +0.026),0.180,0.000,0.050,0,0,,fifth_pass.rst
 signoff_full_fifth_s7,sign-off (extracted),0.180,,0.046,0,0,1546530,fifth_pass.rst
+cts_leafspan_trial_s8,trial clock tree on the fifth placement (leaves split at 200 um; estimate insertion 2.624 ns against 2.718),-0.279,,-1.777,,,,sixth_pass.rst
+ci_quick_place_s8,CI placement without timing-driven mode or repair (4.5 min; make ci 579 s in a clean clone),-323.350,,,,,,sixth_pass.rst
+place_sixth_s8,placement (clean clone of 392473d),0.571,0.000,-0.298,,,2232010,sixth_pass.rst
+grt_sixth_s8,global route after repair,0.234,0.000,0.050,0,,2321088,sixth_pass.rst
+route_sixth_s8,detailed route with three antenna rounds,,,,0,0,,sixth_pass.rst
+eco_sixth_s8,timing ECO on the routed database (4 cells),0.150,0.000,0.050,0,0,,sixth_pass.rst
+signoff_full_sixth_s8,sign-off (extracted; SIGNOFF FAIL on clocks slew and stale committed files),0.151,,0.038,0,0,1551800,sixth_pass.rst

@@ -133,5 +133,6 @@ netlist is recorded in runs/release_1.0.rst.
 
 The same model serves the signoff command's benches. With the fixed model,
 ``signoff run --only lock,design,bench,coverage,mutants`` passes (5 passed,
-bench 18 of 18, folder ``build/signoff/s8_function``); the netlist benches
-(gatesim) have not been run with it in this record.
+bench 18 of 18, folder ``build/signoff/s8_function``), and the recorded
+sign-off run on the sixth layout passes gatesim (24 of 24,
+runs/sixth_pass.rst).
