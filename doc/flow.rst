@@ -417,7 +417,11 @@ most eight pins each). ``SPARE_GROUPS`` spreads one column of eight groups over
 the servo's region in the west end (they join its group), three by two groups
 over each slice's band and one column of four in each channel. That is 792
 spare cells, 1.1% of the 74,132 synthesized cells without buffers and ties.
-The gates, ties and tie nets are ``dont_touch``. The flip-flops are left free,
+A tie net is named after its tie cell with a ``_net`` suffix
+(``spare_band3_2_tie_0_net``), since a net and a cell of one name make a
+netlist that Verilator refuses; on the fifth pass only the final stage
+renamed them, and the scan check's bad-input netlist, made earlier, could not
+be built. The gates, ties and tie nets are ``dont_touch``. The flip-flops are left free,
 as the kit note on the tree commands advises, and stay off the scan chains
 because scan stitching takes only scan flops. Their names start with
 ``spare_`` (``spare_band3_2_4_sg13g2_nor2_1`` is the fifth cell of the third
