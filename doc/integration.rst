@@ -327,7 +327,10 @@ under sustained hits. In the clean-checkout run of the sixth pass it passed
 with a shortest phase of 3.750 ns on ``fe_clk`` against the 3.4 ns limit, and
 nothing lost or skipped outside a drain window. It runs at zero delay, so
 duty-cycle distortion in the multiplexer and tree is not in that figure. The
-plan keeps 0.35 ns for it.
+plan keeps 0.35 ns for it. On the sixth pass's final netlist with SDF from
+the extracted layout, the same 20 switches each way gave a shortest phase of
+3.622 ns at the slow corner and 3.693 ns at the fast corner, at the tree's
+root and at a leaf in each slice (with the corrected SRAM model, above).
 
 Supply and power grid
 ---------------------
@@ -587,13 +590,14 @@ failure and some targets of our own are real misses:
      - A top timed with the models sees less margin at those inputs than
        there is.
    * - Clock switch on the final netlist
-     - The fifth layout's netlist run failed its bookkeeping of drain-window
-       events. The cause was found in the testbench's SRAM model and fixed
-       after commit 392473d (Clock switch on the netlist: a false collision
-       in the SRAM model). The result of the rerun on this netlist is
-       recorded in Sixth pass to GDS, from a clean checkout.
-     - Until that rerun passes, the switch is shown on the RTL only, at zero
-       delay (Clock switch, above).
+     - The run inside the sixth pass's ``make signoff`` failed its
+       bookkeeping of histogram events, as on the fifth pass. The cause was
+       the testbench's SRAM model (Clock switch on the netlist: a false
+       collision in the SRAM model), fixed after commit 392473d. With the
+       corrected model the same netlist passes at both corners: shortest
+       phase 3.622 ns (slow) and 3.693 ns (fast), none under 3.4 ns, no
+       count lost.
+     - Nothing, once a clean ``make signoff`` has run the corrected check.
    * - Extra DRC rules of the kit
      - left out, the main deck passes
      - They have not been checked over the block.
