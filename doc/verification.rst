@@ -359,11 +359,16 @@ a skipped event of pixel 4 of row 1 with ToT 17 shows as word 136 of bank 1
 holding one count less than was offered.
 
 The RTL's assertions stay on and are counted as failures, but they do not
-stop the run. The check uses Verilator because the SRAM model marks a
-same-edge collision from its own records of both ports, and Icarus can
-evaluate that between the updates of one port's time and address. Icarus
-then reports false collisions (X counts) on words that were read one cycle
-after a write.
+stop the run. The check runs the RTL in Verilator and the final netlist with
+SDF in Icarus. The SRAM model marks a same-edge collision from its own
+records of both ports. Until commit 096e5e0 those records were updated with
+nonblocking assignments and checked in a separate process, which Icarus
+could run between the updates of the times and of the addresses, so it
+reported false collisions (unknown words) on the netlist, and the check
+added unknown words as zero. Each port now updates its own record and checks
+the other's in its clocked block, and the bench fails on any unknown
+histogram word or skipped count (Clock switch on the netlist: a false
+collision in the SRAM model).
 
 Results
 ~~~~~~~
