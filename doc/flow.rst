@@ -665,7 +665,14 @@ legalizes them.
 The other clocks get trees of their own in the same script. pclk reaches the
 APB half through the multiplexer that puts ``scan_clk`` in its place in test
 mode; its output (``CTS_APB_ROOT_PIN``) drives 171 flip-flops, and gets a
-fanout-8 tree built as above (``clock_apb_level*``). The source clocks
+fanout-8 tree built as above (``clock_apb_level*``), with a
+``CTS_ROOT_BUFFER`` (``clock_apb_root``) beside the multiplexer: without it,
+the multiplexer's ``mux2`` drove the five level-1 buffers over 423 by 741 um
+itself, at an edge of 0.94 ns at the slow corner on the tree stage's estimate
+(0.74 ns on the sixth layout). Leaves of these trees wider than
+``CTS_LEAF_SPAN_UM`` are split as in the clk_core trees, since one pclk leaf
+on the sixth layout drove a flop 530 um from its other six and broke the
+clock slew limit there. The source clocks
 ``clk_bp`` and ``clk_loc`` (``CTS_SOURCE_CLOCKS``) keep only the clk_core
 multiplexer's own inputs (its gate and an inverter) on their ports, and reach
 their 14 registers each (the source monitors' dividers, the multiplexer's
@@ -754,6 +761,18 @@ region (``west_end_release`` in ``flow/grt.tcl``): from there on its cells move
 like any other, and the first round's legalization moved no cell more than
 93 um. Every legalization prints its largest moves and the moves by name
 prefix (``moves <stage>:`` lines, ``flow/moves.tcl``).
+
+Released cells can still cross the west end's east edge: on the sixth layout
+one servo flip-flop (``u_servo.counts_held[31]``) stood 0.5 um east of it from
+global route on, and the floorplan check failed on the final database
+(runs/sixth_pass.rst). Global route therefore keeps the names of the released
+group and the region's east edge, and after each of its legalizations
+(``west_end_restore``) puts any of those cells that stands across the edge
+back west of it, at the nearest site, holds it ``LOCKED`` while its
+neighbours are legalized again, and frees it after. Each such move is
+printed (``west end: ... back from``). A trial on the sixth pass's repaired
+database moved two servo flip-flops 1 um across the edge; both came back
+inside it and ``check_placement`` passed.
 
 Moving the servo's own logic gates into the region too was tried on the
 fourth pass's placement and dropped (runs/fourth_pass.rst). Flat synthesis

@@ -383,7 +383,7 @@ puts "trees: [expr {[llength $roots] / 2}] roots, $tree_buffers buffers, $sram_l
 # source monitors and the multiplexer's synchronizers) through buffers at fanout 8. None of these
 # trees is balanced against clk_core: they meet it only through synchronizers, and in scan through
 # lockup latches and the hold repair in capture.
-proc build_tree { root_name root_net } {
+proc build_tree { root_name root_net { root_cell "" } } {
   set loads {}
   foreach iterm [$root_net getITerms] {
     if { [$iterm isInputSignal] } {
@@ -416,6 +416,19 @@ proc build_tree { root_name root_net } {
     set loads $next
     incr level
   }
+
+  # A root buffer beside a weak driver. At the tree stage of the seventh pass the APB
+  # multiplexer's mux2 drove the five level-1 buffers over 423 x 741 um itself, at a 0.94 ns
+  # edge at the slow corner (0.74 ns on the sixth layout).
+  if { $root_cell != "" } {
+    lassign [[$root_net getFirstOutput] getAvgXY] found x y
+    set net [add_buffer "${root_name}_root" $root_cell [expr {$x / $::scale}] $root_net [expr {$y / $::scale}]]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr buffers
+  }
   return $buffers
 }
 
@@ -423,7 +436,7 @@ set apb_pin [$block findITerm $::env(CTS_APB_ROOT_PIN)]
 set apb_net [$apb_pin getNet]
 $apb_net setSigType CLOCK
 set apb_loads [expr {[llength [$apb_net getITerms]] - 1}]
-puts "pclk tree under $::env(CTS_APB_ROOT_PIN): $apb_loads loads, [build_tree clock_apb $apb_net] buffers"
+puts "pclk tree under $::env(CTS_APB_ROOT_PIN): $apb_loads loads, [build_tree clock_apb $apb_net $::env(CTS_ROOT_BUFFER)] buffers"
 
 # Register clock pins are matched as database objects: their names differ between the timer and
 # the database where a register name holds escaped brackets, and a match by name left the

@@ -17,24 +17,82 @@ set_propagated_clock [all_clocks]
 # 245 mm in all, servo flip-flops up to 537 um along the region, although no 50 um band of the
 # region was over 68% full (runs/fifth_pass.rst); legalization moves the region's cells locally,
 # like any other, once they belong to no group.
+#
+# Released cells may still be moved by a later legalization, and on the sixth pass one servo
+# flip-flop ended 0.5 um east of the west end. The region's east edge and its cells are therefore
+# kept, and after each legalization of this stage any of them that stands across the edge is
+# put back inside it and held there while its neighbours are legalized again.
 proc west_end_release {} {
   set block [ord::get_db_block]
   set group [$block findGroup west_end]
   set region [$block findRegion west_end]
   set released 0
+  set ::west_end_cells {}
+  set ::west_end_edge {}
   if { $group != "NULL" } {
     foreach inst [$group getInsts] {
       $group removeInst $inst
+      lappend ::west_end_cells [$inst getName]
       incr released
     }
     odb::dbGroup_destroy $group
   }
   if { $region != "NULL" } {
+    foreach box [$region getBoundaries] {
+      if { $::west_end_edge == {} || [$box xMax] > $::west_end_edge } {
+        set ::west_end_edge [$box xMax]
+      }
+    }
     odb::dbRegion_destroy $region
   }
   puts "west end: region released, $released cells left its group"
 }
 west_end_release
+
+# Cells of the released group that stand across the west end's east edge go back west of it,
+# one site grid step at a time past each other, and stay LOCKED while the rest is legalized.
+proc west_end_restore { name } {
+  if { $::west_end_edge == {} } {
+    return
+  }
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set step [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set moved {}
+  set taken [dict create]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  foreach inst_name $::west_end_cells {
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMax] <= $::west_end_edge } {
+      continue
+    }
+    set old_x [$box xMin]
+    set width [expr {[$box xMax] - $old_x}]
+    set x [expr {$origin + (($::west_end_edge - $width - $origin) / $step) * $step}]
+    set y [$box yMin]
+    while { [dict exists $taken $y] && $x + $width > [dict get $taken $y] } {
+      set x [expr {$origin + (([dict get $taken $y] - $width - $origin) / $step) * $step}]
+    }
+    dict set taken $y $x
+    $inst setLocation $x [lindex [$inst getLocation] 1]
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+    puts [format "west end: %s back from x = %.3f to %.3f um" [$inst getName] \
+      [expr {$old_x / $scale}] [expr {$x / $scale}]]
+  }
+  if { $moved != {} } {
+    detailed_placement
+    foreach inst $moved {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "west end after $name: [llength $moved] cells put back inside the edge"
+}
 
 # Layers
 #
@@ -101,6 +159,7 @@ proc repair_round { name } {
   west_end_hold_new
   moves_record
   detailed_placement
+  west_end_restore $name
   moves_report $name
   global_route -end_incremental -congestion_report_file $::reports/congestion_$name.rpt
 }
