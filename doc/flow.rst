@@ -241,9 +241,11 @@ in the halo between them. That is 880 um, which at 4:1 and 48% needs
 Slices
 ~~~~~~
 
-The west end is 150 um wide and holds the clock multiplexer, the APB slave, the
-bridge, the core registers and the servo. Eight slices of (W - 150) / 8 follow,
-one per sensor row, which is 439 um at the planned width.
+The west end was planned 150 um wide and is laid out ``WEST_END_UM`` = 250 um
+wide (runs/place_servo_region_east.rst); it holds the clock multiplexer, the
+APB slave, the bridge, the core registers and the servo. Eight slices of
+(W - 250) / 8 follow, one per sensor row, which is 494.2 um at the frozen core
+width of 4203.36 um (439 um in the plan). The table gives the plan's sizes.
 
 .. list-table::
    :header-rows: 1

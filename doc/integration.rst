@@ -13,10 +13,10 @@ phases as ours when the clock is switched.
 
 The port behaviour is specified in Liardel-TRG interface, and the
 constraints are explained in Liardel-TRG timing constraints. Every measured
-figure here comes from the sixth pass (RTL of commit a6a7297, flow of commit
-392473d, final database from the timing ECO), built from a clean checkout,
+figure here comes from the seventh pass (RTL of commit a6a7297, flow of commit
+be0eb04, final database from the timing ECO), built from a clean checkout,
 and its sign-off run (``build/signoff/trg`` of that checkout), as recorded in
-Sixth pass to GDS, from a clean checkout. The block is not signed off, and
+Seventh pass to GDS, from a clean checkout. The block is not signed off, and
 the figures measured on the layout will change with the next pass.
 
 Clocks
@@ -62,7 +62,7 @@ leaf net of the tree whose arrival, with the buffer's own delay added, comes
 closest to that mean (``fe_clk`` on a leaf of the west end, ``ser_clk`` on one
 of slice 3). They are held within 0.3 ns of the mean, so a neighbour that
 launches and captures on them sees the budgets as written. The table gives
-the arrivals that ``make clock-report`` measured on the sixth pass's final
+the arrivals that ``make clock-report`` measured on the seventh pass's final
 database with the extracted SPEF of each corner. The offsets are read at the
 output of each forwarded clock's buffer, which stands in the row beside its
 pin.
@@ -79,40 +79,38 @@ pin.
      - ``ser_clk`` from the mean (ns)
    * - ``func_fast``
      - slow
-     - 2.628
-     - 2.795
-     - 0.456
-     - +0.009
-     - +0.093
+     - 2.632
+     - 2.800
+     - 0.494
+     - -0.035
+     - +0.122
    * - ``func_fast``
      - fast
-     - 1.216
-     - 1.366
-     - 0.386
-     - -0.100
-     - +0.038
+     - 1.226
+     - 1.375
+     - 0.408
+     - -0.125
+     - +0.060
    * - ``func_slow``
      - slow
-     - 2.644
-     - 2.811
-     - 0.456
-     - +0.009
-     - +0.093
+     - 2.636
+     - 2.804
+     - 0.494
+     - -0.035
+     - +0.122
    * - ``func_slow``
      - fast
-     - 1.220
-     - 1.370
-     - 0.386
-     - -0.100
-     - +0.038
+     - 1.227
+     - 1.379
+     - 0.408
+     - -0.125
+     - +0.060
 
 The latest sink at the slow corner is a flip-flop of slice 5's histogram
-bank (``g_slice[5].u_slice.u_bank.skipped_count[27]``), 95 ps over the
-2.7 ns insertion limit of the specification in ``func_fast`` and 111 ps over
-it in ``func_slow``. Its branch, below the bank's clock gate, has a median
-arrival of 2.691 ns in ``func_fast``, and the bank's SRAM clock pins arrive
-at 2.785 ns. Skew and both forwarded clocks are inside their limits in every
-mode and corner.
+bank (``g_slice[5].u_slice.u_bank.skipped_count[27]``), 100 ps over the
+2.7 ns insertion limit of the specification in ``func_fast`` and 104 ps over
+it in ``func_slow``. Skew and both forwarded clocks are inside their limits
+in every mode and corner.
 
 Port timing
 -----------
@@ -167,13 +165,13 @@ held low, and ``scan_out`` is then constant. The reset pins are asynchronous
 and need no timing at the pin.
 
 The slack left inside the block at each interface shows how much of the
-budget the neighbours may really use. We read it on the sixth pass's final
-database with the extracted SPEF and the mode's SDC, the same way as the
-sign-off run, whose worst port figures agree (hold 0.038 ns at
-``fe_thermo[254]``, output hold 0.127 ns at ``fe_dac_pixel[4]``, both at the
-fast corner). Setup slack is taken at the slow corner and hold slack at the
-fast corner, where each is worst. The table gives the worst port of each
-group.
+budget the neighbours may really use. It is the flat column of ``make
+model-compare`` on the seventh pass's final database (flat timing of the
+final netlist with the extracted SPEF and the port constraints of the
+mode), whose worst hold agrees with the sign-off run's (+0.043 ns at
+``fe_thermo``, fast corner). Setup slack is taken at the slow corner and hold
+slack at the fast corner, where each is worst. The table gives the worst port
+of each group.
 
 .. list-table::
    :header-rows: 1
@@ -183,48 +181,48 @@ group.
      - Setup slack, ``func_slow`` (ns)
      - Hold slack, both modes (ns)
    * - ``fe_thermo`` in
-     - 2.488
-     - 3.913
-     - 0.038
+     - 2.507
+     - 3.932
+     - 0.043
    * - ``fe_dac_*`` out
-     - 1.995
-     - 3.320
-     - 0.127
+     - 2.063
+     - 3.388
+     - 0.109
    * - ``ser_valid``, ``ser_data`` out
-     - 2.909
-     - 4.234
-     - 0.142
+     - 2.918
+     - 4.243
+     - 0.162
    * - ``ser_ready`` in
-     - 0.960
-     - 2.285
-     - 0.150
+     - 0.928
+     - 2.253
+     - 0.136
    * - APB in
-     - 4.962
-     - 4.962
-     - 0.044
+     - 4.844
+     - 4.844
+     - 0.076
    * - APB out
-     - 8.221
-     - 8.221
-     - 0.156
+     - 7.958
+     - 7.958
+     - 0.137
 
 Because the neighbours run on the forwarded clocks, their offsets from the
-mean move the budgets a little. The worst cases on the sixth pass, from the
+mean move the budgets a little. The worst cases on the seventh pass, from the
 offsets in the clock table and the slacks above, are these:
 
 - The front end launches ``fe_thermo`` on ``fe_clk``, which leaves up to
-  0.100 ns before the mean at the fast corner. Its shortest clock-to-output
-  and wire must therefore be at least 0.100 - 0.038 = 0.062 ns, or the
+  0.125 ns before the mean at the fast corner. Its shortest clock-to-output
+  and wire must therefore be at least 0.125 - 0.043 = 0.082 ns, or the
   first input registers lose hold. Against the 0.3 ns limit on the offset
-  this would be 0.262 ns.
+  this would be 0.257 ns.
 - The front end captures ``fe_dac_*`` on the same early ``fe_clk``, so it gets
-  3.4 - 0.100 = 3.30 ns of the fast-mode output budget for its wire and
+  3.4 - 0.125 = 3.275 ns of the fast-mode output budget for its wire and
   setup.
 - The serializer captures ``ser_valid`` and ``ser_data`` on ``ser_clk``, which
-  leaves 0.038 ns after the mean at the fast corner. Our outputs change at
-  the earliest 0.05 + 0.142 = 0.192 ns after the mean, so the serializer's
-  hold time plus its wire skew must stay under 0.154 ns.
-- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.093 ns late at
-  the slow corner, so it has 3.4 - 0.093 = 3.307 ns for its clock-to-output
+  leaves 0.060 ns after the mean at the fast corner. Our outputs change at
+  the earliest 0.05 + 0.162 = 0.212 ns after the mean, so the serializer's
+  hold time plus its wire skew must stay under 0.152 ns.
+- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.122 ns late at
+  the slow corner, so it has 3.4 - 0.122 = 3.278 ns for its clock-to-output
   and wire in fast mode.
 
 Resets
@@ -323,14 +321,17 @@ The neighbours see the following during a switch:
        which happens when the new source stops during a switch.
 
 The timed switch simulation checks this on the RTL with 20 switches each way
-under sustained hits. In the clean-checkout run of the sixth pass it passed
+under sustained hits. In the clean-checkout run of the seventh pass it passed
 with a shortest phase of 3.750 ns on ``fe_clk`` against the 3.4 ns limit, and
 nothing lost or skipped outside a drain window. It runs at zero delay, so
 duty-cycle distortion in the multiplexer and tree is not in that figure. The
-plan keeps 0.35 ns for it. On the sixth pass's final netlist with SDF from
-the extracted layout, the same 20 switches each way gave a shortest phase of
-3.622 ns at the slow corner and 3.693 ns at the fast corner, at the tree's
-root and at a leaf in each slice (with the corrected SRAM model, above).
+plan keeps 0.35 ns for it. On the seventh pass's final netlist with SDF from
+the extracted layout, in the same ``make signoff``, the same 20 switches each
+way gave a shortest phase of 3.528 ns at the slow corner and 3.658 ns at the
+fast corner, at the tree's root and at a leaf in each slice, no count lost,
+and a longest drain window of 60 clk_core cycles from the ``CLK_SELECT``
+write. The simulator takes no conditional delay paths and no timing checks
+from the SDF, and each run lists what it left out.
 
 Supply and power grid
 ---------------------
@@ -387,16 +388,16 @@ VDD and VSS straps alternate 45.5 um apart. No TopMetal2 line of the block
 is wider than 5 um, so the kit's TM2.bR spacing rule applies only where the
 chip runs its own wider TopMetal2 beside the straps for more than 50 um
 (``make check-tm2`` found no violation over the block's 23 TopMetal2 polygons
-on the sixth pass). The chip connects the straps where they end at the west
+on the seventh pass). The chip connects the straps where they end at the west
 and east edges, or lays its own TopMetal2 of the same net exactly over them.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run on the sixth pass computed power from the workload test
+The sign-off run on the seventh pass computed power from the workload test
 (``test=workload``, a sustained hit load that saturates every histogram
 bank) in ``func_fast`` at 7.5 ns, on the typical corner (1.2 V, 25 C), over
-85.4 us of activity, with all 319,664 pins annotated. The activity comes from
+85.4 us of activity, with all 319,724 pins annotated. The activity comes from
 a simulation without cell delays, so glitch power is not included.
 
 .. list-table::
@@ -407,13 +408,13 @@ a simulation without cell delays, so glitch power is not included.
    * - Flip-flops and latches
      - 36.76
    * - Clock network
-     - 21.67
+     - 21.71
    * - Combinational logic
      - 2.44
    * - SRAM macros, all eight
      - 0.93
    * - Total
-     - 61.80
+     - 61.84
 
 Leakage is 0.02 mW of the total. The SRAM figure rests on the power tables
 of the kit's SRAM Liberty and is far below the plan's estimate from the
@@ -428,18 +429,18 @@ until it is.
      - Worst static drop
      - Where
    * - ``VDD``
-     - 1.25 mV (0.104%)
+     - 1.29 mV (0.108%)
      - ``clock_tap_4_free_0_root_level1_3`` at (2432.4, 605.3) um
    * - ``VSS``
-     - 2.42 mV (0.202%)
-     - ``clock_tap_1_free_0_root_level0_20`` at (967.2, 540.8) um
+     - 2.44 mV (0.203%)
+     - at (932.5, 540.6) um, beside slice 1's SRAM
 
 The drop was computed at 1.2 V with the same workload power and with ideal
 supplies on every TopMetal2 pin shape, so it covers the grid below TopMetal2
 only. The straps themselves add drop when they are fed at their ends. A strap
 is 4223.52 / 4.0 = 1,056 squares of TopMetal2 at 0.0145 ohm per square (the
 platform's technology LEF), which is 15.3 ohm. The 51.5 mA of the workload
-(61.80 mW at 1.2 V) spread evenly over 11 VDD straps gives 4.7 mA per strap.
+(61.84 mW at 1.2 V) spread evenly over 11 VDD straps gives 4.7 mA per strap.
 Fed from both ends, a strap with evenly spread load drops I R / 8 = 9.0 mV
 in its middle (0.75%), and fed from one end I R / 2 = 36 mV (3.0%). The
 drops add, so with both ends fed the block's VDD sees about 10 mV (0.85%) at
@@ -531,8 +532,9 @@ final database. The GDS goes to ``build/trg/8_final.gds`` and the views to
      - The block's constraints of each mode as read on the final database
      - For flat STA of the block. Each port budget refers to the register
        nearest the mean arrival as it was found when the file was written
-       (on the sixth pass ``g_slice[3].u_slice.u_bank.u_ram.write_data[23]``
-       for the core ports in the functional modes).
+       (on the seventh pass
+       ``g_slice[1].u_slice.u_bank.g_queue[2].u_queue.second_bin[0]`` for
+       the core ports in ``func_fast``).
    * - ``trg_MODE_CORNER.lib``
      - Timing model of each mode at the slow, fast and typical corner,
        nine in all
@@ -548,56 +550,41 @@ chip must derate the ``trg`` cell itself (5%, as inside the block). ``VDD``
 and ``VSS`` are pg_pins with a voltage map at the corner's voltage.
 
 The scan chain order is written to ``build/trg/scan_chains.txt`` by
-``make scan``. The sixth pass has 8 chains of 1,313 to 1,314 flip-flops, each
+``make scan``. The seventh pass has 8 chains of 1,313 to 1,314 flip-flops, each
 starting and ending on a clk_core flip-flop at ``scan_in[i]`` and
 ``scan_out[i]``. Chain 0 also carries the 169 flip-flops of the APB domain
 between 2 lockup latches. In scan capture the worst hold slack on the final
-layout is +0.092 ns, at the fast corner from ``scan_clk`` to clk_core.
+layout is +0.151 ns, at the fast corner from ``scan_clk`` to clk_core.
 
 What is open
 ------------
 
-The sixth pass is not signed off. Its sign-off run ends SIGNOFF FAIL with 27
-checks passed and three failed. Two of them fail on bookkeeping alone. The
-goals check asks for the outline's pending row to be removed, because the
-outline now meets its goal, and the record check counts 670 endpoints under
-timing exceptions against the 678 recorded on the fifth pass. The third
-failure and some targets of our own are real misses:
+The seventh pass is not signed off. In its ``make signoff`` the signoff
+command passes 29 checks and fails one on bookkeeping alone: the record
+check finds setup 0.199 ns better than the sixth pass's recorded figure. A
+second run on the same build with ``--record`` renewed the record and ended
+SIGNOFF PASS, but the release needs a clean build of the commit that holds
+the renewed record. Two targets of our own are missed:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Sixth pass
+     - Seventh pass
      - What it means for the chip
-   * - Clock slew (sign-off clocks check)
-     - 159.04 ps against 150 ps at the typical corner, at the clock pin of
-       ``u_system.held_wdata[17]`` in the APB domain, 1 of 10,539 clock pins,
-       in every mode
-     - Nothing at the ports. The APB ports meet setup and hold with it (see
-       the slack table).
    * - Insertion delay
-     - 2.795 ns in ``func_fast`` and 2.811 ns in ``func_slow`` against
-       2.7 ns at the slow corner (1.366 and 1.370 ns at the fast corner)
+     - 2.800 ns in ``func_fast`` and 2.804 ns in ``func_slow`` against
+       2.7 ns at the slow corner (1.375 and 1.379 ns at the fast corner)
      - The port registers stand about 2.6 ns after ``clk_core``'s pin. Skew
-       (0.456 ns) and both forwarded clocks (+0.009 and +0.093 ns from the
+       (0.494 ns) and both forwarded clocks (-0.035 and +0.122 ns from the
        mean) are within their limits, and setup and hold are met at every
-       port and inside (worst setup +0.151 ns, worst hold +0.038 ns).
+       port and inside (worst setup +0.350 ns, worst hold +0.043 ns).
    * - Timing models
-     - at the slow corner up to 0.085 ns more pessimistic than flat timing on
-       ``fe_thermo`` and ``ser_ready`` hold, and 0.050 ns on ``fe_thermo``
-       setup in ``func_slow`` (the fast corner differs by at most 0.036 ns)
+     - at the slow corner up to 0.083 ns more pessimistic than flat timing on
+       ``fe_thermo`` and ``ser_ready`` hold in both functional modes (the
+       fast corner differs by at most 0.036 ns)
      - A top timed with the models sees less margin at those inputs than
        there is.
-   * - Clock switch on the final netlist
-     - The run inside the sixth pass's ``make signoff`` failed its
-       bookkeeping of histogram events, as on the fifth pass. The cause was
-       the testbench's SRAM model (Clock switch on the netlist: a false
-       collision in the SRAM model), fixed after commit 392473d. With the
-       corrected model the same netlist passes at both corners: shortest
-       phase 3.622 ns (slow) and 3.693 ns (fast), none under 3.4 ns, no
-       count lost.
-     - Nothing, once a clean ``make signoff`` has run the corrected check.
    * - Extra DRC rules of the kit
      - left out, the main deck passes
      - They have not been checked over the block.

@@ -633,27 +633,27 @@ overview, Budgets) was the estimate made before the first synthesis, for
 eight window positions, and the floorplan estimates above rest on it. The
 frozen design has four positions and is more than three times as large.
 ``make cell-census`` counts the cells of the final database by kind and by
-region with ``scripts/cell_census.py``. On the sixth pass's final database
-(RTL of commit a6a7297, flow of commit 392473d, built from a clean checkout
-with the timing ECO, runs/sixth_pass.rst) it printed::
+region with ``scripts/cell_census.py``. On the seventh pass's final database
+(RTL of commit a6a7297, flow of commit be0eb04, built from a clean checkout
+with the timing ECO, runs/seventh_pass.rst) it printed::
 
    kind                                  cells     mm2  west end    bands  channels  strips
-   logic                                 62903   0.578      2288    25825     34790       0
+   logic                                 62903   0.578      2288    25827     34788       0
    flip-flops                            10625   0.675      1042     3797      5786       0
    scan lockup latches                       2   0.000         2        0         0       0
    clock gates                              17   0.001         1        7         9       0
-   clock tree buffers                     1744   0.046       170      628       946       0
+   clock tree buffers                     1760   0.047       179      630       951       0
    clock multiplexer and forwarding          9   0.000         8        0         1       0
    port buffers                            687   0.010       107      522        58       0
-   repair buffers                        13612   0.128       946     4723      7943       0
-   hold buffers                           1258   0.021       103      341       814       0
-   ties                                  12829   0.093       804     4142      7883       0
-   antenna diodes                          243   0.001        63       38       142       0
-   fillers                              522580   1.834     42815   204741    275024       0
+   repair buffers                        13622   0.128       939     4717      7966       0
+   hold buffers                           1270   0.021       110      344       816       0
+   ties                                  12829   0.093       802     4144      7883       0
+   antenna diodes                          227   0.001        54       41       132       0
+   fillers                              522503   1.834     42836   204753    274914       0
    macros                                    8   0.770         0        0         0       8
-   placed cells (no fillers, macros)    103929   1.552      5534    40023     58372       0
+   placed cells (no fillers, macros)    103951   1.552      5532    40029     58390       0
 
-So 103,929 cells with 1.552 mm2 are placed, against the estimate of 32,000
+So 103,951 cells with 1.552 mm2 are placed, against the estimate of 32,000
 cells and 0.84 mm2. Logic, flip-flops, clock gates and the wrapped clock
 cells make 73,554 of them, which synthesis gave except for the spare cells:
 the 792 spares are counted by their kind (flip-flops, logic gates and
@@ -669,7 +669,7 @@ placement, repair and global route. Cells are counted in the region that
 holds their centre, and nothing stands over a strip.
 
 The same run gave the cell area of each region over the region's own area.
-The west end holds 5,534 cells, 42.0% of its area.
+The west end holds 5,532 cells, 42.0% of its area.
 
 .. list-table::
    :header-rows: 1
@@ -680,44 +680,44 @@ The west end holds 5,534 cells, 42.0% of its area.
      - Channel cells
      - Channel area used
    * - 0
-     - 5,278
-     - 41.8%
-     - 7,253
+     - 5,281
+     - 41.9%
+     - 7,255
      - 41.9%
    * - 1
-     - 4,885
+     - 4,883
      - 44.5%
-     - 7,049
-     - 48.0%
+     - 7,052
+     - 48.1%
    * - 2
-     - 5,222
+     - 5,221
      - 47.0%
-     - 7,435
+     - 7,438
      - 51.8%
    * - 3
-     - 5,416
+     - 5,421
      - 48.5%
-     - 8,029
+     - 8,025
      - 49.0%
    * - 4
-     - 5,463
+     - 5,464
      - 47.8%
-     - 8,092
+     - 8,091
      - 48.5%
    * - 5
-     - 5,195
+     - 5,196
      - 48.5%
-     - 7,550
+     - 7,557
      - 51.0%
    * - 6
-     - 5,309
+     - 5,308
      - 47.6%
-     - 7,141
-     - 47.3%
+     - 7,148
+     - 47.4%
    * - 7
      - 3,255
      - 29.4%
-     - 5,823
+     - 5,824
      - 40.1%
 
 Against the estimates of the Floorplan section, the bands are a little
@@ -726,5 +726,5 @@ against about 20%), because the channels take most of the repair buffers
 and ties. The west end, widened to 250 um, is at 42.0% against the 70%
 estimated for 150 um. Channels 0 and 7 and band 7 are the emptiest, since
 patch row r sits in the channel of sensor row r + 1 and those two channels
-hold none. Every figure in this section is the sixth pass's and will change
+hold none. Every figure in this section is the seventh pass's and will change
 with the next layout.

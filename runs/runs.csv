@@ -64,3 +64,10 @@ grt_sixth_s8,global route after repair,0.234,0.000,0.050,0,,2321088,sixth_pass.r
 route_sixth_s8,detailed route with three antenna rounds,,,,0,0,,sixth_pass.rst
 eco_sixth_s8,timing ECO on the routed database (4 cells),0.150,0.000,0.050,0,0,,sixth_pass.rst
 signoff_full_sixth_s8,sign-off (extracted; SIGNOFF FAIL on clocks slew and stale committed files),0.151,,0.038,0,0,1551800,sixth_pass.rst
+cts_trunk4_trial_s9,trial clock tree on the sixth placement (trunk four times minimum width; estimate insertion 2.841 ns),,,,,,,seventh_pass.rst
+cts_gate_centre_trial_s9,trial clock tree on the sixth placement (clock gates at their loads' centre; estimate insertion 2.662 ns against 2.684),0.186,,-1.762,,,,seventh_pass.rst
+place_seventh_s9,placement (clean clone of be0eb04; the sixth pass's database),0.571,0.000,-0.298,,,2232010,seventh_pass.rst
+grt_seventh_s9,global route after repair,0.239,0.000,0.051,0,,2321438,seventh_pass.rst
+route_seventh_s9,detailed route with three antenna rounds,,,,0,0,,seventh_pass.rst
+eco_seventh_s9,timing ECO on the routed database (3 cells),0.350,0.000,0.051,0,0,,seventh_pass.rst
+signoff_full_seventh_s9,sign-off (extracted; SIGNOFF FAIL on record alone: setup 0.199 ns better than recorded),0.350,,0.043,0,0,1552200,seventh_pass.rst

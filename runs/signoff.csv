@@ -2,16 +2,16 @@ name,figure,value
 trg,bench_cycles,11265
 trg,bench_hist_updates_per_cycle,8
 trg,bench_trigger_latency_cycles,6
-trg,cell_area_um2,1.55183e+06
+trg,cell_area_um2,1.55222e+06
 trg,core_area_um2,4.41706e+06
 trg,die_area_um2,4.53403e+06
 trg,excepted_endpoints,670
 trg,exceptions,36
-trg,hold_slack_ns,0.038021
+trg,hold_slack_ns,0.042964
 trg,max_delays_ns,17.5
 trg,period_ns,7.5
-trg,power_mw,61.7987
-trg,setup_slack_ns,0.150626
+trg,power_mw,61.8437
+trg,setup_slack_ns,0.349686
 trg,synth_cells,148823
 trg,timed_endpoints,64769
-trg,wire_length_um,6.40731e+06
+trg,wire_length_um,6.39859e+06
