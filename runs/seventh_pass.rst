@@ -268,6 +268,21 @@ it rebuilds the same layout (every stage's inputs are the same), and its
 ``make signoff`` then compares the record; that run, and ``signoff run
 --release`` after it, make release 1.0.
 
+As a look at the release bars ahead of that run, ``signoff run signoff/trg.toml
+--release`` ran on the same build with the renewed record in the clone's
+working copy (folder ``build/signoff/trg_s9_release_bars``). It ran the main
+DRC deck and left out the kit's extra rules, as a release of over 10,000
+cells does, and ended::
+
+   PASS  drc          3 of 3 items passed, 1456 s
+   PASS  mutants      2 of 2 items passed, 1474 s
+   PASS  clocks       24 of 24 items passed, 1574 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS trg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is not release 1.0: its layout came from be0eb04, and no clean checkout
+of the commit that holds the renewed record has been built yet.
+
 
 Own checks
 ----------

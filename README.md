@@ -91,8 +91,8 @@ placed database, and the floorplan and scan target check (`make
 check-floorplan`) with its two failing cases (a turned SRAM, an untied spare
 input). CI places without the timing-driven mode and without repair
 (`PLACE_TIMING=0`), since none of these checks depends on them (doc/flow.rst,
-CI). On this machine `.ci/run` passed in a clean clone of commit a57ec15, with
-an empty HOME, in 9 minutes 39 seconds.
+CI). On this machine `.ci/run` passed in a clean clone of commit 3ebb502, with
+an empty HOME, in 9 minutes 42 seconds (582 s).
 
 | Command | What it does |
 |---|---|
@@ -169,7 +169,10 @@ Every miss stands in signoff/pending with its figure (runs/seventh_pass.rst):
 - Release 1.0 is not made. `make signoff` of be0eb04 ended SIGNOFF FAIL on
   the record alone; the renewed runs/signoff.csv is committed after it, so
   the release needs one `make signoff` from a clean checkout of a commit
-  that holds it (about 4 h 20 min), then `signoff run --release`.
+  that holds it (about 4 h 20 min), then `signoff run --release`. On the
+  seventh build with the renewed record, `signoff run --release` already
+  ended SIGNOFF PASS with 30 checks passed (runs/seventh_pass.rst); that is
+  a look at the release bars, not the release.
 - `make rtl-lint` (Verilator -Wall on the RTL) fails on 8 warnings, unused
   signals and one open SRAM output (`B_DOUT`). It is not part of CI or
   `make signoff`, and the RTL is frozen; the warnings are listed, not waived.
