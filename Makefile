@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint synth floorplan pdn place scan cts repair grt route eco finish clock-report check-floorplan check-floorplan-case check-floorplan-spare-case \
+.PHONY: all rtl-lint rtl-lint-case synth floorplan pdn place scan cts repair grt route eco finish clock-report check-floorplan check-floorplan-case check-floorplan-spare-case \
         check-scan check-scan-case check-capture-hold place-timing \
         ci ci-function ci-place ci-early FORCE
 
@@ -110,12 +110,27 @@ endef
 # Lint
 #
 # The cell and SRAM models only stand in for the macros, so their own warnings are switched off.
+# Verilator -Wall on the RTL; rtl/lint_waivers.vlt waives eight warnings by rule, file and signal,
+# each with its reason.
+RTL_LINT_WAIVERS ?= rtl/lint_waivers.vlt
+LINT_CASE_DIR := $(BUILD)/cases/lint_unused_signal
+
 rtl-lint:
 	@mkdir -p $(BUILD)
 	printf '`verilator_config\nlint_off -file "%s"\nlint_off -file "%s"\n' \
 	  $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v tb/models/$(SRAM_CELL).v > $(BUILD)/kit_cells.vlt
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timescale 1ns/1ps -Wno-SPECIFYIGN --top-module $(DESIGN_TOP) \
-	  $(BUILD)/kit_cells.vlt -v $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v -v tb/models/$(SRAM_CELL).v $(RTL_FILES)
+	  $(BUILD)/kit_cells.vlt $(RTL_LINT_WAIVERS) -v $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v -v tb/models/$(SRAM_CELL).v $(RTL_FILES)
+
+# The waivers must not hide a new unused signal in a file that they name.
+rtl-lint-case:
+	@rm -rf $(LINT_CASE_DIR) && mkdir -p $(LINT_CASE_DIR)
+	cp -r rtl $(LINT_CASE_DIR)/rtl
+	patch -s -d $(LINT_CASE_DIR) -p1 < tests/cases/lint_unused_signal.patch
+	! $(MAKE) --no-print-directory rtl-lint RTL_FILES="$$(ls $(LINT_CASE_DIR)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  BUILD=$(LINT_CASE_DIR) > $(LINT_CASE_DIR)/check.log 2>&1
+	while read -r line; do grep -qF "$$line" $(LINT_CASE_DIR)/check.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/lint_unused_signal.expect
 
 # Synthesis
 $(BUILD)/1.hash: $(RTL_FILES) flow/synth.tcl flow/synth_report.py FORCE
@@ -463,7 +478,7 @@ ci-place: $(BUILD)/4_place.odb
 ci-early: $(BUILD)/4_place.odb
 	signoff run signoff/trg.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_early
 
-CI_CHECKS := ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case
+CI_CHECKS := rtl-lint rtl-lint-case ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case
 
 # The RTL checks share no file with the flow, so they run beside it and their log follows. The flow
 # runs in a folder of its own and places without timing (PLACE_TIMING=0), which none of the CI

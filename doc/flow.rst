@@ -23,7 +23,10 @@ own target.
      - What it does
    * - ``make rtl-lint``
      -
-     - Verilator lint of ``rtl/``
+     - Verilator lint (``-Wall``) of ``rtl/``, with the eight waivers of
+       ``rtl/lint_waivers.vlt``, each by rule, file and signal with its
+       reason; ``make rtl-lint-case`` adds an unused signal to a file that the
+       waivers name and must fail
    * - ``make synth``
      - ``1_synth.v``
      - Flat Yosys synthesis at the slow corner

@@ -84,7 +84,7 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It runs `signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants`
-beside the flow through placement in `build/ci` (which fails on an
+and the RTL lint with its bad-input case beside the flow through placement in `build/ci` (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), then `signoff run signoff/trg.toml --early` on the
 placed database, and the floorplan and scan target check (`make
@@ -173,9 +173,15 @@ Every miss stands in signoff/pending with its figure (runs/seventh_pass.rst):
   seventh build with the renewed record, `signoff run --release` already
   ended SIGNOFF PASS with 30 checks passed (runs/seventh_pass.rst); that is
   a look at the release bars, not the release.
-- `make rtl-lint` (Verilator -Wall on the RTL) fails on 8 warnings, unused
-  signals and one open SRAM output (`B_DOUT`). It is not part of CI or
-  `make signoff`, and the RTL is frozen; the warnings are listed, not waived.
+- `make rtl-lint` (Verilator -Wall on the RTL) passes with eight warnings
+  waived in rtl/lint_waivers.vlt, each by rule, file and signal with its
+  reason: `scan_in`, read only by the stitched chains; the neighbour sums
+  and threshold copy of rows 0 and 7, which centre no patch; ToT bit 0 (a
+  histogram word holds ToT 2a and 2a+1), address bits 1:0 and write data
+  bits 31:1 of the bank's bus; the SRAMs' unread port B output `B_DOUT`.
+  These are waivers, not fixes; the RTL is frozen. CI runs the lint and its
+  bad-input case (`make rtl-lint-case`, an unused signal added to a file
+  that the waivers name, must fail).
 
 Fixed on the seventh pass: the clock slew (the pclk tree's wide leaves split
 and a root buffer beside its multiplexer: 51.8 ps worst against 159.04), and
