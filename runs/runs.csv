@@ -71,3 +71,5 @@ grt_seventh_s9,global route after repair,0.239,0.000,0.051,0,,2321438,seventh_pa
 route_seventh_s9,detailed route with three antenna rounds,,,,0,0,,seventh_pass.rst
 eco_seventh_s9,timing ECO on the routed database (3 cells),0.350,0.000,0.051,0,0,,seventh_pass.rst
 signoff_full_seventh_s9,sign-off (extracted; SIGNOFF FAIL on record alone: setup 0.199 ns better than recorded),0.350,,0.043,0,0,1552200,seventh_pass.rst
+signoff_full_release_1.0,sign-off of 308b977 in make signoff from a clean checkout (extracted; SIGNOFF PASS 30 passed; layout byte for byte the seventh pass's),0.350,,0.043,0,0,1552200,release_1.0.rst
+signoff_release_1.0,signoff run --release on the same build (SIGNOFF PASS 30 passed),0.350,,0.043,0,0,1552200,release_1.0.rst

@@ -15,24 +15,24 @@ and one clock tree behind a glitch-free clock multiplexer.
 
 ![Final layout of trg](runs/layout.png)
 
-The picture is the seventh pass's final layout (`make layout-picture`).
+The picture is the final layout of release 1.0, the same layout as the
+seventh pass's (`make layout-picture`).
 
-The block is **not signed off**. The frozen RTL has been taken through the
-whole flow to GDS seven times, the seventh time by one `make signoff` in a
-clean clone of commit be0eb04 (runs/seventh_pass.rst). On that layout the
-signoff command passes every check but one: the outline frozen at RTL
-freeze, setup (+0.350 ns) and hold (+0.043 ns) in every mode and corner,
-the clock slew (51.8 ps at worst against 150), DRC, LVS, IR and the electrical
-limits all pass, and the run ends SIGNOFF FAIL on its record alone, because
-setup came out 0.199 ns better than the sixth pass's recorded figure (the
-record allows 0.15 ns). A second signoff run on the same build with
-`--record` renewed runs/signoff.csv and ended **SIGNOFF PASS**, 29 passed;
-that run is not a release, since the layout was built from a commit whose
-record was stale. Release 1.0 needs one more `make signoff` from a clean
-checkout of a commit that holds the renewed record. Of the own checks, the
-clock report's insertion delay (2.800 ns against 2.7) and the timing models'
-port slacks (4 differences of 76 to 83 ps) miss; every other own check
-passes. The misses stand below and in signoff/pending.
+**Release 1.0 is commit 308b977** (runs/release_1.0.rst): one `make signoff`
+from a clean checkout of it, beside the locked limits, built the block from
+synthesis to GDS and the views in 3 hours 25 minutes, and its signoff
+command ended **SIGNOFF PASS** with 30 checks passed, the record compared;
+`signoff run --release` on that build then ended **SIGNOFF PASS** as well.
+Setup (+0.350 ns) and hold (+0.043 ns) are met in every mode and corner, and
+the outline frozen at RTL freeze, the clock slew, DRC (the kit's main deck),
+LVS, IR and the electrical limits all pass.
+
+The block is nevertheless **not signed off** in full: two of the project's
+own checks miss, and `make signoff` ended with exit code 2 on them. The
+clock report's insertion delay is 2.800 ns against 2.7, and the timing
+models read port hold at `fe_thermo` and `ser_ready` 76 to 83 ps more
+pessimistically than flat timing, against the 50 ps allowed. Both stand in
+signoff/pending and under "Closed and open" below.
 RTL freeze is declared at commit 04d1f43 (runs/rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review finding or a failing
 test. Two such changes followed: the keep on `core_in_reset` (commit
@@ -41,35 +41,36 @@ bb91256, from the crossings report) and the servo's code read a cycle ahead
 
 ## Targets and results
 
-Figures from the final layout come from the seventh pass
-(runs/seventh_pass.rst): RTL of a6a7297, flow of commit be0eb04, `ECO=1`,
-built by `make signoff` from a clean checkout.
+Figures from the final layout come from release 1.0
+(runs/release_1.0.rst): commit 308b977 (RTL of a6a7297), `ECO=1`, built by
+`make signoff` from a clean checkout. Its layout is byte for byte the
+seventh pass's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, a6a7297 |
 | Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, a6a7297 |
-| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass; 99.2 % lines, 98.5 % branches; 29 of 30 and 20 of 20 mutants killed | `signoff run`, runs/seventh_pass.rst |
-| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | `signoff run`, runs/seventh_pass.rst |
-| Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,840 buffers and ties aside (size check passes); 148,831 in Yosys's count, buffers and ties included | `signoff run`, runs/seventh_pass.rst |
-| Outline | the die frozen at RTL freeze, 4223.52 x 1073.52 um | 4223.52 x 1073.52 um (met) | `signoff run` (goals), runs/seventh_pass.rst |
-| clk_core insertion, both functional modes | under 2.7 ns (aim 2.55) | 2.800 ns in func_fast and 2.804 ns in func_slow at the slow corner, 1.375 ns at the fast corner, routed and extracted (**not met**; 2.795 ns on the sixth layout) | `make clock-report`, runs/seventh_pass.rst |
-| clk_core skew, both functional modes | under 0.6 ns (aim 0.50) | 0.494 ns slow corner, 0.408 ns fast corner (met) | `make clock-report`, runs/seventh_pass.rst |
-| fe_clk and ser_clk against the mean register arrival | within 0.3 ns | -0.035 and +0.122 ns slow corner, -0.125 and +0.060 ns fast corner (met) | `make clock-report`, runs/seventh_pass.rst |
-| Clock slew at every clock pin | at most 150 ps (typical corner) | 51.8 ps worst over 10,539 clock pins (met; 159.04 ps on the sixth layout) | `signoff run` (clocks), runs/seventh_pass.rst |
-| Setup, every mode and corner | met | +0.350 ns worst, slow corner (met) | `signoff run`, runs/seventh_pass.rst |
-| Hold, every mode and corner | met | +0.043 ns worst, fast corner (met) | `signoff run`, runs/seventh_pass.rst |
-| SRAM output load | at most 64 fF | 9.52 fF worst (slice 0, A_DOUT[22]); worst pin of each SRAM 7.86 to 9.52 fF | `signoff run`, `scripts/sram_outputs_report.tcl`, runs/seventh_pass.rst |
-| Static IR drop | at most 3 % per rail | 1.29 mV VDD, 2.44 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/seventh_pass.rst |
-| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | `signoff run`, runs/seventh_pass.rst |
-| Full `signoff run` | SIGNOFF PASS | in `make signoff`: SIGNOFF FAIL on record alone (setup 0.199 ns better than the recorded +0.151 ns); then `signoff run --record` on the same build: **SIGNOFF PASS**, 29 passed (not a release: the build's commit held the stale record) | `make signoff`, runs/seventh_pass.rst |
-| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.528 ns (slow) and 3.658 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met) | `make check-switch`, `make check-switch-netlist`, runs/seventh_pass.rst |
-| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/seventh_pass.rst |
-| Scan shift through every chain | pass on the final netlist | 8 chains of 1,313 to 1,314 flops pass | `make check-scan`, runs/seventh_pass.rst |
-| Hold in scan capture, APB to core | met | +0.151 ns worst, fast corner (met) | `make check-capture-hold`, runs/seventh_pass.rst |
-| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/seventh_pass.rst |
-| Timing models against flat timing | port slacks within 50 ps | 4 misses at the slow corner, hold at fe_thermo (83 ps) and ser_ready (76 ps) in both functional modes, the model the more pessimistic (**not met**) | `make model-compare`, runs/seventh_pass.rst |
-| Floorplan and scan targets | every item | 62 of 62 on the final database (met; 61 of 62 on the sixth) | `make check-floorplan`, runs/seventh_pass.rst |
+| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass; 99.2 % lines, 98.5 % branches; 29 of 30 and 20 of 20 mutants killed | `signoff run`, runs/release_1.0.rst |
+| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | `signoff run`, runs/release_1.0.rst |
+| Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,840 buffers and ties aside (size check passes); 148,831 in Yosys's count, buffers and ties included | `signoff run`, runs/release_1.0.rst |
+| Outline | the die frozen at RTL freeze, 4223.52 x 1073.52 um | 4223.52 x 1073.52 um (met) | `signoff run` (goals), runs/release_1.0.rst |
+| clk_core insertion, both functional modes | under 2.7 ns (aim 2.55) | 2.800 ns in func_fast and 2.804 ns in func_slow at the slow corner, 1.375 ns at the fast corner, routed and extracted (**not met**; 2.795 ns on the sixth layout) | `make clock-report`, runs/release_1.0.rst |
+| clk_core skew, both functional modes | under 0.6 ns (aim 0.50) | 0.494 ns slow corner, 0.408 ns fast corner (met) | `make clock-report`, runs/release_1.0.rst |
+| fe_clk and ser_clk against the mean register arrival | within 0.3 ns | -0.035 and +0.122 ns slow corner, -0.125 and +0.060 ns fast corner (met) | `make clock-report`, runs/release_1.0.rst |
+| Clock slew at every clock pin | at most 150 ps (typical corner) | 51.8 ps worst over 10,539 clock pins (met; 159.04 ps on the sixth layout) | `signoff run` (clocks), runs/release_1.0.rst |
+| Setup, every mode and corner | met | +0.350 ns worst, slow corner (met) | `signoff run`, runs/release_1.0.rst |
+| Hold, every mode and corner | met | +0.043 ns worst, fast corner (met) | `signoff run`, runs/release_1.0.rst |
+| SRAM output load | at most 64 fF | 9.52 fF worst (slice 0, A_DOUT[22]); worst pin of each SRAM 7.86 to 9.52 fF | `signoff run` (electrical), runs/release_1.0.rst; per SRAM `scripts/sram_outputs_report.tcl` on the same layout, runs/seventh_pass.rst |
+| Static IR drop | at most 3 % per rail | 1.29 mV VDD, 2.435 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.0.rst |
+| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | `signoff run`, runs/release_1.0.rst |
+| Full `signoff run` | SIGNOFF PASS | in `make signoff` of 308b977 from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS** | `make signoff`, runs/release_1.0.rst |
+| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.528 ns (slow) and 3.658 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met) | `make check-switch`, `make check-switch-netlist`, runs/release_1.0.rst |
+| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/release_1.0.rst |
+| Scan shift through every chain | pass on the final netlist | 8 chains of 1,313 to 1,314 flops pass | `make check-scan`, runs/release_1.0.rst |
+| Hold in scan capture, APB to core | met | +0.151 ns worst, fast corner (met) | `make check-capture-hold`, runs/release_1.0.rst |
+| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/release_1.0.rst |
+| Timing models against flat timing | port slacks within 50 ps | 4 misses at the slow corner, hold at fe_thermo (83 ps) and ser_ready (76 ps) in both functional modes, the model the more pessimistic: flat timing takes 0.060 ns of clock reconvergence pessimism back on the clock multiplexer, which a model's arcs cannot carry (**not met**) | `make model-compare`, runs/release_1.0.rst |
+| Floorplan and scan targets | every item | 62 of 62 on the final database (met; 61 of 62 on the sixth) | `make check-floorplan`, runs/release_1.0.rst |
 
 ## Using the repository
 
@@ -91,8 +92,9 @@ placed database, and the floorplan and scan target check (`make
 check-floorplan`) with its two failing cases (a turned SRAM, an untied spare
 input). CI places without the timing-driven mode and without repair
 (`PLACE_TIMING=0`), since none of these checks depends on them (doc/flow.rst,
-CI). On this machine `.ci/run` passed in a clean clone of commit 3ebb502, with
-an empty HOME, in 9 minutes 42 seconds (582 s).
+CI). On this machine `.ci/run` passed in a clean clone of commit f35f402, with
+an empty HOME, in 9 minutes 12 seconds (552 s), run at `THREADS=6` beside the
+release build (the default is 8; 582 s at 8 threads for commit 3ebb502).
 
 | Command | What it does |
 |---|---|
@@ -123,10 +125,10 @@ by side with the other checks. The final database is the timing ECO's
 (`ECO=1`, the default) or the routed one (`ECO=0`): the ECO repairs on the
 extracted parasitics and routes the changed nets with every other net held
 as special wires, and it fails when a clock net's wire changed while its
-pins did not. From a clean checkout of commit be0eb04, `make signoff` ran in
-one go in 4 hours 24 minutes (runs/seventh_pass.rst), and up to the tree its
-databases were byte for byte those of the sixth pass and of a trial of the
-same tree stage in the working copy.
+pins did not. From a clean checkout of commit 308b977 (release 1.0),
+`make signoff` ran in one go in 3 hours 25 minutes (runs/release_1.0.rst),
+and every database up to the final one was byte for byte that of the
+seventh pass, built from be0eb04.
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false` in
 signoff/trg.toml), as a release run leaves them out over 10,000 cells; every
@@ -144,49 +146,56 @@ to a cache folder.
 | doc/plan.rst | the plan: pipeline, clocks, resets, crossings, floorplan and budgets |
 | doc/constraints.rst | constraints by mode, with every exception's reason |
 | doc/flow.rst | the flow, stage by stage |
-| doc/integration.rst | for the chip: clocks, port timing, resets, the clock switch, supplies, pins and views (figures of the seventh pass) |
+| doc/integration.rst | for the chip: clocks, port timing, resets, the clock switch, supplies, pins and views (figures of release 1.0) |
 | doc/north_pins.csv | north pin order, generated by `make pin-order` from the final database |
 | doc/verification.rst | the bench's runs and what they cover |
 | doc/design_review.rst | the review's findings and what covers each |
 | runs/ | the run table and a record of each run that decided something |
 
-## Open items
+## Closed and open
 
-Every miss stands in signoff/pending with its figure (runs/seventh_pass.rst):
+From release 1.0, commit 308b977 (runs/release_1.0.rst).
+
+Open, each with its row in signoff/pending, so the block is **not signed
+off** in full:
 
 - clock_insertion_ns (own check): clk_core insertion 2.800 ns at the slow
-  corner in func_fast (limit 2.7, aim 2.55). The latest path has twelve
-  stages of 0.15 to 0.25 ns each under the fanout limit of 8, the tree stage
-  pads every branch to the latest on its estimate (2.684 ns), and extraction
-  puts the branches 0.03 to 0.14 ns later. Three attempts in the flow and a
-  fourth set of trials (trunk width, smaller branches, clock gates at their
-  loads' centre) have not brought it under the limit. Skew (0.494 ns) meets
-  its aim.
+  corner in func_fast and 2.804 ns in func_slow (limit 2.7, aim 2.55). The
+  latest path has twelve stages of 0.15 to 0.25 ns each under the fanout
+  limit of 8, the tree stage pads every branch to the latest on its
+  estimate (2.684 ns), and extraction puts the branches 0.03 to 0.14 ns
+  later. Three attempts in the flow and a fourth set of trials (trunk
+  width, smaller branches, clock gates at their loads' centre,
+  runs/seventh_pass.rst) have not brought it under the limit. Skew
+  (0.494 ns) meets its aim of 0.50 ns.
 - model_compare (own check): the Liberty models of func_fast and func_slow
   read hold at fe_thermo and ser_ready 76 to 83 ps more pessimistically than
-  flat timing at the slow corner (clock path credit that a model's arcs
-  cannot carry).
-- Release 1.0 is not made. `make signoff` of be0eb04 ended SIGNOFF FAIL on
-  the record alone; the renewed runs/signoff.csv is committed after it, so
-  the release needs one `make signoff` from a clean checkout of a commit
-  that holds it (about 4 h 20 min), then `signoff run --release`. On the
-  seventh build with the renewed record, `signoff run --release` already
-  ended SIGNOFF PASS with 30 checks passed (runs/seventh_pass.rst); that is
-  a look at the release bars, not the release.
-- `make rtl-lint` (Verilator -Wall on the RTL) passes with eight warnings
-  waived in rtl/lint_waivers.vlt, each by rule, file and signal with its
-  reason: `scan_in`, read only by the stitched chains; the neighbour sums
-  and threshold copy of rows 0 and 7, which centre no patch; ToT bit 0 (a
-  histogram word holds ToT 2a and 2a+1), address bits 1:0 and write data
-  bits 31:1 of the bank's bus; the SRAMs' unread port B output `B_DOUT`.
-  These are waivers, not fixes; the RTL is frozen. CI runs the lint and its
-  bad-input case (`make rtl-lint-case`, an unused signal added to a file
-  that the waivers name, must fail).
+  flat timing at the slow corner. Flat timing takes 0.060 ns of clock
+  reconvergence pessimism back on the clock multiplexer's gates, common to
+  the port budget's reference register and the capturing flop; a model's
+  arcs cannot carry it (measured, runs/release_1.0.rst). The models are the
+  safe side at these ports.
 
-Fixed on the seventh pass: the clock slew (the pclk tree's wide leaves split
-and a root buffer beside its multiplexer: 51.8 ps worst against 159.04), and
-the west end's held cells (62 of 62 on the final database; global route now
-puts back any released cell that crosses the edge, and on this pass none
-did). The timing ECO (`ECO=1`, the default) ran clean: one hold buffer, two
-antenna diodes, no clock wire changed.
+Closed by release 1.0: the signoff command's SIGNOFF PASS from a clean
+checkout with the record compared, and `signoff run --release`; setup
+(+0.350 ns) and hold (+0.043 ns) in every mode and corner; clock slew
+51.8 ps; skew and forwarded clocks; SRAM output loads; scan shift, capture
+hold, four-state reset, floorplan and scan targets (62 of 62), TopMetal2
+spacing; the timed clock switch on the RTL and on the final netlist with
+SDF at both corners; LEF and north pin order; the timing ECO (one hold
+buffer, two antenna diodes, no clock wire changed).
 
+Left out, with the reason: the kit's extra DRC rules (above); in the
+netlist switch runs, what the simulator cannot take from the SDF
+(runs/release_1.0.rst).
+
+Waived: `make rtl-lint` (Verilator -Wall on the RTL) passes with eight
+warnings waived in rtl/lint_waivers.vlt, each by rule, file and signal with
+its reason: `scan_in`, read only by the stitched chains; the neighbour sums
+and threshold copy of rows 0 and 7, which centre no patch; ToT bit 0 (a
+histogram word holds ToT 2a and 2a+1), address bits 1:0 and write data bits
+31:1 of the bank's bus; the SRAMs' unread port B output `B_DOUT`. These are
+waivers, not fixes; the RTL is frozen. CI runs the lint and its bad-input
+case (`make rtl-lint-case`, an unused signal added to a file that the
+waivers name, must fail). The lint and its waivers came after the release
+commit and do not change its inputs.
