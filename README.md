@@ -92,9 +92,8 @@ placed database, and the floorplan and scan target check (`make
 check-floorplan`) with its two failing cases (a turned SRAM, an untied spare
 input). CI places without the timing-driven mode and without repair
 (`PLACE_TIMING=0`), since none of these checks depends on them (doc/flow.rst,
-CI). On this machine `.ci/run` passed in a clean clone of commit f35f402, with
-an empty HOME, in 9 minutes 12 seconds (552 s), run at `THREADS=6` beside the
-release build (the default is 8; 582 s at 8 threads for commit 3ebb502).
+CI). On this machine `.ci/run` passed in a clean clone of commit aaab7ea, with
+an empty HOME, in 6 minutes 13 seconds (373 s), 8 passed and 0 failed.
 
 | Command | What it does |
 |---|---|
