@@ -76,6 +76,9 @@ export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_
   sg13g2_mux2_1 sg13g2_and2_1 sg13g2_buf_4
 export SPARE_GROUPS := 1,8,3,2,1,4
 export FORWARDED_CLOCKS := fe_clk ser_clk
+# Inputs that the neighbours launch on the forwarded clocks. Their model arcs take the clock
+# reconvergence credit at the tree root (flow/views.tcl).
+export FORWARDED_INPUTS := fe_thermo* ser_ready
 export SDC_FLOW ?= constraints/flow.sdc
 export SDC_FAST ?= constraints/func_fast.sdc
 export SDC_SLOW ?= constraints/func_slow.sdc
@@ -385,7 +388,7 @@ define view_session
 endef
 
 $(BUILD)/views.hash: $(BUILD)/8_final.odb flow/views.tcl $(wildcard constraints/*) FORCE
-	$(call stamp,LIB_SLOW LIB_FAST LIB_TYPICAL SRAM_LIB_SLOW SRAM_LIB_FAST SRAM_LIB_TYPICAL RCX_RULES VIEWS_NO_SPEF)
+	$(call stamp,LIB_SLOW LIB_FAST LIB_TYPICAL SRAM_LIB_SLOW SRAM_LIB_FAST SRAM_LIB_TYPICAL RCX_RULES VIEWS_NO_SPEF FORWARDED_INPUTS)
 	@mkdir -p $(VIEWS_DIR)
 
 $(VIEW_LAYOUT) &: $(BUILD)/views.hash

@@ -549,6 +549,30 @@ on-chip variation, because ``write_timing_model`` ignores derates, so the
 chip must derate the ``trg`` cell itself (5%, as inside the block). ``VDD``
 and ``VSS`` are pg_pins with a voltage map at the corner's voltage.
 
+The setup and hold arcs of ``fe_thermo`` and ``ser_ready`` carry a clock
+reconvergence credit. Flat timing of those inputs takes back the late and
+early difference of the clock path that the capturing flop shares with the
+register its port budget counts from: the clock port's first cell, the
+multiplexer and the core bypass, down to the root of the tree at least. A
+model's arcs begin at its clock pin, so a top would see none of that path in
+common, and would read those holds about 0.05 ns worse than they are at the
+slow corner. Each model therefore takes the late and early difference at the
+root, counted from the clock port's first load, off every setup and hold
+value of an input captured below the root: 0.054 ns in ``func_fast`` and
+0.053 ns in ``func_slow`` at the slow corner, 0.022 and 0.021 ns at the fast
+corner (runs/model_credit.rst). The credit holds where the chip launches
+``fe_thermo`` and ``ser_ready`` on ``fe_clk`` and ``ser_clk``, as
+Liardel-TRG interface ("Port timing") plans, because both forwarded clocks
+leave the tree below the root and so share that path with the capturing
+flops. A chip that launches either input from a clock that does not pass
+through ``trg``'s multiplexer must add the credit back to those arcs: the
+model would otherwise be optimistic there by that much. The inputs that take
+the credit are listed in the Makefile (``FORWARDED_INPUTS``); no other input
+takes it, ``scan_in`` among them, whose launch clock need not pass the
+multiplexer, although the ``scan_shift`` models would allow 0.036 ns there
+at the slow corner. Each model session prints its credit and the inputs that
+took it in ``build/trg/views/model_MODE_CORNER.log``.
+
 The scan chain order is written to ``build/trg/scan_chains.txt`` by
 ``make scan``. Release 1.0 has 8 chains of 1,313 to 1,314 flip-flops, each
 starting and ending on a clk_core flip-flop at ``scan_in[i]`` and

@@ -322,6 +322,7 @@ switch $::env(VIEW) {
     # forwarded clock ports get clock-to-output arcs from it. The copy is read without
     # clock_tree_built, because OpenSTA can crash once a port delay with a reference pin is deleted
     # along with its clock, and the model leaves out port delays anyway.
+    set core_root [get_full_name [get_property [get_clocks clk_core] sources]]
     delete_generated_clock [get_clocks {fe_clk ser_clk}]
     delete_generated_clock [get_clocks clk_core]
     set_propagated_clock [all_clocks]
@@ -383,6 +384,23 @@ switch $::env(VIEW) {
     set_input_delay 0.0 -clock model_launch $data_inputs
     sta::worst_slack_cmd max
 
+    # Clock reconvergence credit
+    #
+    # Flat timing of an input captured below the tree root takes back the late and early
+    # difference of the clock path that its capture flop shares with the register the port budget
+    # counts from: the clock port's first cell, the multiplexer and the core bypass, down to the
+    # root at least. A model's arcs begin at its clock pin, so a top sees none of that path in
+    # common. The inputs that the neighbours launch on fe_clk and ser_clk share it in the chip
+    # as well, since both forwarded clocks leave the tree below the root. Every setup and hold
+    # value of such an input (FORWARDED_INPUTS) whose capture clock passes the root therefore
+    # takes the credit at the root, counted from the clock port's first load as the latency below
+    # is. The credit is the smallest that flat timing takes at any of those flops, since their
+    # paths part at the root or below it. Other inputs, scan_in among them, come from clocks that
+    # need not pass the multiplexer and take none. The integration notes state the assumption.
+    set root_arrivals [pin_arrivals $core_root]
+    set credits {}
+    set credited {}
+
     set checks {}
     set arrivals {}
     set skipped 0
@@ -411,15 +429,44 @@ switch $::env(VIEW) {
             }
             set data [expr {[[$end path] arrival] - [dict get $arrivals $data_load [list model_launch rise $side $transition]]}]
             set latency 0.0
+            set credit 0.0
             if { ![$end is_path_delay] } {
               set latency [expr {[$end target_clk_delay] - [dict get $arrivals $clock_load [list $clock $edge $clock_side $edge]]}]
+              set clock_pins [lmap pin [[$end target_clk_path] pins] { get_full_name $pin }]
+              set forwarded_input 0
+              foreach pattern $::env(FORWARDED_INPUTS) {
+                if { [string match $pattern $name] } {
+                  set forwarded_input 1
+                }
+              }
+              if { $forwarded_input && $core_root in $clock_pins } {
+                set key [list $clock $edge $clock_load]
+                if { ![dict exists $credits $key] } {
+                  set spread {}
+                  foreach point [list $core_root $clock_load] {
+                    set late [list $clock $edge max $edge]
+                    set early [list $clock $edge min $edge]
+                    set point_arrivals [expr {$point eq $core_root ? $root_arrivals : [dict get $arrivals $clock_load]}]
+                    if { ![dict exists $point_arrivals $late] || ![dict exists $point_arrivals $early] } {
+                      error "$point has no late and early $edge arrival of $clock"
+                    }
+                    lappend spread [expr {[dict get $point_arrivals $late] - [dict get $point_arrivals $early]}]
+                  }
+                  dict set credits $key [expr {[lindex $spread 0] - [lindex $spread 1]}]
+                  puts [format "reconvergence credit %s %s %.4f ns (root %.4f, %s %.4f)" \
+                    $clock $edge [expr {[dict get $credits $key] * 1e9}] [expr {[lindex $spread 0] * 1e9}] \
+                    $clock_load [expr {[lindex $spread 1] * 1e9}]]
+                }
+                set credit [dict get $credits $key]
+                dict set credited $name 1
+              }
             }
 
             if { $side == "max" } {
-              set value [expr {($data + [$end margin] - $latency) * 1e9}]
+              set value [expr {($data + [$end margin] - $latency - $credit) * 1e9}]
               set timing_type [expr {$edge == "rise" ? "setup_rising" : "setup_falling"}]
             } else {
-              set value [expr {($latency + [$end margin] - $data) * 1e9}]
+              set value [expr {($latency + [$end margin] - $data - $credit) * 1e9}]
               set timing_type [expr {$edge == "rise" ? "hold_rising" : "hold_falling"}]
             }
             set arc [list $clock $timing_type]
@@ -431,6 +478,11 @@ switch $::env(VIEW) {
       }
     }
     puts "$skipped path ends without a check at a register left out"
+    puts "reconvergence credit taken by the checks of [dict size $credited] inputs:\
+          [lsort -unique [lmap name [dict keys $credited] { regsub {\[\d+\]$} $name {} }]]"
+    if { [dict size $credited] == 0 } {
+      error "no input of FORWARDED_INPUTS ($::env(FORWARDED_INPUTS)) took the reconvergence credit"
+    }
 
     rewrite_model $model $checks $edges
     supply_pins_to_pg_pins $model
