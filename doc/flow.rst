@@ -1169,6 +1169,22 @@ so a top must derate the trg cell itself. The model also lists ``VDD`` and
 voltage map at the corner's voltage, so that the power-aware netlist links
 against it.
 
+The session times every input check again with the derates and the SDC's
+drivers and puts those values in place of the model's own. For the inputs
+that the neighbours launch on the forwarded clocks (``FORWARDED_INPUTS`` in
+the Makefile: ``fe_thermo`` and ``ser_ready``) every setup and hold value
+whose capture clock passes the root of clk_core also takes the clock
+reconvergence credit at the root: the late and early difference of the
+clock arrival there, less the same difference at the clock port's first
+load, from where the check's latency counts. Flat timing takes at least that
+much back between the capturing flop and the port budget's reference
+register, and a model, whose arcs begin at its clock pin, would otherwise
+read those inputs 0.05 ns too pessimistically at the slow corner (release
+1.0's model comparison). The credit holds where the chip launches those
+inputs on ``fe_clk`` and ``ser_clk``, which leave the tree below the root;
+``scan_in`` takes none. Each session prints its credit and the inputs that
+took it, and stops with an error if none did (runs/model_credit.rst).
+
 Trial runs
 ~~~~~~~~~~
 

@@ -13,11 +13,12 @@ phases as ours when the clock is switched.
 
 The port behaviour is specified in Liardel-TRG interface, and the
 constraints are explained in Liardel-TRG timing constraints. Every measured
-figure here comes from release 1.0, commit 308b977 (RTL of commit a6a7297,
+figure here comes from release 1.1, commit 8b0531a (RTL of commit a6a7297,
 final database from the timing ECO), built by ``make signoff`` from a clean
 checkout, and its sign-off run (``build/signoff/trg`` of that checkout), as
-recorded in Release 1.0; its layout is byte for byte that of the seventh
-pass. The block is not signed off in full (What is open, below).
+recorded in Release 1.1; its layout is byte for byte that of release 1.1
+and of the seventh pass, and it differs from release 1.1 only in the timing
+models. The block is not signed off in full (What is open, below).
 
 Clocks
 ------
@@ -62,7 +63,7 @@ leaf net of the tree whose arrival, with the buffer's own delay added, comes
 closest to that mean (``fe_clk`` on a leaf of the west end, ``ser_clk`` on one
 of slice 3). They are held within 0.3 ns of the mean, so a neighbour that
 launches and captures on them sees the budgets as written. The table gives
-the arrivals that ``make clock-report`` measured on release 1.0's final
+the arrivals that ``make clock-report`` measured on release 1.1's final
 database with the extracted SPEF of each corner. The offsets are read at the
 output of each forwarded clock's buffer, which stands in the row beside its
 pin.
@@ -166,7 +167,7 @@ and need no timing at the pin.
 
 The slack left inside the block at each interface shows how much of the
 budget the neighbours may really use. It is the flat column of ``make
-model-compare`` on release 1.0's final database (flat timing of the
+model-compare`` on release 1.1's final database (flat timing of the
 final netlist with the extracted SPEF and the port constraints of the
 mode), whose worst hold agrees with the sign-off run's (+0.043 ns at
 ``fe_thermo``, fast corner). Setup slack is taken at the slow corner and hold
@@ -206,7 +207,7 @@ of each group.
      - 0.137
 
 Because the neighbours run on the forwarded clocks, their offsets from the
-mean move the budgets a little. The worst cases in release 1.0, from the
+mean move the budgets a little. The worst cases in release 1.1, from the
 offsets in the clock table and the slacks above, are these:
 
 - The front end launches ``fe_thermo`` on ``fe_clk``, which leaves up to
@@ -321,11 +322,11 @@ The neighbours see the following during a switch:
        which happens when the new source stops during a switch.
 
 The timed switch simulation checks this on the RTL with 20 switches each way
-under sustained hits. In the clean-checkout run of release 1.0 it passed
+under sustained hits. In the clean-checkout run of release 1.1 it passed
 with a shortest phase of 3.750 ns on ``fe_clk`` against the 3.4 ns limit, and
 nothing lost or skipped outside a drain window. It runs at zero delay, so
 duty-cycle distortion in the multiplexer and tree is not in that figure. The
-plan keeps 0.35 ns for it. On release 1.0's final netlist with SDF from
+plan keeps 0.35 ns for it. On release 1.1's final netlist with SDF from
 the extracted layout, in the same ``make signoff``, the same 20 switches each
 way gave a shortest phase of 3.528 ns at the slow corner and 3.658 ns at the
 fast corner, at the tree's root and at a leaf in each slice, no count lost,
@@ -388,13 +389,13 @@ VDD and VSS straps alternate 45.5 um apart. No TopMetal2 line of the block
 is wider than 5 um, so the kit's TM2.bR spacing rule applies only where the
 chip runs its own wider TopMetal2 beside the straps for more than 50 um
 (``make check-tm2`` found no violation over the block's 23 TopMetal2 polygons
-in release 1.0). The chip connects the straps where they end at the west
+in release 1.1). The chip connects the straps where they end at the west
 and east edges, or lays its own TopMetal2 of the same net exactly over them.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run of release 1.0 computed power from the workload test
+The sign-off run of release 1.1 computed power from the workload test
 (``test=workload``, a sustained hit load that saturates every histogram
 bank) in ``func_fast`` at 7.5 ns, on the typical corner (1.2 V, 25 C), over
 85.4 us of activity, with all 319,724 pins annotated. The activity comes from
@@ -532,7 +533,7 @@ final database. The GDS goes to ``build/trg/8_final.gds`` and the views to
      - The block's constraints of each mode as read on the final database
      - For flat STA of the block. Each port budget refers to the register
        nearest the mean arrival as it was found when the file was written
-       (in release 1.0
+       (in release 1.1
        ``g_slice[1].u_slice.u_bank.g_queue[2].u_queue.second_bin[0]`` for
        the core ports in ``func_fast``).
    * - ``trg_MODE_CORNER.lib``
@@ -560,8 +561,11 @@ slow corner. Each model therefore takes the late and early difference at the
 root, counted from the clock port's first load, off every setup and hold
 value of an input captured below the root: 0.054 ns in ``func_fast`` and
 0.053 ns in ``func_slow`` at the slow corner, 0.022 and 0.021 ns at the fast
-corner (runs/model_credit.rst). The credit holds where the chip launches
-``fe_thermo`` and ``ser_ready`` on ``fe_clk`` and ``ser_clk``, as
+corner (release 1.1; runs/model_credit.rst). With it the models agree with
+flat timing within 0.030 ns at every port (``make model-compare``): hold at
+the credited inputs stays up to 0.030 ns on the pessimistic side, and their
+setup reads up to 0.019 ns optimistic. The credit holds where the chip
+launches ``fe_thermo`` and ``ser_ready`` on ``fe_clk`` and ``ser_clk``, as
 Liardel-TRG interface ("Port timing") plans, because both forwarded clocks
 leave the tree below the root and so share that path with the capturing
 flops. A chip that launches either input from a clock that does not pass
@@ -574,7 +578,7 @@ at the slow corner. Each model session prints its credit and the inputs that
 took it in ``build/trg/views/model_MODE_CORNER.log``.
 
 The scan chain order is written to ``build/trg/scan_chains.txt`` by
-``make scan``. Release 1.0 has 8 chains of 1,313 to 1,314 flip-flops, each
+``make scan``. Release 1.1 has 8 chains of 1,313 to 1,314 flip-flops, each
 starting and ending on a clk_core flip-flop at ``scan_in[i]`` and
 ``scan_out[i]``. Chain 0 also carries the 169 flip-flops of the APB domain
 between 2 lockup latches. In scan capture the worst hold slack on the final
@@ -583,17 +587,17 @@ layout is +0.151 ns, at the fast corner from ``scan_clk`` to clk_core.
 What is open
 ------------
 
-Release 1.0 passes the signoff command: its ``make signoff`` ended SIGNOFF
+Release 1.1 passes the signoff command: its ``make signoff`` ended SIGNOFF
 PASS with 30 checks passed and the record compared, and ``signoff run
 --release`` on the same build ended SIGNOFF PASS. It is not signed off in
-full, since two targets of our own are missed, each with its row in
+full, since one target of our own is missed, with its row in
 signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.0
+     - Release 1.1
      - What it means for the chip
    * - Insertion delay
      - 2.800 ns in ``func_fast`` and 2.804 ns in ``func_slow`` against
@@ -602,14 +606,6 @@ signoff/pending:
        (0.494 ns) and both forwarded clocks (-0.035 and +0.122 ns from the
        mean) are within their limits, and setup and hold are met at every
        port and inside (worst setup +0.350 ns, worst hold +0.043 ns).
-   * - Timing models
-     - at the slow corner up to 0.083 ns more pessimistic than flat timing on
-       ``fe_thermo`` and ``ser_ready`` hold in both functional modes (the
-       fast corner differs by at most 0.036 ns); flat timing takes
-       0.060 ns of clock reconvergence pessimism back on the clock
-       multiplexer, which a model's arcs cannot carry
-     - A top timed with the models sees less margin at those inputs than
-       there is.
    * - Extra DRC rules of the kit
      - left out, the main deck passes
      - They have not been checked over the block.

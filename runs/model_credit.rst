@@ -102,9 +102,12 @@ listed. With the list the func_fast slow model came out byte for byte the
 same as before, and the scan_shift slow model's credit went to
 ``fe_thermo`` and ``ser_ready`` alone (513 inputs, was 521).
 
-What decides
+What decided
 ------------
 
-The trial ran on a hand-built folder. The figures of record come from the
-next ``make signoff`` of a clean checkout, which writes the models with this
-change from its own layout.
+The trial ran on a hand-built folder. The figures of record come from
+release 1.1 (runs/release_1.1.rst), one ``make signoff`` of a clean checkout
+of commit 8b0531a, which wrote the models with this change from its own
+layout (byte for byte release 1.0's): the same credits to four digits, the
+same table as above, and ``model_compare: PASS, 0 misses over 50 ps, 0
+errors``.

@@ -73,3 +73,5 @@ eco_seventh_s9,timing ECO on the routed database (3 cells),0.350,0.000,0.051,0,0
 signoff_full_seventh_s9,sign-off (extracted; SIGNOFF FAIL on record alone: setup 0.199 ns better than recorded),0.350,,0.043,0,0,1552200,seventh_pass.rst
 signoff_full_release_1.0,sign-off of 308b977 in make signoff from a clean checkout (extracted; SIGNOFF PASS 30 passed; layout byte for byte the seventh pass's),0.350,,0.043,0,0,1552200,release_1.0.rst
 signoff_release_1.0,signoff run --release on the same build (SIGNOFF PASS 30 passed),0.350,,0.043,0,0,1552200,release_1.0.rst
+model_credit_s11,timing models with the reconvergence credit written on release 1.0's database by hand (make model-compare PASS; worst difference 0.030 ns),,,,,,,model_credit.rst
+signoff_full_release_1.1,sign-off of 8b0531a in make signoff from a clean checkout (extracted; SIGNOFF PASS 30 passed; layout byte for byte release 1.0's; model-compare PASS),0.350,,0.043,0,0,1552200,release_1.1.rst

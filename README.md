@@ -15,23 +15,24 @@ and one clock tree behind a glitch-free clock multiplexer.
 
 ![Final layout of trg](runs/layout.png)
 
-The picture is the final layout of release 1.0, the same layout as the
-seventh pass's (`make layout-picture`).
+The picture is the final layout of release 1.1, the same layout as release
+1.0's and the seventh pass's (`make layout-picture`).
 
-**Release 1.0 is commit 308b977** (runs/release_1.0.rst): one `make signoff`
+**Release 1.1 is commit 8b0531a** (runs/release_1.1.rst): one `make signoff`
 from a clean checkout of it, beside the locked limits, built the block from
-synthesis to GDS and the views in 3 hours 25 minutes, and its signoff
+synthesis to GDS and the views in 2 hours 41 minutes, and its signoff
 command ended **SIGNOFF PASS** with 30 checks passed, the record compared;
 `signoff run --release` on that build then ended **SIGNOFF PASS** as well.
 Setup (+0.350 ns) and hold (+0.043 ns) are met in every mode and corner, and
 the outline frozen at RTL freeze, the clock slew, DRC (the kit's main deck),
-LVS, IR and the electrical limits all pass.
+LVS, IR and the electrical limits all pass. Release 1.1 has release 1.0's
+layout byte for byte; its timing models carry the clock reconvergence
+credit at the tree root on `fe_thermo` and `ser_ready`
+(runs/model_credit.rst), and they now agree with flat timing within 30 ps.
 
-The block is nevertheless **not signed off** in full: two of the project's
-own checks miss, and `make signoff` ended with exit code 2 on them. The
-clock report's insertion delay is 2.800 ns against 2.7, and the timing
-models read port hold at `fe_thermo` and `ser_ready` 76 to 83 ps more
-pessimistically than flat timing, against the 50 ps allowed. Both stand in
+The block is nevertheless **not signed off** in full: one of the project's
+own checks misses, and `make signoff` ended with exit code 2 on it. The
+clock report's insertion delay is 2.800 ns against 2.7. It stands in
 signoff/pending and under "Closed and open" below.
 RTL freeze is declared at commit 04d1f43 (runs/rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review finding or a failing
@@ -41,36 +42,36 @@ bb91256, from the crossings report) and the servo's code read a cycle ahead
 
 ## Targets and results
 
-Figures from the final layout come from release 1.0
-(runs/release_1.0.rst): commit 308b977 (RTL of a6a7297), `ECO=1`, built by
-`make signoff` from a clean checkout. Its layout is byte for byte the
-seventh pass's.
+Figures from the final layout come from release 1.1
+(runs/release_1.1.rst): commit 8b0531a (RTL of a6a7297), `ECO=1`, built by
+`make signoff` from a clean checkout. Its layout is byte for byte release
+1.0's and the seventh pass's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, a6a7297 |
 | Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, a6a7297 |
-| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass; 99.2 % lines, 98.5 % branches; 29 of 30 and 20 of 20 mutants killed | `signoff run`, runs/release_1.0.rst |
-| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | `signoff run`, runs/release_1.0.rst |
-| Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,840 buffers and ties aside (size check passes); 148,831 in Yosys's count, buffers and ties included | `signoff run`, runs/release_1.0.rst |
-| Outline | the die frozen at RTL freeze, 4223.52 x 1073.52 um | 4223.52 x 1073.52 um (met) | `signoff run` (goals), runs/release_1.0.rst |
-| clk_core insertion, both functional modes | under 2.7 ns (aim 2.55) | 2.800 ns in func_fast and 2.804 ns in func_slow at the slow corner, 1.375 ns at the fast corner, routed and extracted (**not met**; 2.795 ns on the sixth layout) | `make clock-report`, runs/release_1.0.rst |
-| clk_core skew, both functional modes | under 0.6 ns (aim 0.50) | 0.494 ns slow corner, 0.408 ns fast corner (met) | `make clock-report`, runs/release_1.0.rst |
-| fe_clk and ser_clk against the mean register arrival | within 0.3 ns | -0.035 and +0.122 ns slow corner, -0.125 and +0.060 ns fast corner (met) | `make clock-report`, runs/release_1.0.rst |
-| Clock slew at every clock pin | at most 150 ps (typical corner) | 51.8 ps worst over 10,539 clock pins (met; 159.04 ps on the sixth layout) | `signoff run` (clocks), runs/release_1.0.rst |
-| Setup, every mode and corner | met | +0.350 ns worst, slow corner (met) | `signoff run`, runs/release_1.0.rst |
-| Hold, every mode and corner | met | +0.043 ns worst, fast corner (met) | `signoff run`, runs/release_1.0.rst |
-| SRAM output load | at most 64 fF | 9.52 fF worst (slice 0, A_DOUT[22]); worst pin of each SRAM 7.86 to 9.52 fF | `signoff run` (electrical), runs/release_1.0.rst; per SRAM `scripts/sram_outputs_report.tcl` on the same layout, runs/seventh_pass.rst |
-| Static IR drop | at most 3 % per rail | 1.29 mV VDD, 2.435 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.0.rst |
-| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | `signoff run`, runs/release_1.0.rst |
-| Full `signoff run` | SIGNOFF PASS | in `make signoff` of 308b977 from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS** | `make signoff`, runs/release_1.0.rst |
-| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.528 ns (slow) and 3.658 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met) | `make check-switch`, `make check-switch-netlist`, runs/release_1.0.rst |
-| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/release_1.0.rst |
-| Scan shift through every chain | pass on the final netlist | 8 chains of 1,313 to 1,314 flops pass | `make check-scan`, runs/release_1.0.rst |
-| Hold in scan capture, APB to core | met | +0.151 ns worst, fast corner (met) | `make check-capture-hold`, runs/release_1.0.rst |
-| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/release_1.0.rst |
-| Timing models against flat timing | port slacks within 50 ps | 4 misses at the slow corner, hold at fe_thermo (83 ps) and ser_ready (76 ps) in both functional modes, the model the more pessimistic: flat timing takes 0.060 ns of clock reconvergence pessimism back on the clock multiplexer, which a model's arcs cannot carry (**not met**) | `make model-compare`, runs/release_1.0.rst |
-| Floorplan and scan targets | every item | 62 of 62 on the final database (met; 61 of 62 on the sixth) | `make check-floorplan`, runs/release_1.0.rst |
+| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass; 99.2 % lines, 98.5 % branches; 29 of 30 and 20 of 20 mutants killed | `signoff run`, runs/release_1.1.rst |
+| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | `signoff run`, runs/release_1.1.rst |
+| Synthesized cells | at most 96,000 (1.5 x 64,000) | 72,840 buffers and ties aside (size check passes); 148,831 in Yosys's count, buffers and ties included | `signoff run`, runs/release_1.1.rst |
+| Outline | the die frozen at RTL freeze, 4223.52 x 1073.52 um | 4223.52 x 1073.52 um (met) | `signoff run` (goals), runs/release_1.1.rst |
+| clk_core insertion, both functional modes | under 2.7 ns (aim 2.55) | 2.800 ns in func_fast and 2.804 ns in func_slow at the slow corner, 1.375 ns at the fast corner, routed and extracted (**not met**; 2.795 ns on the sixth layout) | `make clock-report`, runs/release_1.1.rst |
+| clk_core skew, both functional modes | under 0.6 ns (aim 0.50) | 0.494 ns slow corner, 0.408 ns fast corner (met) | `make clock-report`, runs/release_1.1.rst |
+| fe_clk and ser_clk against the mean register arrival | within 0.3 ns | -0.035 and +0.122 ns slow corner, -0.125 and +0.060 ns fast corner (met) | `make clock-report`, runs/release_1.1.rst |
+| Clock slew at every clock pin | at most 150 ps (typical corner) | 51.8 ps worst over 10,539 clock pins (met; 159.04 ps on the sixth layout) | `signoff run` (clocks), runs/release_1.1.rst |
+| Setup, every mode and corner | met | +0.350 ns worst, slow corner (met) | `signoff run`, runs/release_1.1.rst |
+| Hold, every mode and corner | met | +0.043 ns worst, fast corner (met) | `signoff run`, runs/release_1.1.rst |
+| SRAM output load | at most 64 fF | 9.52 fF worst (slice 0, A_DOUT[22]); worst pin of each SRAM 7.86 to 9.52 fF | `signoff run` (electrical), runs/release_1.1.rst; per SRAM `scripts/sram_outputs_report.tcl` on the same layout, runs/seventh_pass.rst |
+| Static IR drop | at most 3 % per rail | 1.29 mV VDD, 2.435 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.1.rst |
+| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | `signoff run`, runs/release_1.1.rst |
+| Full `signoff run` | SIGNOFF PASS | in `make signoff` of 8b0531a from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS** as well | `make signoff`, runs/release_1.1.rst |
+| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.528 ns (slow) and 3.658 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met) | `make check-switch`, `make check-switch-netlist`, runs/release_1.1.rst |
+| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/release_1.1.rst |
+| Scan shift through every chain | pass on the final netlist | 8 chains of 1,313 to 1,314 flops pass | `make check-scan`, runs/release_1.1.rst |
+| Hold in scan capture, APB to core | met | +0.151 ns worst, fast corner (met) | `make check-capture-hold`, runs/release_1.1.rst |
+| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/release_1.1.rst |
+| Timing models against flat timing | port slacks within 50 ps | 0 misses, worst difference 0.030 ns (fe_thermo hold, func_slow, slow corner, the model the more pessimistic); the models carry the clock reconvergence credit at the tree root on fe_thermo and ser_ready (met; 4 misses of up to 83 ps in release 1.0) | `make model-compare`, runs/release_1.1.rst |
+| Floorplan and scan targets | every item | 62 of 62 on the final database (met; 61 of 62 on the sixth) | `make check-floorplan`, runs/release_1.1.rst |
 
 ## Using the repository
 
@@ -92,8 +93,9 @@ placed database, and the floorplan and scan target check (`make
 check-floorplan`) with its two failing cases (a turned SRAM, an untied spare
 input). CI places without the timing-driven mode and without repair
 (`PLACE_TIMING=0`), since none of these checks depends on them (doc/flow.rst,
-CI). On this machine `.ci/run` passed in a clean clone of commit aaab7ea, with
-an empty HOME, in 6 minutes 13 seconds (373 s), 8 passed and 0 failed.
+CI). On this machine `.ci/run` passed in a clean clone of commit 8b0531a, with
+an empty HOME, in 4 minutes 53 seconds (293 s), 8 passed and 0 failed, beside
+a `make signoff` of the same commit.
 
 | Command | What it does |
 |---|---|
@@ -124,10 +126,11 @@ by side with the other checks. The final database is the timing ECO's
 (`ECO=1`, the default) or the routed one (`ECO=0`): the ECO repairs on the
 extracted parasitics and routes the changed nets with every other net held
 as special wires, and it fails when a clock net's wire changed while its
-pins did not. From a clean checkout of commit 308b977 (release 1.0),
-`make signoff` ran in one go in 3 hours 25 minutes (runs/release_1.0.rst),
-and every database up to the final one was byte for byte that of the
-seventh pass, built from be0eb04.
+pins did not. From a clean checkout of commit 8b0531a (release 1.1),
+`make signoff` ran in one go in 2 hours 41 minutes (runs/release_1.1.rst),
+and every database up to the final one was byte for byte that of release
+1.0 (3 hours 25 minutes, runs/release_1.0.rst) and of the seventh pass,
+built from be0eb04.
 
 The kit's extra DRC rules are left out (`[decks] extra_rules = false` in
 signoff/trg.toml), as a release run leaves them out over 10,000 cells; every
@@ -153,10 +156,10 @@ to a cache folder.
 
 ## Closed and open
 
-From release 1.0, commit 308b977 (runs/release_1.0.rst).
+From release 1.1, commit 8b0531a (runs/release_1.1.rst).
 
-Open, each with its row in signoff/pending, so the block is **not signed
-off** in full:
+Open, with its row in signoff/pending, so the block is **not signed off**
+in full:
 
 - clock_insertion_ns (own check): clk_core insertion 2.800 ns at the slow
   corner in func_fast and 2.804 ns in func_slow (limit 2.7, aim 2.55). The
@@ -166,27 +169,27 @@ off** in full:
   later. Three attempts in the flow and a fourth set of trials (trunk
   width, smaller branches, clock gates at their loads' centre,
   runs/seventh_pass.rst) have not brought it under the limit. Skew
-  (0.494 ns) meets its aim of 0.50 ns.
-- model_compare (own check): the Liberty models of func_fast and func_slow
-  read hold at fe_thermo and ser_ready 76 to 83 ps more pessimistically than
-  flat timing at the slow corner. Flat timing takes 0.060 ns of clock
-  reconvergence pessimism back on the clock multiplexer's gates, common to
-  the port budget's reference register and the capturing flop; a model's
-  arcs cannot carry it (measured, runs/release_1.0.rst). The models are the
-  safe side at these ports.
+  (0.494 ns) meets its aim of 0.50 ns. The class is at its three-attempts
+  clause and stays open with its best figure and cause.
 
-Closed by release 1.0: the signoff command's SIGNOFF PASS from a clean
-checkout with the record compared, and `signoff run --release`; setup
-(+0.350 ns) and hold (+0.043 ns) in every mode and corner; clock slew
-51.8 ps; skew and forwarded clocks; SRAM output loads; scan shift, capture
-hold, four-state reset, floorplan and scan targets (62 of 62), TopMetal2
-spacing; the timed clock switch on the RTL and on the final netlist with
-SDF at both corners; LEF and north pin order; the timing ECO (one hold
-buffer, two antenna diodes, no clock wire changed).
+Closed by release 1.1: the timing models against flat timing (0 misses,
+worst 0.030 ns; 83 ps in release 1.0), with the clock reconvergence credit
+at the tree root on `fe_thermo` and `ser_ready`, which holds where the chip
+launches them on `fe_clk` and `ser_clk` (the integration notes say what a
+chip that does not must add back; runs/model_credit.rst).
+
+Closed by release 1.0 and again in release 1.1: the signoff command's
+SIGNOFF PASS from a clean checkout with the record compared, and `signoff
+run --release`; setup (+0.350 ns) and hold (+0.043 ns) in every mode and
+corner; clock slew 51.8 ps; skew and forwarded clocks; SRAM output loads;
+scan shift, capture hold, four-state reset, floorplan and scan targets (62
+of 62), TopMetal2 spacing; the timed clock switch on the RTL and on the
+final netlist with SDF at both corners; LEF and north pin order; the timing
+ECO (one hold buffer, two antenna diodes, no clock wire changed).
 
 Left out, with the reason: the kit's extra DRC rules (above); in the
 netlist switch runs, what the simulator cannot take from the SDF
-(runs/release_1.0.rst).
+(runs/release_1.0.rst, the same in release 1.1).
 
 Waived: `make rtl-lint` (Verilator -Wall on the RTL) passes with eight
 warnings waived in rtl/lint_waivers.vlt, each by rule, file and signal with
