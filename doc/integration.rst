@@ -607,8 +607,11 @@ signoff/pending:
        mean) are within their limits, and setup and hold are met at every
        port and inside (worst setup +0.350 ns, worst hold +0.043 ns).
    * - Extra DRC rules of the kit
-     - left out, the main deck passes
-     - They have not been checked over the block.
+     - left out of sign-off, the main deck passes; run once on the same
+       layout by the signoff command's drc check with the extra rules
+       switched on in a copy of the configuration: 862 rules, no marker
+       (runs/release_1.1.rst)
+     - Density was not checked and the SRAMs were black boxes.
 
 What changes with the next layout
 ---------------------------------

@@ -355,18 +355,28 @@ parts of one KLayout thread each, beside the main deck's three:
      - 1,044
    * - extra 4 (LU.c, LU.c1)
      - 2
-     - none yet
-     - running at 20:30, started 17:38
+     - 0
+     - 11,396
    * - extra 5 (metal rules: M1.c ...)
      - 93
      - 0
      - 525
 
-On the first pass's layout the well and active part and the latch-up part
-LU.c/LU.c1 had not finished in 180 minutes (runs/second_pass.rst). The well
-and active part has now finished, with no marker, in 2 h 45 min.
-The latch-up part LU.c/LU.c1 had not finished when this record was written
-(20:30, after 2 h 52 min), so those two rules have no verdict yet.
+The tool's lines::
+
+   signoff 1.6d: trg_extra (block, ihp-sg13g2); logs in build/signoff/extra_drc
+   PASS  drc          3 of 3 items passed, 11617 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL trg_extra (not signed off): 1 passed; not run: lock, design, ...
+
+Its deck item reads "ran 862 KLayout rules" (590 in the main deck alone),
+with 0 violations, and the GDS held to the database (0 shapes missing, 0
+cells differing). It ran 3 h 14 min in all. On the first pass's layout the
+well and active part and the latch-up part LU.c/LU.c1 had not finished in
+180 minutes (runs/second_pass.rst); here they took 2 h 45 min and 3 h 10
+min, each on one thread. Density was not checked, and the SRAMs are black
+boxes, as in sign-off.
 The signoff command's own release run leaves these rules out, so the
 README's DRC row stays "the main deck"; the figures here are a trial's.
 

@@ -75,3 +75,4 @@ signoff_full_release_1.0,sign-off of 308b977 in make signoff from a clean checko
 signoff_release_1.0,signoff run --release on the same build (SIGNOFF PASS 30 passed),0.350,,0.043,0,0,1552200,release_1.0.rst
 model_credit_s11,timing models with the reconvergence credit written on release 1.0's database by hand (make model-compare PASS; worst difference 0.030 ns),,,,,,,model_credit.rst
 signoff_full_release_1.1,sign-off of 8b0531a in make signoff from a clean checkout (extracted; SIGNOFF PASS 30 passed; layout byte for byte release 1.0's; model-compare PASS),0.350,,0.043,0,0,1552200,release_1.1.rst
+extra_drc_s11,signoff run --only drc with the kit's extra rules on release 1.0's GDS (PASS; 862 rules; 0 markers; 3 h 14 min),,,,,0,,release_1.1.rst

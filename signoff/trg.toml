@@ -12,7 +12,9 @@ gds = "build/trg/8_final.gds"
 # cells, and every run prints so. On the first full pass's layout two of their six parts, the
 # well and active rules (NW, PWB, Act, ...) and the latch-up rules LU.c and LU.c1, had not
 # finished after 180 minutes, so the check could not give a verdict; the other four parts found
-# no marker (runs/second_pass.rst). The main deck runs whole.
+# no marker (runs/second_pass.rst). On release 1.0's layout a run of this check alone with
+# extra_rules = true and patience = 4 passed: 862 rules, no marker, 3 h 14 min
+# (runs/release_1.1.rst). The main deck runs whole.
 [decks]
 extra_rules = false
 

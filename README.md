@@ -63,7 +63,7 @@ Figures from the final layout come from release 1.1
 | Hold, every mode and corner | met | +0.043 ns worst, fast corner (met) | `signoff run`, runs/release_1.1.rst |
 | SRAM output load | at most 64 fF | 9.52 fF worst (slice 0, A_DOUT[22]); worst pin of each SRAM 7.86 to 9.52 fF | `signoff run` (electrical), runs/release_1.1.rst; per SRAM `scripts/sram_outputs_report.tcl` on the same layout, runs/seventh_pass.rst |
 | Static IR drop | at most 3 % per rail | 1.29 mV VDD, 2.435 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.1.rst |
-| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules are left out (see below) | `signoff run`, runs/release_1.1.rst |
+| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules, which sign-off leaves out, found no marker in a trial run on the same layout (862 rules, see below) | `signoff run`, runs/release_1.1.rst |
 | Full `signoff run` | SIGNOFF PASS | in `make signoff` of 8b0531a from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS** as well | `make signoff`, runs/release_1.1.rst |
 | Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.528 ns (slow) and 3.658 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met) | `make check-switch`, `make check-switch-netlist`, runs/release_1.1.rst |
 | Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/release_1.1.rst |
@@ -132,11 +132,14 @@ and every database up to the final one was byte for byte that of release
 1.0 (3 hours 25 minutes, runs/release_1.0.rst) and of the seventh pass,
 built from be0eb04.
 
-The kit's extra DRC rules are left out (`[decks] extra_rules = false` in
-signoff/trg.toml), as a release run leaves them out over 10,000 cells; every
-run prints so. On the first pass's layout two of their six parts had not
-finished after 180 minutes, so the check gave no verdict, and the other four
-found nothing. The main deck runs whole.
+The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules =
+false` in signoff/trg.toml), as a release run leaves them out over 10,000
+cells; every run prints so. The main deck runs whole. They were run once on
+release 1.0's GDS, the same layout as release 1.1's, by the signoff
+command's drc check alone with a copy of the configuration that sets
+`extra_rules = true` and `patience = 4`: PASS, 862 rules, no marker, in
+3 hours 14 minutes (runs/release_1.1.rst). On the first pass's layout two
+of their six parts had not finished after 180 minutes.
 A stage reruns when the content of its inputs changes. `build/` may be a link
 to a cache folder.
 
@@ -187,7 +190,8 @@ of 62), TopMetal2 spacing; the timed clock switch on the RTL and on the
 final netlist with SDF at both corners; LEF and north pin order; the timing
 ECO (one hold buffer, two antenna diodes, no clock wire changed).
 
-Left out, with the reason: the kit's extra DRC rules (above); in the
+Left out, with the reason: the kit's extra DRC rules in sign-off (above,
+run once as a trial); in the
 netlist switch runs, what the simulator cannot take from the SDF
 (runs/release_1.0.rst, the same in release 1.1).
 
