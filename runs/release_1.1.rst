@@ -20,7 +20,11 @@ below).
   ``g_slice[5].u_slice.u_bank.skipped_count[27]``; skew 0.494 ns passes.
   This is the class that three attempts in the flow and a fourth set of
   trials left over its limit (runs/seventh_pass.rst); it stays in
-  signoff/pending, and the block is **not signed off in full**.
+  signoff/pending, and the block is **not signed off in full**. The clock
+  report's branch lines on this layout show that the padding does not set
+  the figure: the slice 6 bank branch, which has no padding buffer (a query
+  of the final database for the loads of every ``clock_pad_*`` cell), ends
+  at 2.775 ns.
 
 The timing model comparison, which missed on release 1.0, passes: 0 misses
 over 50 ps, worst difference 0.030 ns.

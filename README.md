@@ -172,8 +172,10 @@ in full:
   later. Three attempts in the flow and a fourth set of trials (trunk
   width, smaller branches, clock gates at their loads' centre,
   runs/seventh_pass.rst) have not brought it under the limit. Skew
-  (0.494 ns) meets its aim of 0.50 ns. The class is at its three-attempts
-  clause and stays open with its best figure and cause.
+  (0.494 ns) meets its aim of 0.50 ns. The slice 6 bank branch, which has
+  no padding buffer, ends at 2.775 ns after extraction (release 1.1), so the
+  tree's depth and not the padding sets the figure. The class is at its
+  three-attempts clause and stays open with its best figure and cause.
 
 Closed by release 1.1: the timing models against flat timing (0 misses,
 worst 0.030 ns; 83 ps in release 1.0), with the clock reconvergence credit
