@@ -84,7 +84,7 @@ export SDC_FAST ?= constraints/func_fast.sdc
 export SDC_SLOW ?= constraints/func_slow.sdc
 
 # Clock tree
-export CTS_ROOT_PIN := u_system.u_clock_mux.u_core_bypass.u_cell/X
+export CTS_ROOT_PIN := u_system.u_clock_mux.u_core_bypass.u_cell/Y
 export CTS_APB_ROOT_PIN := u_system.u_clock_mux.u_apb_bypass.u_cell/X
 export CTS_SOURCE_CLOCKS := clk_bp clk_loc
 export CTS_ROOT_BUFFER := sg13g2_buf_16

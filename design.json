@@ -17,9 +17,9 @@
     "rtl/trg_sync.sv",
     "rtl/trg_apb_slave.sv",
     "rtl/trg_bridge_core.sv",
-    "rtl/trg_clock_cell_and.sv",
+    "rtl/trg_clock_cell_nand.sv",
+    "rtl/trg_clock_cell_merge.sv",
     "rtl/trg_clock_cell_mux.sv",
-    "rtl/trg_clock_cell_or.sv",
     "rtl/trg_reset_sync.sv",
     "rtl/trg_clock_mux.sv",
     "rtl/trg_drain_control.sv",

@@ -6,8 +6,8 @@ create_clock -name clk_loc -period 10.0 [get_ports clk_loc]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # clk_core
-# Created on the core test bypass, the root of the one tree, with the mode's source as master.
-set core_root [get_pins u_system.u_clock_mux.u_core_bypass.u_cell/X]
+# Created on the multiplexer's last gate, the root of the one tree, with the mode's source as master.
+set core_root [get_pins u_system.u_clock_mux.u_core_bypass.u_cell/Y]
 create_generated_clock -name clk_core -combinational -source [get_ports clk_loc] -master_clock clk_loc $core_root
 
 # Forwarded clocks
@@ -31,7 +31,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
 
 # Idle source
-# The multiplexer's AND cell for clk_bp is held closed, so clk_core carries clk_loc alone. clk_bp
+# The multiplexer's NAND gate for clk_bp is held closed, so clk_core carries clk_loc alone. clk_bp
 # still clocks its own synchronizers and divider.
 set_case_analysis 0 [get_pins u_system.u_clock_mux.u_gate_bp.u_cell/B]
 

@@ -7,9 +7,9 @@ create_clock -name clk_bp -period 7.5 [get_ports clk_bp]
 create_clock -name clk_loc -period 10.0 [get_ports clk_loc]
 
 # clk_core
-# Created on the core test bypass as in the functional modes, here with scan_clk as master. The
+# Created on the multiplexer's last gate as in the functional modes, here with scan_clk as master. The
 # APB bypass passes scan_clk itself, so the APB flip-flops shift on scan_clk.
-set core_root [get_pins u_system.u_clock_mux.u_core_bypass.u_cell/X]
+set core_root [get_pins u_system.u_clock_mux.u_core_bypass.u_cell/Y]
 create_generated_clock -name clk_core -combinational -source [get_ports scan_clk] -master_clock scan_clk $core_root
 
 # Forwarded clocks
@@ -25,8 +25,9 @@ set_clock_uncertainty -setup 1.2 [get_clocks {scan_clk clk_core fe_clk ser_clk}]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Shift
-# test_mode high selects scan_clk on both bypasses, and scan_en high selects the scan inputs of
-# every flip-flop on the chains and opens the clock gates.
+# test_mode high opens the scan clock's gate into clk_core and holds both source gates closed,
+# and it selects scan_clk on the APB bypass. scan_en high selects the scan inputs of every
+# flip-flop on the chains and opens the clock gates.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -13,9 +13,10 @@ Clocks
 ------
 
 The source clocks are created on their ports. clk_core is a
-combinational generated clock on the output of the core test bypass
-(``u_system.u_clock_mux.u_core_bypass.u_cell/X``, an ``sg13g2_mux2_2``), which
-is the root of the one tree. Its master is the mode's source, so the same
+combinational generated clock on the output of the clock multiplexer's last
+gate (``u_system.u_clock_mux.u_core_bypass.u_cell/Y``, an ``sg13g2_nand3_1``
+that merges the two source gates and the scan clock's gate), which is the root
+of the one tree. Its master is the mode's source, so the same
 clock name and the same register set serve every mode, and the tree builder
 sees one root whatever the glitch-free multiplexer does upstream. The APB
 domain needs no clock of its own. Its bypass (``u_apb_bypass``) passes ``pclk``
@@ -51,7 +52,7 @@ source clock.
      - ``scan_shift``
      - 1.2 / 0.05
    * - ``clk_core``
-     - ``u_system.u_clock_mux.u_core_bypass.u_cell/X``
+     - ``u_system.u_clock_mux.u_core_bypass.u_cell/Y``
      - 7.5, 10, 40
      - from ``clk_bp``, ``clk_loc``, ``scan_clk``
      - 3% of the period / 0.05
@@ -86,10 +87,12 @@ Modes and case analysis
 -----------------------
 
 We select the clock path of each mode by case analysis, never by clock groups.
-Holding the AND cell of the idle source closed leaves clk_core with one master,
-while the idle source still clocks its synchronizers and divider and keeps
-the crossings out of it timed. The enable of the live source stays free, so
-the inferred clock-gating check on its AND cell is timed in every mode.
+Holding the NAND gate of the idle source closed leaves clk_core with one
+master, while the idle source still clocks its synchronizers and divider and
+keeps the crossings out of it timed. The enable of the live source stays free,
+so the inferred clock-gating check on its NAND gate is timed in both
+functional modes. In ``scan_shift``, ``test_mode`` holds both source enables
+low ahead of their gates, so no gating check is left there.
 
 .. list-table::
    :header-rows: 1

@@ -456,8 +456,8 @@ the cells it adds are legal. In the final flow it belongs between global and
 detailed placement, where ``repair_design`` will also buffer the new nets.
 
 Each flop is given the clock domain that its clock pin reaches through
-buffers and clock gates. That is clk_core for the core test bypass
-(``u_core_bypass``) and the APB domain for the APB test bypass
+buffers and clock gates. That is clk_core for the clock multiplexer's last
+gate (``u_core_bypass``) and the APB domain for the APB test bypass
 (``u_apb_bypass``, which passes ``pclk`` or ``scan_clk``). Flops named in
 ``SCAN_EXCLUDE`` stay off the chains, and so does any flop that reaches
 neither bypass or sees an inverted clock. The log lists each of them.

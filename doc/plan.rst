@@ -276,6 +276,13 @@ and stays low for up to about three cycles of each source. Intake reopens 16
 clk_core cycles after the core sees the drain request end, between 16 and 32
 cycles after the new enable rises, and that is the end of the drain window.
 
+The multiplexer is two inverting stages. Each source has a NAND gate of its
+clock and enable, and one NAND3 merges the two gates with a third that passes
+``scan_clk`` while ``test_mode`` is high. ``test_mode`` also holds both
+enables low on their data side, so the test bypass adds no cell to the
+functional clock path. An enable changes only while its clock is low, where
+its gate's output stays high, so the merge never sees a partial phase.
+
 The shortest phase on clk_core is the shorter phase of the two sources. At 50%
 duty that is 3.75 ns from clk_bp, so 0.35 ns remains for duty-cycle
 distortion in the multiplexer and tree against the 3.4 ns pulse limit. The

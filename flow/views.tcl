@@ -327,8 +327,8 @@ switch $::env(VIEW) {
     delete_generated_clock [get_clocks clk_core]
     set_propagated_clock [all_clocks]
 
-    # An enable of the clock multiplexer changes only while its source is low, where the AND
-    # cell's output stays low. We disable the enable pins, because otherwise the source's falling
+    # An enable of the clock multiplexer changes only while its source is low, where the NAND
+    # gate's output stays high. We disable the enable pins, because otherwise the source's falling
     # edge also reaches the tree through the enable register (0.47 ns late at the slow corner).
     set_disable_timing [get_pins u_system.u_clock_mux.u_gate_*.u_cell/B]
 

@@ -1,4 +1,4 @@
-// Glitch-free multiplexer of clk_bp and clk_loc, followed by the test bypasses of clk_core and the APB clock.
+// Glitch-free multiplexer of clk_bp and clk_loc with the test bypass of clk_core, and the APB clock's bypass.
 // Each enable changes on its source's falling edge and rises only once the other enable is seen low
 // through a synchronizer on this source, so clk_core carries whole phases of one source.
 // A stopped source cannot lower its own enable, and its clear from the clock control then resets the
@@ -140,36 +140,46 @@ module trg_clock_mux (
   /* verilator lint_on SYNCASYNCNET */
 
   // Gates and merge
-  logic gated_bp;
-  logic gated_loc;
-  logic merged;
+  //
+  // Each source's NAND gate and one NAND3 of the gates give clk_core in two inverting stages. The
+  // test bypass is the third input, and test_mode holds both enables low on their data side so
+  // that no bypass cell sits on the functional clock path (0.61 ns for an AND, OR and MUX2 chain
+  // at the slow corner against about 0.3 ns for the two NAND stages).
+  logic gate_enable_bp;
+  logic gate_enable_loc;
+  logic gated_bp_n;
+  logic gated_loc_n;
+  logic gated_scan_n;
 
-  trg_clock_cell_and u_gate_bp (
-    .clk         (clk_bp),
-    .enable      (enable_bp),
-    .gated_clock (gated_bp)
+  assign gate_enable_bp  = enable_bp && !test_mode;
+  assign gate_enable_loc = enable_loc && !test_mode;
+
+  trg_clock_cell_nand u_gate_bp (
+    .clk           (clk_bp),
+    .enable        (gate_enable_bp),
+    .gated_clock_n (gated_bp_n)
   );
 
-  trg_clock_cell_and u_gate_loc (
-    .clk         (clk_loc),
-    .enable      (enable_loc),
-    .gated_clock (gated_loc)
+  trg_clock_cell_nand u_gate_loc (
+    .clk           (clk_loc),
+    .enable        (gate_enable_loc),
+    .gated_clock_n (gated_loc_n)
   );
 
-  trg_clock_cell_or u_merge (
-    .clock_0   (gated_bp),
-    .clock_1   (gated_loc),
-    .clock_out (merged)
+  trg_clock_cell_nand u_gate_scan (
+    .clk           (scan_clk),
+    .enable        (test_mode),
+    .gated_clock_n (gated_scan_n)
   );
 
-  // Test bypasses
-  trg_clock_cell_mux u_core_bypass (
-    .clock_0   (merged),
-    .clock_1   (scan_clk),
-    .select    (test_mode),
+  trg_clock_cell_merge u_core_bypass (
+    .clock_0_n (gated_bp_n),
+    .clock_1_n (gated_loc_n),
+    .clock_2_n (gated_scan_n),
     .clock_out (clk_core)
   );
 
+  // APB bypass
   trg_clock_cell_mux u_apb_bypass (
     .clock_0   (pclk),
     .clock_1   (scan_clk),

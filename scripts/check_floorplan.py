@@ -289,7 +289,7 @@ clock_domains = {}
 
 
 def clock_domain(net):
-    """clk_core or apb for a clock net behind the core or APB test bypass, through buffers and gates."""
+    """clk_core or apb for a clock net behind the clock multiplexer or the APB test bypass, through buffers and gates."""
     if net.getName() not in clock_domains:
         source = driver(net)
         cell = source.getInst() if source else None

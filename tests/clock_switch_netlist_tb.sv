@@ -10,7 +10,7 @@ module clock_switch_netlist_tb;
   localparam int PROBES = 9;
 
   wire [PROBES-1:0] probe;
-  assign probe[0] = clock_switch_tb.dut.`CORE_ROOT.X;
+  assign probe[0] = clock_switch_tb.dut.`CORE_ROOT.Y;
   assign probe[1] = clock_switch_tb.dut.`LEAF_0.CLK;
   assign probe[2] = clock_switch_tb.dut.`LEAF_1.CLK;
   assign probe[3] = clock_switch_tb.dut.`LEAF_2.CLK;
