@@ -425,7 +425,7 @@ FINAL_SPEF := $(VIEWS_DIR)/trg_CORNER.spef
 SERIAL_CHECKS := final-clock-report final-capture-hold final-scan final-reset-x final-floorplan \
   final-tm2 check-switch check-scan-case check-reset-x-case check-switch-case check-tm2-case check-floorplan-case \
   check-floorplan-spare-case model-compare check-lef check-pin-order model-compare-case check-lef-case check-pin-order-case \
-  rc-compare rc-compare-case check-eco-case check-switch-netlist-case
+  rc-compare rc-compare-case check-eco-case check-switch-netlist-case check-clock-mux-equiv check-clock-mux-equiv-case
 FINAL_CHECKS := signoff-command final-switch-netlist-slow final-switch-netlist-fast $(SERIAL_CHECKS)
 
 signoff-command: $(BUILD)/8_final.gds

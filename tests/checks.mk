@@ -42,3 +42,34 @@ check-tm2-case:
 	! python3 scripts/check_tm2_spacing.py $(CHECK_DIR)/tm2_wide_pair.gds > $(CHECK_DIR)/tm2_case.log 2>&1
 	while read -r line; do grep -qF "$$line" $(CHECK_DIR)/tm2_case.log || { echo "missing: $$line"; exit 1; }; done \
 	  < tests/cases/tm2_wide_pair.expect
+
+# Mutant 16 of the sign-off draw (count_loc[1] read inverted) against the clock multiplexer as
+# written. abc pdr either finds an invariant, which proves the outputs equal in every reachable
+# state, or a trace. A time-out leaves no "Property proved" line, so it fails the check.
+CLOCK_MUX_PROOF_DIR := $(CHECK_DIR)/clock_mux_equiv
+CLOCK_MUX_PDR_SECONDS := 300
+
+.PHONY: check-clock-mux-equiv check-clock-mux-equiv-case
+
+define clock_mux_proof
+	@rm -rf $(CLOCK_MUX_PROOF_DIR)/$(1) && mkdir -p $(CLOCK_MUX_PROOF_DIR)/$(1)/rtl
+	cp rtl/trg_clock_mux.sv $(CLOCK_MUX_PROOF_DIR)/$(1)/rtl/
+	patch -s -d $(CLOCK_MUX_PROOF_DIR)/$(1) -p1 < tests/cases/$(1).patch
+	MUTATED=$(CLOCK_MUX_PROOF_DIR)/$(1)/rtl/trg_clock_mux.sv AIGER=$(CLOCK_MUX_PROOF_DIR)/$(1)/miter.aig \
+	  yosys -q -l $(CLOCK_MUX_PROOF_DIR)/$(1)/miter.log -c scripts/clock_mux_miter.tcl > /dev/null 2>&1 \
+	  || { tail -n 5 $(CLOCK_MUX_PROOF_DIR)/$(1)/miter.log; exit 1; }
+	cd $(CLOCK_MUX_PROOF_DIR)/$(1) && yosys-abc -c "read_aiger miter.aig; fold; strash; pdr -T $(CLOCK_MUX_PDR_SECONDS)" \
+	  > pdr.log 2>&1
+	grep -E '^(Invariant|Property|Output)' $(CLOCK_MUX_PROOF_DIR)/$(1)/pdr.log || true
+endef
+
+check-clock-mux-equiv:
+	$(call clock_mux_proof,clock_mux_count_loc_bit1)
+	grep -q '^Property proved' $(CLOCK_MUX_PROOF_DIR)/clock_mux_count_loc_bit1/pdr.log
+
+# The same proof must fail on count_loc[0] read inverted, which halves the divider's period
+check-clock-mux-equiv-case:
+	$(call clock_mux_proof,clock_mux_count_loc_bit0)
+	! grep -q '^Property proved' $(CLOCK_MUX_PROOF_DIR)/clock_mux_count_loc_bit0/pdr.log
+	while read -r line; do grep -qF "$$line" $(CLOCK_MUX_PROOF_DIR)/clock_mux_count_loc_bit0/pdr.log \
+	  || { echo "missing: $$line"; exit 1; }; done < tests/cases/clock_mux_count_loc_bit0.expect
