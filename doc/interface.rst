@@ -215,6 +215,12 @@ stopped otherwise. The divider keeps each level for at least 6 pclk cycles, so
 a source near a multiple of the pclk frequency is still seen to run (clk_loc at
 10 ns gives a 320 ns period, 16 pclk cycles).
 
+A change of the divider output shows in the source's ``CLK_STATUS`` runs bit
+at most 3 pclk cycles later, after two synchronizer flip-flops and the change
+detector. The divider keeps its count while its source is stopped. ``presetn``
+clears it through the source's reset synchronizer, so a source that has not
+run since ``presetn`` counts from its fourth rising edge on.
+
 Switching
 ~~~~~~~~~
 

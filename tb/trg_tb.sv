@@ -101,20 +101,29 @@ module trg_tb;
       $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
   endfunction
 
-  // Clock sources. A stopped source finishes its high phase and stays low.
+  // Clock sources. A stopped source finishes its high phase and stays low. A burst gives a
+  // stopped source that many more rising edges.
+  int bp_burst = 0;
+  int loc_burst = 0;
 
   always begin
     wait (clocks_started);
     #(bp_period / 2.0);
-    if (bp_running || clk_bp)
+    if (bp_running || clk_bp || bp_burst > 0) begin
+      if (!bp_running && !clk_bp)
+        bp_burst--;
       clk_bp = ~clk_bp;
+    end
   end
 
   always begin
     wait (clocks_started);
     #(loc_period / 2.0);
-    if (loc_running || clk_loc)
+    if (loc_running || clk_loc || loc_burst > 0) begin
+      if (!loc_running && !clk_loc)
+        loc_burst--;
       clk_loc = ~clk_loc;
+    end
   end
 
   always begin
@@ -1752,6 +1761,62 @@ module trg_tb;
       verify_bank(b, written);
   endtask
 
+  // Source monitor
+  task automatic source_edges(int source, int count);
+    if (source == 0) begin
+      bp_burst = count;
+      wait (bp_burst == 0 && !clk_bp);
+    end else begin
+      loc_burst = count;
+      wait (loc_burst == 0 && !clk_loc);
+    end
+    pclk_cycles(4);
+  endtask
+
+  task automatic wait_runs(int status_bit, bit value);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      read_ok(ADDR_CLK_STATUS, status);
+      reads++;
+    end while (status[status_bit] != value && reads < 40);
+    if (status[status_bit] != value)
+      fail($sformatf("CLK_STATUS bit %0d not %0d after %0d reads", status_bit, value, reads));
+  endtask
+
+  // A stopped source is stepped one rising edge at a time until its divider changes, and then the
+  // 16th edge, and no earlier one, must change it again. It first gets 4 edges, because a source
+  // that has not run since presetn leaves its reset on its third edge.
+  task automatic check_divider(int source);
+    logic [31:0] status;
+    int status_bit;
+    int edges;
+    status_bit = source == 0 ? STATUS_BP_RUNS : STATUS_LOC_RUNS;
+    source_edges(source, 4);
+    wait_runs(status_bit, 1'b0);
+
+    edges = 0;
+    do begin
+      source_edges(source, 1);
+      edges++;
+      read_ok(ADDR_CLK_STATUS, status);
+    end while (!status[status_bit] && edges < 16);
+    if (!status[status_bit])
+      fail($sformatf("divider of source %0d unchanged after %0d edges", source, edges));
+    wait_runs(status_bit, 1'b0);
+
+    source_edges(source, 15);
+    read_ok(ADDR_CLK_STATUS, status);
+    if (status[status_bit])
+      fail($sformatf("divider of source %0d changed within 15 edges", source));
+    source_edges(source, 1);
+    read_ok(ADDR_CLK_STATUS, status);
+    if (!status[status_bit])
+      fail($sformatf("divider of source %0d unchanged on the 16th edge", source));
+    wait_runs(status_bit, 1'b0);
+  endtask
+
   // Clock switching, a stopped source, the timeout and the busy rule
   task automatic switch_clock(int source, output int window_start, output int window_end);
     logic [31:0] status;
@@ -1866,6 +1931,7 @@ module trg_tb;
     loc_running = 1'b0;
     pclk_cycles(60);
     expect_read(ADDR_CLK_STATUS, 32'h00000004, 32'h0000000F);
+    check_divider(1);
     write_ok(ADDR_CLK_SELECT, 32'h1);
     pclk_cycles(4);
     expect_read(ADDR_CLK_STATUS, 32'h00000014, 32'h0000001F);
@@ -1990,6 +2056,7 @@ module trg_tb;
     cycles(300);
 
     // the backplane appears and is taken on request
+    check_divider(0);
     bp_running = 1'b1;
     pclk_cycles(60);
     expect_read(ADDR_CLK_STATUS, 32'h0000000D, 32'h0000001F);
@@ -2035,6 +2102,8 @@ module trg_tb;
     bp_running = 1'b0;
     loc_running = 1'b0;
     scan_running = 1'b0;
+    bp_burst = 0;
+    loc_burst = 0;
     clocks_started = 1'b0;
     core_rst_n = 1'b0;
     presetn = 1'b0;
