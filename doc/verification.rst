@@ -141,19 +141,23 @@ built with 8 window positions (4 by default, as the specification now states).
        ``clk_loc``, ``clk_loc`` stopping while it drives the core and the
        switch away from it, ``clk_bp`` stopping likewise, a core access and a
        core reset while it is stopped, a switch away from it and its return.
+       The stopped ``clk_loc`` is also stepped one rising edge at a time.
      - Periods after each switch, skipped events only inside the drain
        windows and no loss, the cycle at which each drain window ends,
        refusal, the 256-cycle timeout, the busy rule, the late acknowledge,
        the stopped-source clear of each source, the sticky ``CLK_STATUS``
-       bits and their write-1-to-clear, and a reset that is taken once the
-       clock runs.
+       bits and their write-1-to-clear, a reset that is taken once the
+       clock runs, and that exactly every 16th edge of the stepped source
+       changes its divider (``CLK_STATUS`` bit 3).
      - R5, R8, R18
    * - ``clock_nobp``
-     - Start-up without ``clk_bp``, triggers on ``clk_loc``, the backplane
-       arriving, a switch to it, ``presetn``, then ``test_mode`` with
-       ``scan_clk``.
+     - Start-up without ``clk_bp``, triggers on ``clk_loc``, ``clk_bp``
+       stepped one rising edge at a time, the backplane arriving, a switch to
+       it, ``presetn``, then ``test_mode`` with ``scan_clk``.
      - ``clk_loc`` chosen and reported, refused switch to the absent source,
-       ``clk_bp`` kept after ``presetn``, ``clk_core`` at 40 ns in test mode.
+       exactly every 16th ``clk_bp`` edge changes its divider (``CLK_STATUS``
+       bit 2), ``clk_bp`` kept after ``presetn``, ``clk_core`` at 40 ns in
+       test mode.
      - R8
 
 Figures
@@ -229,14 +233,17 @@ are separate scripts. This bench checks clock phases at zero delay only, does
 not preload SRAM words near saturation (no backdoor is allowed), does not
 reach count saturation of ``BANK_LOST``, ``TRIG_DROPPED`` or the 12-bit rate
 counters, does not check the ``CLK_SELECT`` write during a switch, and does not
-drive gates longer than 2^8 cycles. The phase of each source's divider is not
-visible at the ports, since the monitor only asks whether the divided clock
-has changed within 32 ``pclk`` cycles.
+drive gates longer than 2^8 cycles. Only the changes of each source's divider
+are visible at the ports, not its level or the count behind it, since the
+monitor only asks whether the divided clock has changed within 32 ``pclk``
+cycles. A fault that changes the count but not the edges on which the divider
+changes therefore cannot be caught by any bench. The clock multiplexer proof
+below shows that mutant 16 of the sign-off draw is such a fault.
 
 Own simulation checks
 ---------------------
 
-Two checks that the signoff command does not make run from
+The checks below, which the signoff command does not make, run from
 ``tests/checks.mk``. Each has a bad input in ``tests/cases/``, and a second
 make target passes only when the check fails on it with the expected lines.
 
@@ -258,9 +265,16 @@ make target passes only when the check fails on it with the expected lines.
      - the same with ``tests/cases/clock_switch_early_enable.patch``, which
        lets each enable of the clock multiplexer rise without waiting for the
        other to fall
+   * - ``check-clock-mux-equiv``
+     - a proof that ``trg_clock_mux`` and a copy with
+       ``tests/cases/clock_mux_count_loc_bit1.patch`` (``count_loc[1]`` read
+       inverted) have equal outputs in every cycle
+   * - ``check-clock-mux-equiv-case``
+     - the same proof with ``tests/cases/clock_mux_count_loc_bit0.patch``,
+       which reads ``count_loc[0]`` inverted and so halves the divider's period
 
-Both benches use only the ports, the PDK's cell models and the SRAM model in
-``tb/models/``.
+The two simulation benches use only the ports, the PDK's cell models and the
+SRAM model in ``tb/models/``.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -433,3 +447,55 @@ domains and keeps an unknown value (see the run record).
 The switch check runs at zero delay, with the PDK models' zero delays, so it
 shows the order of enable and clock edges but not the pulse that a gate delay
 could add. It does not run on a netlist.
+
+Clock multiplexer proof
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 16 of the sign-off draw reads bit 1 of ``count_loc`` inverted wherever
+the register is used, the increment included. The stored count then runs 0,
+3, 2, 1, 4, 7, 6, 5, 8 after reset, so bits 2 to 4, and with them the
+divider, equal those of the true count in every cycle. Bits 0 and 1 only
+relabel the four states between two carries. No bench can see that, so we
+prove it instead.
+
+``scripts/clock_mux_miter.tcl`` reads ``trg_clock_mux`` as written and the
+patched copy, each with its synchronizers and clock cells (their functions
+taken from the PDK's Liberty), and builds a miter of all six outputs with
+``miter -equiv``. ``clk2fflogic`` turns both source clocks, ``pclk``,
+``scan_clk``, ``presetn`` and the asynchronous clears into free inputs sampled
+on one global clock, so any step can raise or drop any of them, and every
+register starts at zero. abc ``pdr`` then either finds an inductive
+invariant, which holds in every reachable state without a bound, or a trace.
+k-induction does not close this proof. Yosys ``sat -tempinduct`` proved the
+base case to 40 steps and failed every induction step, because a stopped
+clock lets an unreachable state repeat for as many steps as the induction
+looks back. A time-out
+(300 s) or a crash leaves no ``Property proved`` line and fails the target.
+
+Runs on the RTL of releases 1.0 and 1.1 (unchanged since):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target or run
+     - Result
+     - Time
+   * - ``check-clock-mux-equiv``
+     - pass, invariant of 99 clauses over the miter's 94 registers
+     - 0.7 s
+   * - ``check-clock-mux-equiv-case``
+     - fails as it must: the miter's output is asserted in frame 21
+     - 0.3 s
+   * - bench ``clock`` with ``count_loc[0]`` read inverted
+     - fails: the divider of ``clk_loc`` changes within 15 edges
+     - 0.5 s
+   * - bench ``clock_nobp`` with ``count_bp[0]`` read inverted
+     - fails: the divider of ``clk_bp`` changes within 15 edges
+     - 0.1 s
+
+The same proof also passes with bit 2 or bit 3 read inverted, for the same
+reason, and fails at once with bit 4 inverted, which is the divider itself.
+With the new bench check the signoff command's bench, coverage and mutants
+checks pass, and the mutants check still lists mutant 16 as its one survivor
+(29 of 30 caught), because its own proof on the whole design does not decide
+it.
