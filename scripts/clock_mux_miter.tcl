@@ -1,7 +1,7 @@
 # Miter of trg_clock_mux against a mutated copy, as AIGER for a proof
 yosys -import
 
-set sources [list rtl/trg_sync.sv rtl/trg_reset_sync.sv rtl/trg_clock_cell_and.sv rtl/trg_clock_cell_or.sv \
+set sources [list rtl/trg_sync.sv rtl/trg_reset_sync.sv rtl/trg_clock_cell_nand.sv rtl/trg_clock_cell_merge.sv \
   rtl/trg_clock_cell_mux.sv]
 
 # Each copy is read into a design of its own, because both define the same modules. The kit's
