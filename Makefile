@@ -90,11 +90,17 @@ export CTS_SOURCE_CLOCKS := clk_bp clk_loc
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_BUFFER := sg13g2_buf_8
 export CTS_CLUSTER_SIZE := 8
+export CTS_ROOT_OFFSET_UM := 24
 export CTS_TRUNK_SPACING_UM := 2500
 export CTS_SLICES_PER_BRANCH := 2
-export CTS_JOIN_RADIUS_UM := 400
+export CTS_JOIN_RADIUS_UM := 450
+export CTS_JOIN_NS_PER_UM := 0.00025
+export CTS_JOIN_DELAY_NS := 0.11
+export CTS_JOIN_TRIALS := 4
 export CTS_PAD_ROUNDS := 16
 export CTS_PAD_MIN_NS := 0.12
+export CTS_PAD_OVER_NS := 0.02
+export CTS_CORRELATION := flow/clock_correlation.csv
 export CTS_BRANCH_MAX_SINKS := 448
 export CTS_LEAF_SPAN_UM := 200
 export CTS_TRUNK_WIDTH := 2
@@ -179,9 +185,9 @@ $(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
 # Trial clock tree
-$(BUILD)/5.hash: $(BUILD)/4_scan.hash flow/cts.tcl flow/clock_rc.tcl flow/common.tcl flow/west_end.tcl flow/moves.tcl FORCE
-	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
-	  CTS_JOIN_RADIUS_UM CTS_PAD_ROUNDS CTS_PAD_MIN_NS CTS_BRANCH_MAX_SINKS CTS_LEAF_SPAN_UM CTS_APB_ROOT_PIN CTS_SOURCE_CLOCKS CTS_TRUNK_WIDTH)
+$(BUILD)/5.hash: $(BUILD)/4_scan.hash flow/cts.tcl flow/clock_rc.tcl $(CTS_CORRELATION) flow/common.tcl flow/west_end.tcl flow/moves.tcl FORCE
+	$(call stamp,CTS_ROOT_PIN CTS_ROOT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_ROOT_OFFSET_UM CTS_TRUNK_SPACING_UM CTS_SLICES_PER_BRANCH \
+	  CTS_JOIN_RADIUS_UM CTS_JOIN_NS_PER_UM CTS_JOIN_DELAY_NS CTS_JOIN_TRIALS CTS_PAD_ROUNDS CTS_PAD_MIN_NS CTS_PAD_OVER_NS CTS_CORRELATION CTS_BRANCH_MAX_SINKS CTS_LEAF_SPAN_UM CTS_APB_ROOT_PIN CTS_SOURCE_CLOCKS CTS_TRUNK_WIDTH)
 
 $(BUILD)/5_cts.odb: $(BUILD)/5.hash | $(BUILD)/4_scan.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
@@ -202,6 +208,29 @@ clock-report: $(CLOCK_DB)
 	  done; \
 	done | tee $(REPORT_DIR)/clock_report.txt; \
 	! grep -q '^FAIL' $(REPORT_DIR)/clock_report.txt
+
+# Per-branch difference between the tree stage's estimate and the extracted clock report of the
+# same build (func_fast, slow corner), written to the build for the next layout's padding. The
+# committed flow/clock_correlation.csv is a copy of one such file.
+CORRELATION_LABEL ?= this build
+clock-correlation: $(BUILD)/5_cts.odb $(BUILD)/clock_func_fast.slow.log
+	-CLOCK_DB=$(BUILD)/5_cts.odb CLOCK_SPEF= MODE=func_fast MODE_SDC=$(SDC_FAST) CORNER=slow \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(BUILD)/clock_estimate.log 2>&1
+	python3 scripts/clock_correlation.py $(BUILD)/clock_estimate.log $(BUILD)/clock_func_fast.slow.log \
+	  "$(CORRELATION_LABEL)" > $(BUILD)/clock_correlation.csv
+
+# Port register and SRAM clock offsets at both corners
+CLOCK_OFFSETS_DB ?= $(BUILD)/8_final.odb
+CLOCK_OFFSETS_SPEF ?= $(VIEWS_DIR)/trg_CORNER.spef
+clock-offsets:
+	@for corner in slow fast; do \
+	  CLOCK_DB=$(CLOCK_OFFSETS_DB) CLOCK_SPEF=$(CLOCK_OFFSETS_SPEF) MODE=func_fast MODE_SDC=$(SDC_FAST) CORNER=$$corner \
+	    openroad -no_init -no_splash -exit scripts/clock_offsets.tcl > $(BUILD)/clock_offsets.$$corner.log 2>&1 \
+	    || echo "FAIL $$corner: scripts/clock_offsets.tcl stopped"; \
+	  grep -v '^\[' $(BUILD)/clock_offsets.$$corner.log | sed "s/^/$$corner: /"; \
+	done > $(REPORT_DIR)/clock_offsets.txt; \
+	cat $(REPORT_DIR)/clock_offsets.txt; \
+	! grep -q -e '^FAIL' -e 'ERROR' $(REPORT_DIR)/clock_offsets.txt
 
 # Timing repair on the tree, then hold in scan capture
 export SETUP_MARGIN_NS := 0.05

@@ -94,13 +94,20 @@ foreach port $::env(FORWARDED_CLOCKS) {
 # Each buf_16 stage costs about 0.25 ns at the slow corner. The first routed layout had a tap
 # buffer above the gates and one centre buffer that drove all eight taps (0.72 pF, 0.50 ns); this
 # tree has a stage less and the centre's load split in two.
+#
+# The first trunk buffer stands beside the multiplexer, because the multiplexer ends in a weak
+# NAND3. Its two NAND stages take 0.27 ns at the slow corner into the 0.036 pF of a root net that
+# runs 150 um to the west end's centre, and 0.20 ns into 0.020 pF.
 set trunk_cell $::env(CTS_ROOT_BUFFER)
 set centre_x [expr {([slice_centre 0] + [slice_centre [expr {$slices - 1}]]) / 2.0}]
 set net $root_net
-set x [expr {$core_x0 + $west_end / 2.0}]
+lassign [[$root_net getFirstOutput] getAvgXY] found root_x root_y
+set x [expr {$root_x / double($scale) + $::env(CTS_ROOT_OFFSET_UM)}]
+set y [expr {$root_y / double($scale)}]
 set index 0
 while { $x < $centre_x - 200 } {
-  set net [add_buffer "clock_trunk_$index" $trunk_cell $x $net]
+  set net [add_buffer "clock_trunk_$index" $trunk_cell $x $net $y]
+  set y ""
   if { $index == 0 } {
     set west_net $net
   }
@@ -484,8 +491,24 @@ foreach port $::env(CTS_SOURCE_CLOCKS) {
 # CTS_PAD_MIN_NS ahead of the latest branch gets a buffer in front of its entry (the gate's
 # clock pin, or the free group's root), and the branches are timed again, until none is
 # early or CTS_PAD_ROUNDS have passed.
+#
+# Extraction puts the branches 0.03 to 0.14 ns later than this estimate, unevenly, so every
+# branch is judged on its estimate plus the difference measured on that branch of an earlier
+# layout (CTS_CORRELATION). On release 1.1 a padded branch came out 0.025 ns after the one that
+# the padding aimed at and set the insertion delay. A pad is therefore kept only where the padded
+# branch still ends within CTS_PAD_OVER_NS of the latest unpadded one.
 set_propagated_clock [all_clocks]
 source flow/clock_rc.tcl
+
+set correlation [dict create]
+set correlation_file [open $::env(CTS_CORRELATION)]
+foreach line [split [read $correlation_file] "\n"] {
+  if { [regexp {^([^#,][^,]*),[^,]*,[^,]*,([-+0-9.]+)$} $line -> branch measured] } {
+    dict set correlation $branch $measured
+  }
+}
+close $correlation_file
+puts "correlation: [dict size $correlation] branches from $::env(CTS_CORRELATION)"
 
 # A branch is a gate with all its buffers, or a free group. Its entry is the gate's clock pin, or
 # the input of the group's root.
@@ -522,16 +545,47 @@ proc sink_latest { root_names } {
   return $latest
 }
 
-set pads 0
-for { set round 0 } { $round < $::env(CTS_PAD_ROUNDS) } { incr round } {
-  set target 0.0
-  foreach { root_names entry } $entries {
-    set latest($root_names) [sink_latest $root_names]
-    set target [expr {max($target, $latest($root_names))}]
+# A branch's difference is the largest of its own and its SRAM leaves'. A branch that the
+# earlier layout did not have gets none, and is listed.
+proc branch_difference { root_names } {
+  set found ""
+  dict for { branch difference } $::correlation {
+    foreach root_name $root_names {
+      set root_name [string map {\\ ""} $root_name]
+      if { $branch == $root_name || [string equal -length [string length "${root_name}_level"] \
+        "${root_name}_level" $branch] } {
+        set found [expr {$found == "" ? $difference : max($found, $difference)}]
+      }
+    }
   }
-  set padded 0
+  if { $found == "" } {
+    puts "correlation: no measured difference for $root_names"
+    return 0.0
+  }
+  return $found
+}
+
+foreach { root_names entry } $entries {
+  set branch_offset($root_names) [branch_difference $root_names]
+}
+
+proc corrected_latest { root_names } {
+  expr {[sink_latest $root_names] + $::branch_offset($root_names)}
+}
+
+set pads 0
+set refused {}
+set target 0.0
+foreach { root_names entry } $entries {
+  set target [expr {max($target, [corrected_latest $root_names])}]
+}
+for { set round 0 } { $round < $::env(CTS_PAD_ROUNDS) } { incr round } {
+  set trial {}
   foreach { root_names entry } $entries {
-    if { $target - $latest($root_names) <= $::env(CTS_PAD_MIN_NS) } {
+    if { [lsearch -exact $refused $root_names] >= 0 } {
+      continue
+    }
+    if { $target - [corrected_latest $root_names] <= $::env(CTS_PAD_MIN_NS) } {
       continue
     }
     set net [$entry getNet]
@@ -539,40 +593,82 @@ for { set round 0 } { $round < $::env(CTS_PAD_ROUNDS) } { incr round } {
     $entry disconnect
     set pad_net [add_buffer "clock_pad_${pads}" $::env(CTS_BUFFER) [expr {$x / $scale}] $net [expr {$y / $scale}]]
     $entry connect $pad_net
+    lappend trial $root_names $entry $net
     incr pads
-    incr padded
   }
-  puts [format "padding round %d: latest branch %.3f ns, %d branches padded" $round $target $padded]
-  if { $padded == 0 } {
+  if { [llength $trial] == 0 } {
+    puts [format "padding round %d: latest branch %.3f ns, no branch to pad" $round $target]
     break
   }
   source flow/clock_rc.tcl
+
+  # Pads that overshoot come out again
+  set kept 0
+  set removed 0
+  foreach { root_names entry net } $trial {
+    if { [corrected_latest $root_names] <= $target + $::env(CTS_PAD_OVER_NS) } {
+      incr kept
+      continue
+    }
+    set pad_net [$entry getNet]
+    set pad [[$pad_net getFirstOutput] getInst]
+    $entry disconnect
+    $entry connect $net
+    set ::own_buffers [lsearch -all -inline -not -exact $::own_buffers $pad]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    lappend refused $root_names
+    incr removed
+  }
+  puts [format "padding round %d: latest branch %.3f ns, %d branches padded, %d pads taken out again" \
+    $round $target $kept $removed]
+  if { $removed > 0 } {
+    source flow/clock_rc.tcl
+  }
 }
 
 # Forwarded clocks
 #
 # Each forwarded clock's buffer joins the free tree net whose clock arrives closest to the mean
 # register arrival. A net below a clock gate would stop the port's clock with its branch. The net
-# needs room under the fanout limit, and one within CTS_JOIN_RADIUS_UM of the buffer is taken where
-# there is one.
+# needs room under the fanout limit and must lie within CTS_JOIN_RADIUS_UM of the buffer. On
+# release 1.2's first tree the leaves within 400 um of ser_clk's buffer all came 0.14 ns after the
+# mean or later, so the radius is 450 um. Arrivals and the mean are read on the estimate plus each
+# branch's measured difference, as in the padding. On release 1.1 extraction moved fe_clk by
+# -0.19 ns and ser_clk by +0.03 ns from the tree stage's estimate, against the mean.
 source flow/clock_rc.tcl
 set arrival_sum 0.0
+set estimate_sum 0.0
 set registers [all_registers -clock clk_core -clock_pins]
 foreach pin $registers {
-  set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+  set branch [regsub {_level[0-9]+_[0-9]+_clock$} [get_full_name [get_nets -of_objects $pin]] ""]
+  set offset [expr {[dict exists $correlation $branch] ? [dict get $correlation $branch] : 0.0}]
+  set estimate_sum [expr {$estimate_sum + [get_property $pin arrival_max_rise]}]
+  set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise] + $offset}]
 }
+set mean_estimate [expr {$estimate_sum / [llength $registers]}]
 set mean_arrival [expr {$arrival_sum / [llength $registers]}]
-puts [format "mean register clock arrival %.3f ns" $mean_arrival]
+puts [format "mean register clock arrival %.3f ns, %.3f ns with the measured differences" $mean_estimate \
+  $mean_arrival]
+
+proc join_offset { name } {
+  set root [regsub {_level[0-9]+_[0-9]+$} $name ""]
+  if { ![info exists ::join_offsets($root)] } {
+    set ::join_offsets($root) [branch_difference [list $root]]
+  }
+  return $::join_offsets($root)
+}
 
 # The port's clock leaves the forwarded buffer one cell delay and a wire after the joined net's
-# driver. On the fifth pass, with the target at the mean itself, fe_clk read +0.318 ns from the mean
-# after the tree (limit 0.3). So each buffer joins the best net first, the delay from that net's
-# driver to the buffer's output is measured, and the buffer then joins the net closest to the mean
-# less that delay.
-proc forwarded_best { iterm target } {
+# driver, and the join lengthens that net. So the nets within the radius are ranked on their
+# arrival against the mean less CTS_JOIN_DELAY_NS, the first CTS_JOIN_TRIALS of them are joined
+# in turn and timed on fresh wire estimates, and the buffer keeps the one whose output comes
+# closest to the mean. On the fifth pass, aimed at the mean itself, fe_clk read +0.318 ns after
+# the tree (limit 0.3); on release 1.2's first tree a join 423 um away read 0.11 ns later once its
+# wire was estimated.
+proc forwarded_candidates { iterm target } {
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_cost 1e12
+  set ranked {}
   foreach inst $::own_buffers {
     set name [$inst getName]
     if { ![string match "*_free_*_level*" $name] } {
@@ -584,16 +680,13 @@ proc forwarded_best { iterm target } {
     }
     lassign [$inst getLocation] buffer_x buffer_y
     set distance [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / $::scale}]
-    set cost [expr {abs([get_property [get_pins $name/X] arrival_max_rise] - $target) + 0.0005 * $distance}]
     if { $distance > $::env(CTS_JOIN_RADIUS_UM) } {
-      set cost [expr {$cost + 1000}]
+      continue
     }
-    if { $cost < $best_cost } {
-      set best $net
-      set best_cost $cost
-    }
+    set arrival [expr {[get_property [get_pins $name/X] arrival_max_rise] + [join_offset $name]}]
+    lappend ranked [list [expr {abs($arrival - $target) + $::env(CTS_JOIN_NS_PER_UM) * $distance}] $net]
   }
-  return $best
+  lmap pair [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CTS_JOIN_TRIALS) - 1}]] {lindex $pair 1}
 }
 
 # Arrivals are only read while the buffer is connected: with its input open, the timer crashed
@@ -601,19 +694,31 @@ proc forwarded_best { iterm target } {
 foreach iterm $forwarded {
   set buffer [$iterm getInst]
   set output [get_pins "[$buffer getName]/[[[$buffer getFirstOutput] getMTerm] getName]"]
-  set net [forwarded_best $iterm $mean_arrival]
-  $iterm connect $net
-  set driver [$net getFirstOutput]
-  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  set delay [expr {[get_property $output arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
-  set best [forwarded_best $iterm [expr {$mean_arrival - $delay}]]
-  if { $best != $net } {
-    $iterm disconnect
-    $iterm connect $best
+  set candidates [forwarded_candidates $iterm [expr {$mean_arrival - $::env(CTS_JOIN_DELAY_NS)}]]
+  if { [llength $candidates] == 0 } {
+    puts "ERROR no tree net with room within $::env(CTS_JOIN_RADIUS_UM) um of [$buffer getName]"
+    exit 1
   }
-  puts [format "%s/%s joins %s (%.3f ns from the net's driver to the buffer's output, %.3f ns from the mean)" \
-    [$buffer getName] [[$iterm getMTerm] getName] [$best getName] $delay \
-    [expr {[get_property $output arrival_max_rise] - $mean_arrival}]]
+  set best ""
+  set best_error 1e9
+  foreach net $candidates {
+    $iterm connect $net
+    source flow/clock_rc.tcl
+    set offset [join_offset [[[$net getFirstOutput] getInst] getName]]
+    set error [expr {[get_property $output arrival_max_rise] + $offset - $mean_arrival}]
+    puts [format "%s/%s on %s: %+.3f ns from the mean with the measured differences" [$buffer getName] \
+      [[$iterm getMTerm] getName] [$net getName] $error]
+    if { abs($error) < abs($best_error) } {
+      set best $net
+      set best_error $error
+    }
+    $iterm disconnect
+  }
+  $iterm connect $best
+  source flow/clock_rc.tcl
+  puts [format "%s/%s joins %s (%+.3f ns from the mean, %+.3f ns with the measured differences)" \
+    [$buffer getName] [[$iterm getMTerm] getName] [$best getName] \
+    [expr {[get_property $output arrival_max_rise] - $mean_estimate}] $best_error]
 }
 
 # Legal places for the tree's buffers

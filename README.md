@@ -36,9 +36,11 @@ clock report's insertion delay is 2.800 ns against 2.7. It stands in
 signoff/pending and under "Closed and open" below.
 RTL freeze is declared at commit 04d1f43 (runs/rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review finding or a failing
-test. Two such changes followed: the keep on `core_in_reset` (commit
-bb91256, from the crossings report) and the servo's code read a cycle ahead
-(commit a6a7297, from the placement report, runs/servo_read_ahead.rst).
+test. Three such changes followed: the keep on `core_in_reset` (commit
+bb91256, from the crossings report), the servo's code read a cycle ahead
+(commit a6a7297, from the placement report, runs/servo_read_ahead.rst) and
+the clock multiplexer in two NAND stages (commit 90f5658, from the clock
+report's latest path, runs/clock_mux_nand.rst).
 
 ## Targets and results
 
