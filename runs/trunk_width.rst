@@ -24,12 +24,13 @@ buffer's input to the latest input on the net that it drives.
 
 Three routes were made:
 
-- the release route itself (2x), read from its sign-off SPEF,
+- the release route itself (2x), read from the timing ECO's extraction
+  (``7_route_slow.spef``),
 - the trunk nets alone at 2x, 3x and 4x, on a copy of ``6_grt.odb`` with every
   other signal net removed, so that only the power grid, the pins and the
   macros stand in the way,
-- the trunk nets at 4x among the release route's wires, through the timing
-  ECO's own route (``flow/eco_route.py``), which holds every other wire as it
+- the trunk nets at 2x, 3x and 4x among the release route's wires, through
+  the timing ECO's own route (``flow/eco_route.py``), which holds every other wire as it
   is.
 
 Each route was extracted twice: with the kit's OpenRCX rules as in the flow,
@@ -79,6 +80,30 @@ Slow corner, func_fast, ns. Arrivals are at the buffer inputs.
      - 0.249 to 0.286
      - 0.885
      - 1.353 to 1.384
+   * - among release wires 2x, kit rules
+     - 0.456
+     - 0.391, 0.458
+     - 0.283 to 0.320
+     - 0.886
+     - 1.474 to 1.573
+   * - among release wires 2x, LEF resistance
+     - 0.402
+     - 0.343, 0.403
+     - 0.258 to 0.292
+     - 0.887
+     - 1.387 to 1.465
+   * - among release wires 3x, kit rules
+     - 0.485
+     - 0.435, 0.517
+     - 0.307 to 0.338
+     - 0.887
+     - 1.540 to 1.662
+   * - among release wires 3x, LEF resistance
+     - 0.410
+     - 0.369, 0.440
+     - 0.276 to 0.301
+     - 0.888
+     - 1.416 to 1.509
    * - among release wires 4x, kit rules
      - 0.445
      - 0.455, 0.519
@@ -130,8 +155,11 @@ Slow corner, func_fast, ns. Arrivals are at the buffer inputs.
 
 The alone routes read about 0.1 ns early against the release route because
 they lack the neighbours' coupling (``clock_trunk_0_clock`` 0.228 pF alone,
-0.292 pF among the other wires). They compare widths with each other, and the
-release route is the reference for the absolute figure.
+0.292 pF among the other wires). A route among the release wires finds the
+old trunk's tracks taken in places and detours, even at 2x, so it reads 0.02 to
+0.07 ns late against the release route. Each kind of route compares widths
+only with itself, and the release route is the reference for the absolute
+figure.
 
 The 4x wire does not stay on one Metal5 track. A query of the routed
 databases' wire shapes (not kept as a script) found, for
@@ -165,17 +193,29 @@ databases' wire shapes (not kept as a script) found, for
      - 80
      - 39
      - 44
+   * - among release wires 2x
+     - 1,990
+     - 119
+     - 130
+     - 20
+   * - among release wires 3x
+     - 1,986
+     - 114
+     - 147
+     - 20
    * - among release wires 4x
      - 1,822
      - 112
      - 322
      - 18
 
-Alone, the 4x wire steps down to Metal4 at the grid's via stacks and back,
-and the extra cuts (about 20 ohm each) outweigh what the width saves on
-Metal5. Among the release wires there is no free 1.64 um channel in places,
-so the router takes the centre net and ``clock_trunk_centre_1_clock`` through
-Metal3 at minimum width.
+Alone, the 4x wire steps down to Metal4 and back along the run (44 Via4 cuts
+against 8 at 2x, and we did not look up what it steps around), and the extra
+cuts (about 20 ohm each) outweigh what the width saves on Metal5. Among the release wires the old trunk's neighbours can stand as close
+as its own rule allowed (1.24 um for the wire and its spacing), while the 4x
+wire needs 1.64 um, so the router
+takes the centre net and ``clock_trunk_centre_1_clock`` through Metal3 at
+minimum width (322 and 353 um).
 
 Extracted against estimated R and C
 -----------------------------------
@@ -203,10 +243,18 @@ width (span of the pins, Metal5 from the LEF, no slow-corner scaling).
      - 857
      - 908
      - 1,620
-   * - ``clock_trunk_0_clock``, release or among its wires, kit rules
+   * - ``clock_trunk_0_clock``, release route, kit rules
      - 0.292, 1,436
      -
+     -
+   * - ``clock_trunk_0_clock``, among release wires, kit rules
+     - 0.269, 1,848
+     - 0.283, 1,972
      - 0.246, 2,019
+   * - ``clock_trunk_0_clock``, among release wires, LEF resistance
+     - 1,385
+     - 1,357
+     - 1,382
    * - ``clock_trunk_centre_1_clock``, estimate
      - 0.257, 512
      - 0.385, 341
@@ -219,10 +267,18 @@ width (span of the pins, Metal5 from the LEF, no slow-corner scaling).
      - 571
      - 460
      - 405
-   * - ``clock_trunk_centre_1_clock``, release or among its wires, kit rules
+   * - ``clock_trunk_centre_1_clock``, release route, kit rules
      - 0.234, 922
      -
+     -
+   * - ``clock_trunk_centre_1_clock``, among release wires, kit rules
+     - 0.218, 1,652
+     - 0.232, 1,980
      - 0.215, 2,267
+   * - ``clock_trunk_centre_1_clock``, among release wires, LEF resistance
+     - 1,308
+     - 1,519
+     - 1,862
 
 The estimate scales both figures with the width: its capacitance is
 0.171, 0.257 and 0.343 fF/um, which doubles from 2x to 4x, while a wire of
@@ -236,14 +292,14 @@ found a wider trunk slower read this estimate.
 Repeaters on the centre net
 ---------------------------
 
-With the sign-off figures of the release route the centre net has
+With the kit-rule figures of the release route the centre net has
 R = 1,436 ohm, C = 0.292 pF of wire and 0.049 pF of three ``buf_16`` inputs.
 The wire's RC is 0.42 ns and its Elmore delay R (C/2 + C_load) is 0.28 ns,
 against 0.233 ns read by the timer. A ``buf_16`` at the middle leaves two
 halves of 0.064 and 0.088 ns Elmore, so it saves about 0.13 ns of wire for a
 stage of about 0.2 ns. On the LEF resistance (857 ohm) the wire costs
 0.120 ns and a repeater would save about 0.06 ns. Put the other way, 0.5 r c
-L^2 reaches one 0.2 ns stage at L = 2.1 mm with the sign-off figures, so the
+L^2 reaches one 0.2 ns stage at L = 2.1 mm with the kit-rule figures, so the
 run is about the length at which a repeater only breaks even. We keep the
 single run.
 
@@ -253,9 +309,10 @@ Verdict
 ``CTS_TRUNK_WIDTH`` stays at 2. The sign-off extraction cannot see the width,
 so a wider rule could gain nothing there (3x alone 0.004 to 0.013 ns earlier
 at the branches). With the LEF's resistance 3x gains 0.03 ns alone, before
-any capacitance that the width adds. 4x is slower on every reading (0.09 to
-0.14 ns alone, 0.02 to 0.12 ns among the release wires), since its jogs and
-vias cost more than its width saves.
+any capacitance that the width adds, and among the release wires it is 0.03
+to 0.09 ns later than 2x routed the same way. 4x is 0.09 to 0.14 ns later
+alone, and among the release wires between 0.01 ns earlier and 0.05 ns later
+than 2x, since its jogs and vias cost about what its width saves.
 
 Commands
 --------
@@ -269,22 +326,28 @@ release 1.1's build as ``R`` and ``T=build/trunk_width``::
      openroad -no_init -no_splash -exit -threads 4 scripts/trunk_width_route.tcl
    TRUNK_ROUTED=$T/alone/widthN.odb TRUNK_RC=lef TRUNK_OUT=$T/alone/widthN.lef \
      openroad -no_init -no_splash -exit -threads 4 scripts/trunk_width_rcx.tcl
-   TRUNK_DB=$R/7_route.odb TRUNK_WIDTH=4 BUILD=$T/w4 \
+   TRUNK_DB=$R/7_route.odb TRUNK_WIDTH=N BUILD=$T/wN \
      openroad -no_init -no_splash -exit -threads 4 scripts/trunk_width_prepare.tcl
-   TRUNK_WIDTH=4 BUILD=$T/w4 REPORT_DIR=$T/w4/reports ROUTE_THREADS=4 \
+   TRUNK_WIDTH=N BUILD=$T/wN REPORT_DIR=$T/wN/reports ROUTE_THREADS=4 \
      openroad -no_init -no_splash -exit -threads 4 -python flow/eco_route.py
-   TRUNK_ROUTED=$T/w4/7_eco_routed.odb TRUNK_RC=rules TRUNK_OUT=$T/w4/trunk_rules \
+   TRUNK_ROUTED=$T/wN/7_eco_routed.odb TRUNK_RC=rules TRUNK_OUT=$T/wN/trunk_rules \
      openroad -no_init -no_splash -exit -threads 4 scripts/trunk_width_rcx.tcl
    TRUNK_DB=$R/6_grt.odb TRUNK_SPEF=$T/alone/widthN.slow.spef TRUNK_OUT=$T/alone/timingN \
      openroad -no_init -no_splash -exit -threads 4 scripts/trunk_width_timing.tcl
    TRUNK_DB=$R/6_grt.odb TRUNK_WIDTH=N \
      openroad -no_init -no_splash -exit -threads 4 scripts/trunk_width_timing.tcl
 
-The release route's trunk sections were cut from ``7_route_slow.spef`` with
+The in-context routes were extracted with ``TRUNK_RC=lef`` as well, and every
+SPEF was timed by the same command with its own ``TRUNK_SPEF``. The release
+route's trunk sections were cut from ``7_route_slow.spef`` with
 awk, and its LEF-resistance SPEF came from ``scripts/trunk_width_rcx.tcl`` on
 ``7_route.odb``. The alone routes ended with 0 router violations, and the 4x
 route among the release wires with 0 after one antenna round that added three
-diodes.
+diodes. The 2x and 3x routes among the release wires kept two Metal2 shorts
+through 64 iterations after their antenna round, between
+``clock_branch_0_clock`` and the held clock net
+``g_slice[1].u_slice.u_bank_gate.u_cell_clock_buffer_level0_39_clock`` at
+x = 1103 um, y = 337 um, a pin access that does not change the trunk's RC.
 
 The timing ECO's route copies each routed wire into the database with the
 index of its rule's layer. The scratch design read from DEF numbers the
@@ -298,9 +361,6 @@ would meet a timing ECO that touches a trunk or branch net.
 Not measured
 ------------
 
-- The 2x and 3x routes among the release wires (``eco_route.py`` left two
-  router violations through 64 iterations after its antenna round and had not
-  finished when this record was written).
 - Capacitance that follows the width. The LEF model crashed, and the kit's
   rules give a wide wire the capacitance of a 0.2 um one.
 - A full tree, repair and route at another width, the fast corner and
