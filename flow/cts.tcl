@@ -633,7 +633,8 @@ for { set round 0 } { $round < $::env(CTS_PAD_ROUNDS) } { incr round } {
 # register arrival. A net below a clock gate would stop the port's clock with its branch. The net
 # needs room under the fanout limit and must lie within CTS_JOIN_RADIUS_UM of the buffer. On
 # release 1.2's first tree the leaves within 400 um of ser_clk's buffer all came 0.14 ns after the
-# mean or later, so the radius is 450 um. Arrivals and the mean are read on the estimate plus each
+# mean or later, and a level-1 net of slice 3's free tree with room, 459 um away, put it 0.07 ns
+# after the mean, so the radius is 500 um. Arrivals and the mean are read on the estimate plus each
 # branch's measured difference, as in the padding. On release 1.1 extraction moved fe_clk by
 # -0.19 ns and ser_clk by +0.03 ns from the tree stage's estimate, against the mean.
 source flow/clock_rc.tcl
