@@ -205,6 +205,12 @@ domain runs on ``pclk``, or on ``scan_clk`` in test mode. Every register except
 those of the APB slave, the clock control and the APB half of the bridge is in
 the clk_core domain.
 
+In test mode with ``scan_en`` low the APB ports are sampled and driven on
+``scan_clk``, and every register answers as in the functional modes. Core
+registers answer too, because clk_core then runs on ``scan_clk`` as well.
+``pclk`` is not used in test mode and may stop. Counts of pclk cycles in this
+document are then counts of scan_clk cycles.
+
 Source monitor
 ~~~~~~~~~~~~~~
 

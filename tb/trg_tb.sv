@@ -26,6 +26,7 @@ module trg_tb;
   bit bp_running = 1'b0;
   bit loc_running = 1'b0;
   bit scan_running = 1'b0;
+  bit pclk_running = 1'b1;
   bit clocks_started = 1'b0;
 
   logic core_rst_n = 1'b0;
@@ -129,8 +130,12 @@ module trg_tb;
   always begin
     wait (clocks_started);
     #(pclk_period / 2.0);
-    pclk = ~pclk;
+    if (pclk_running || pclk)
+      pclk = ~pclk;
   end
+
+  // APB bus clock, scan_clk in test mode
+  wire bus_clock = test_mode === 1'b1 ? scan_clk : pclk;
 
   always begin
     wait (clocks_started);
@@ -648,7 +653,7 @@ module trg_tb;
   end
 
   // ---------------------------------------------------------------------
-  // APB master, driven after pclk rises and sampled while it is low
+  // APB master, driven after the bus clock rises and sampled while it is low
   // ---------------------------------------------------------------------
 
   int apb_waits;
@@ -682,7 +687,7 @@ module trg_tb;
     int waits;
     wait (request_pending);
     apb_aborted = 1'b0;
-    @(posedge pclk);
+    @(posedge bus_clock);
     #(DRIVE_DELAY);
     apb_setup_edge = edge_index;
     apb_psel = 1'b1;
@@ -690,12 +695,12 @@ module trg_tb;
     apb_pwrite = request_write;
     apb_paddr = request_address;
     apb_pwdata = request_write ? request_data : 32'h0;
-    @(posedge pclk);
+    @(posedge bus_clock);
     #(DRIVE_DELAY);
     apb_penable = 1'b1;
     waits = 0;
     forever begin
-      @(negedge pclk);
+      @(negedge bus_clock);
       if (presetn !== 1'b1) begin
         apb_aborted = 1'b1;
         break;
@@ -719,7 +724,7 @@ module trg_tb;
       apb_penable = 1'b0;
       wait (presetn === 1'b1);
     end else begin
-      @(posedge pclk);
+      @(posedge bus_clock);
       #(DRIVE_DELAY);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -2074,10 +2079,20 @@ module trg_tb;
     // test mode puts scan_clk on both domains
     pulse_check = 1'b0;
     judge = 1'b0;
-    scan_running = 1'b1;
+    pclk_running = 1'b0;
+    wait (!pclk);
     test_mode = 1'b1;
+    scan_running = 1'b1;
     cycles(4);
     measure_core_period(scan_period);
+
+    // APB on scan_clk
+    //
+    // pclk is held stopped here because the APB domain must now move on scan_clk alone. Each
+    // core access also needs clk_core, which runs on scan_clk too.
+    expect_read(ADDR_ID, ID_VALUE);
+    write_ok(ADDR_TRIG_HOLDOFF, 32'd77);
+    expect_read(ADDR_TRIG_HOLDOFF, 32'd77);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2102,6 +2117,7 @@ module trg_tb;
     bp_running = 1'b0;
     loc_running = 1'b0;
     scan_running = 1'b0;
+    pclk_running = 1'b1;
     bp_burst = 0;
     loc_burst = 0;
     clocks_started = 1'b0;
