@@ -18,6 +18,8 @@ The bench drives ``fe_thermo`` and ``ser_ready`` 1 ns after each rising edge
 of ``fe_clk``, as the front end does, and samples ``ser_*`` and ``fe_dac_*`` on
 the falling edge of ``fe_clk``. APB inputs change 1 ns after ``pclk`` rises
 and ``PREADY``, ``PRDATA`` and ``PSLVERR`` are sampled while ``pclk`` is low.
+In test mode the bench stops ``pclk`` low and clocks the bus with ``scan_clk``
+in the same way.
 Nothing is judged before the first core reset has been released, so the same
 bench can run on netlists that start from random state. The bench counts
 ``fe_clk`` rising edges, and the word driven after edge N-1 is the word that
@@ -153,12 +155,23 @@ built with 8 window positions (4 by default, as the specification now states).
    * - ``clock_nobp``
      - Start-up without ``clk_bp``, triggers on ``clk_loc``, ``clk_bp``
        stepped one rising edge at a time, the backplane arriving, a switch to
-       it, ``presetn``, then ``test_mode`` with ``scan_clk``.
+       it, ``presetn``, then ``test_mode`` with ``scan_clk`` and ``pclk``
+       stopped, and APB accesses on ``scan_clk``.
      - ``clk_loc`` chosen and reported, refused switch to the absent source,
        exactly every 16th ``clk_bp`` edge changes its divider (``CLK_STATUS``
        bit 2), ``clk_bp`` kept after ``presetn``, ``clk_core`` at 40 ns in
+       test mode, ``ID`` read and ``TRIG_HOLDOFF`` written and read back in
        test mode.
-     - R8
+     - R8, APB in test mode
+
+The end of ``clock_nobp`` checks the APB bypass of the clock multiplexer.
+With ``pclk`` stopped, the ``ID`` read and the ``TRIG_HOLDOFF`` write and read
+back complete only if ``scan_clk`` reaches the APB domain, and clk_core for
+the bridge. With the bypass's ``scan_clk`` input
+tied to 1 in a copy of the RTL (mutant 22 of the sign-off draw), the run fails
+at the first access::
+
+   BENCH FAIL 97880.0 ns: APB access to 0000 never ended
 
 Figures
 -------
