@@ -219,9 +219,21 @@ clock-correlation: $(BUILD)/5_cts.odb $(BUILD)/clock_func_fast.slow.log
 	python3 scripts/clock_correlation.py $(BUILD)/clock_estimate.log $(BUILD)/clock_func_fast.slow.log \
 	  "$(CORRELATION_LABEL)" > $(BUILD)/clock_correlation.csv
 
-# Port register and SRAM clock offsets at both corners
+# Clock path to the latest sink, slow corner, both functional modes
 CLOCK_OFFSETS_DB ?= $(BUILD)/8_final.odb
 CLOCK_OFFSETS_SPEF ?= $(VIEWS_DIR)/trg_CORNER.spef
+clock-path:
+	@for mode in func_fast func_slow; do \
+	  sdc=$$(if [ $$mode = func_fast ]; then echo $(SDC_FAST); else echo $(SDC_SLOW); fi); \
+	  CLOCK_DB=$(CLOCK_OFFSETS_DB) CLOCK_SPEF=$(CLOCK_OFFSETS_SPEF) MODE_SDC=$$sdc CORNER=slow \
+	    openroad -no_init -no_splash -exit scripts/clock_path.tcl > $(BUILD)/clock_path.$$mode.log 2>&1 \
+	    || echo "FAIL $$mode: scripts/clock_path.tcl stopped"; \
+	  echo "== $$mode"; sed -n '/^latest register/,/CLK (/p' $(BUILD)/clock_path.$$mode.log; \
+	done > $(REPORT_DIR)/clock_path.txt; \
+	cat $(REPORT_DIR)/clock_path.txt; \
+	! grep -q '^FAIL' $(REPORT_DIR)/clock_path.txt
+
+# Port register and SRAM clock offsets at both corners
 clock-offsets:
 	@for corner in slow fast; do \
 	  CLOCK_DB=$(CLOCK_OFFSETS_DB) CLOCK_SPEF=$(CLOCK_OFFSETS_SPEF) MODE=func_fast MODE_SDC=$(SDC_FAST) CORNER=$$corner \

@@ -1,0 +1,38 @@
+# Clock path to the latest clk_core sink, stage by stage, one mode and corner a session
+read_db $::env(CLOCK_DB)
+set corner $::env(CORNER)
+define_corners $corner
+if { $corner == "slow" } {
+  read_liberty $::env(LIB_SLOW)
+  read_liberty $::env(SRAM_LIB_SLOW)
+} else {
+  read_liberty $::env(LIB_FAST)
+  read_liberty $::env(SRAM_LIB_FAST)
+}
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
+  read_spef [string map [list CORNER $corner] $::env(CLOCK_SPEF)]
+} else {
+  source flow/clock_rc.tcl
+}
+
+# Latest register clock pin, as the clock report finds it
+set latest -1e9
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if { [string match "sg13g2_*lgcp*" [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival > $latest } {
+    set latest $arrival
+    set latest_pin $pin
+  }
+}
+set cell [get_cells -of_objects $latest_pin]
+puts [format "latest register clock pin %s at %.3f ns" [get_full_name $latest_pin] $latest]
+
+# The launch side of a path from it holds the clock path
+report_checks -path_delay max -from $cell -format full_clock_expanded -fields {cap slew} -digits 3
