@@ -76,4 +76,4 @@ signoff_release_1.0,signoff run --release on the same build (SIGNOFF PASS 30 pas
 model_credit_s11,timing models with the reconvergence credit written on release 1.0's database by hand (make model-compare PASS; worst difference 0.030 ns),,,,,,,model_credit.rst
 signoff_full_release_1.1,sign-off of 8b0531a in make signoff from a clean checkout (extracted; SIGNOFF PASS 30 passed; layout byte for byte release 1.0's; model-compare PASS),0.350,,0.043,0,0,1552200,release_1.1.rst
 extra_drc_s11,signoff run --only drc with the kit's extra rules on release 1.0's GDS (PASS; 862 rules; 0 markers; 3 h 14 min),,,,,0,,release_1.1.rst
-trunk_width_s11,trunk and branch nets routed again at twice three and four times the minimum width on release 1.1 (4x up to 0.14 ns later at the branches; 3x at most 0.03 ns earlier; width kept at 2),,,,,0,,trunk_width.rst
+trunk_width_s12,trunk and branch nets routed again at twice three and four times the minimum width on release 1.1 (4x up to 0.14 ns later at the branches; 3x at most 0.03 ns earlier; width kept at 2),,,,,0,,trunk_width.rst
