@@ -312,6 +312,11 @@ def flop_domain(inst):
     return clock_domain(inst.findITerm("CLK").getNet())
 
 
+# Repair buffers a long scan wire. On release 1.2's first layout scan_in[7] reached slice 7, at the
+# east end, through five buffers.
+SCAN_BUFFER_DEPTH = 12
+
+
 def scan_successor(net, depth=0):
     """The next scan element on a net: a scan input, a lockup latch, an output gate, or one behind buffers."""
     for iterm in net.getITerms():
@@ -322,7 +327,7 @@ def scan_successor(net, depth=0):
             return inst
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.isInputSignal() and depth < 4 and inst.getMaster().getName().startswith(buffer_cells):
+        if iterm.isInputSignal() and depth < SCAN_BUFFER_DEPTH and inst.getMaster().getName().startswith(buffer_cells):
             found = scan_successor(inst.findITerm("X").getNet(), depth + 1)
             if found:
                 return found
