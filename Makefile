@@ -219,16 +219,19 @@ clock-correlation: $(BUILD)/5_cts.odb $(BUILD)/clock_func_fast.slow.log
 	python3 scripts/clock_correlation.py $(BUILD)/clock_estimate.log $(BUILD)/clock_func_fast.slow.log \
 	  "$(CORRELATION_LABEL)" > $(BUILD)/clock_correlation.csv
 
-# Clock path to the latest sink, slow corner, both functional modes
+# Clock path to the latest sink, slow corner, both functional modes (CLOCK_PATH_SINKS narrows the
+# sinks by name)
+CLOCK_PATH_SINKS ?=
 CLOCK_OFFSETS_DB ?= $(BUILD)/8_final.odb
 CLOCK_OFFSETS_SPEF ?= $(VIEWS_DIR)/trg_CORNER.spef
 clock-path:
 	@for mode in func_fast func_slow; do \
 	  sdc=$$(if [ $$mode = func_fast ]; then echo $(SDC_FAST); else echo $(SDC_SLOW); fi); \
 	  CLOCK_DB=$(CLOCK_OFFSETS_DB) CLOCK_SPEF=$(CLOCK_OFFSETS_SPEF) MODE_SDC=$$sdc CORNER=slow \
+	  CLOCK_PATH_SINKS='$(CLOCK_PATH_SINKS)' \
 	    openroad -no_init -no_splash -exit scripts/clock_path.tcl > $(BUILD)/clock_path.$$mode.log 2>&1 \
 	    || echo "FAIL $$mode: scripts/clock_path.tcl stopped"; \
-	  echo "== $$mode"; sed -n '/^latest register/,/CLK (/p' $(BUILD)/clock_path.$$mode.log; \
+	  echo "== $$mode"; sed -n '/^latest register/,/\/Q (/p' $(BUILD)/clock_path.$$mode.log; \
 	done > $(REPORT_DIR)/clock_path.txt; \
 	cat $(REPORT_DIR)/clock_path.txt; \
 	! grep -q '^FAIL' $(REPORT_DIR)/clock_path.txt

@@ -19,10 +19,16 @@ if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
   source flow/clock_rc.tcl
 }
 
-# Latest register clock pin, as the clock report finds it
+# Latest register clock pin, as the clock report finds it, among the pins that CLOCK_PATH_SINKS
+# matches (all by default)
+set pattern [expr {[info exists ::env(CLOCK_PATH_SINKS)] && $::env(CLOCK_PATH_SINKS) != "" ? \
+  $::env(CLOCK_PATH_SINKS) : "*"}]
 set latest -1e9
 foreach pin [all_registers -clock clk_core -clock_pins] {
   if { [string match "sg13g2_*lgcp*" [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  if { ![string match $pattern [get_full_name $pin]] } {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
