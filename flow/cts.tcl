@@ -632,11 +632,12 @@ for { set round 0 } { $round < $::env(CTS_PAD_ROUNDS) } { incr round } {
 # Each forwarded clock's buffer joins the free tree net whose clock arrives closest to the mean
 # register arrival. A net below a clock gate would stop the port's clock with its branch. The net
 # needs room under the fanout limit and must lie within CTS_JOIN_RADIUS_UM of the buffer. On
-# release 1.2's first tree the leaves within 400 um of ser_clk's buffer all came 0.14 ns after the
-# mean or later, and a level-1 net of slice 3's free tree with room, 459 um away, put it 0.07 ns
-# after the mean, so the radius is 500 um. Arrivals and the mean are read on the estimate plus each
-# branch's measured difference, as in the padding. On release 1.1 extraction moved fe_clk by
-# -0.19 ns and ser_clk by +0.03 ns from the tree stage's estimate, against the mean.
+# the eighth pass's first tree the leaves within 400 um of ser_clk's buffer all came 0.14 ns
+# after the mean or later, and a level-1 net of slice 3's free tree with room, 459 um away, put
+# it 0.07 ns after the mean, so the radius is 500 um. Arrivals and the mean are read on the
+# estimate plus each branch's measured difference, as in the padding. On release 1.1 extraction
+# moved fe_clk by -0.19 ns and ser_clk by +0.03 ns from the tree stage's estimate, against the
+# mean.
 source flow/clock_rc.tcl
 set arrival_sum 0.0
 set estimate_sum 0.0
@@ -665,8 +666,8 @@ proc join_offset { name } {
 # arrival against the mean less CTS_JOIN_DELAY_NS, the first CTS_JOIN_TRIALS of them are joined
 # in turn and timed on fresh wire estimates, and the buffer keeps the one whose output comes
 # closest to the mean. On the fifth pass, aimed at the mean itself, fe_clk read +0.318 ns after
-# the tree (limit 0.3); on release 1.2's first tree a join 423 um away read 0.11 ns later once its
-# wire was estimated.
+# the tree (limit 0.3); on the eighth pass's first tree a join 423 um away read 0.11 ns later
+# once its wire was estimated.
 proc forwarded_candidates { iterm target } {
   lassign [$iterm getAvgXY] found x y
   set ranked {}

@@ -312,7 +312,7 @@ def flop_domain(inst):
     return clock_domain(inst.findITerm("CLK").getNet())
 
 
-# Repair buffers a long scan wire. On release 1.2's first layout scan_in[7] reached slice 7, at the
+# Repair buffers a long scan wire. On the eighth pass's layout scan_in[7] reached slice 7, at the
 # east end, through five buffers.
 SCAN_BUFFER_DEPTH = 12
 
