@@ -6,7 +6,9 @@ in it and who had only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show (R1 to R22). A second
 review of the corrected plan found S1 to S6. A1 is the later change that added
 the forwarded clocks ``fe_clk`` and ``ser_clk``, put through the same
-questions. The fixes below are part of the plan and of Liardel-TRG
+questions. C1 to C3 were found by a reading of the clock-tree change for
+insertion delay after release 1.1, aimed at what breaks at the limits, the
+corners and the mode changes when the tree gets shallower and earlier. The fixes below are part of the plan and of Liardel-TRG
 interface.
 
 The last column names the bench run (by its plusargs), script or sign-off
@@ -292,3 +294,40 @@ has not run yet says so.
      - timed switch simulation at both pins, clock report script, sign-off
        timing with generated clocks on the ports, scripts/check_floorplan.py
        (pin sides)
+   * - C1
+     - Raising each tree level's fanout to use the slew margin (51.8 ps
+       against 150 ps at the typical corner) fails electrical in every mode
+       and corner, because the kit's slow Liberty and sign-off hold clock nets
+       to a fanout of 8.
+     - serious
+     - Fanout stays at 8 at every level. The saving comes from the
+       multiplexer (two NAND stages), the first trunk buffer beside it and
+       the padding aimed through the measured differences. A wider trunk was
+       measured on a real route and was not faster (runs/trunk_width.rst).
+     - sign-off electrical check on the eighth pass (runs/eighth_pass.rst)
+   * - C2
+     - Hold at the ports and at the SRAM inputs at the fast corner depends on
+       each capture register's offset from the mean register arrival and on
+       each SRAM clock pin against its launching flip-flops, which no
+       slow-corner aim bounds. A 50 ps shift fails up to 512 inputs.
+     - serious
+     - A fast-corner table of those offsets beside the insertion budget, at
+       release 1.1's values or better, and the SRAM offsets measured again on
+       the new tree's extraction.
+     - ``make clock-offsets`` (Liardel-TRG plan, Fast-corner offsets) and
+       sign-off hold at the fast corner on the eighth pass
+   * - C3
+     - Allowing the forwarded clocks 0.3 ns from the mean is too kind.
+       ``ser_clk`` at +0.3 ns leaves the serializer -0.088 ns of hold, and
+       ``fe_clk`` at -0.3 ns asks the front end for 0.257 ns of
+       clock-to-output. A join chosen at the slow corner drifts about
+       0.09 ns by the fast corner.
+     - serious
+     - ``ser_clk`` no later and ``fe_clk`` no earlier than in release 1.1 at
+       both corners (+0.122 and +0.060 ns, -0.035 and -0.125 ns). The joins
+       are timed on fresh wire estimates with the measured differences. They
+       are still chosen at the slow corner alone, and the fast corner is
+       read after routing.
+     - ``make clock-report`` forwarded-clock lines at both corners in
+       the eighth pass, and the neighbours' figures in Liardel-TRG integration
+       notes

@@ -620,7 +620,11 @@ it measured 3.47 ns of insertion after routing. Its successor
 (runs/cts_spine.rst) has a stage less on every path and the centre's load
 split in two. A wider trunk (three times the minimum) was tried and was slower,
 since the buffers, not the wire's resistance, set the trunk's delay, and the
-wider wire adds capacitance.
+wider wire adds capacitance. Routed again alone and among the release 1.1
+wires at two, three and four times the minimum and extracted, the trunk was
+no faster beyond twice the minimum (runs/trunk_width.rst). The kit's
+extraction rules hold one width per layer, so they cannot credit a wider
+wire's lower resistance.
 
 A gated flop and a free flop are the same number of cells from the branch:
 gate, gate buffer and two levels, or tap, group root and two levels. Each gate
@@ -667,6 +671,20 @@ or its free group's root. It repeats this up to ``CTS_PAD_ROUNDS`` (16) times.
 The new buffers go in at their ideal places and ``detailed_placement``
 legalizes them.
 
+Extraction puts the branches 0.03 to 0.14 ns later than this stage's
+estimate, and unevenly, so from the eighth pass on each branch is judged on
+its estimate plus the difference measured on that branch of an earlier
+layout. ``flow/clock_correlation.csv`` holds the differences of release 1.1
+(``make clock-correlation`` writes such a file from a routed build, and
+``scripts/clock_correlation.py`` reads the tree stage's and the extracted
+clock report of one build). The target is the latest branch so corrected,
+fixed before the first round, and a pad is taken out again when its branch
+then ends more than ``CTS_PAD_OVER_NS`` (0.02 ns) after the target. On
+release 1.1 a padded branch had come out 0.025 ns after the unpadded one
+that the padding aimed at, and set the insertion delay. The first trunk
+buffer stands ``CTS_ROOT_OFFSET_UM`` (24 um) east of the multiplexer's last
+gate, a NAND3 whose fall depends on its load (runs/clock_mux_nand.rst).
+
 The other clocks get trees of their own in the same script. pclk reaches the
 APB half through the multiplexer that puts ``scan_clk`` in its place in test
 mode; its output (``CTS_APB_ROOT_PIN``) drives 171 flip-flops, and gets a
@@ -695,12 +713,21 @@ The buffers of ``fe_clk`` and ``ser_clk`` stand next to their pins. They are
 held off the root net while the tree is built and then join the free tree net
 whose clock arrives closest to the mean register arrival, among the nets with
 room under the fanout limit. A net below a clock gate is never taken, since the
-gate would stop the port's clock with its branch. A net within
-``CTS_JOIN_RADIUS_UM`` (400 um) of the buffer is preferred. The port's clock
-leaves the buffer a cell delay and a wire after the joined net's driver, so
-since the fifth pass each buffer joins the best net first, the stage measures
-the delay from that net's driver to the buffer's output, and the buffer then
-joins the net closest to the mean less that delay. With the mean itself as the
+gate would stop the port's clock with its branch. The net must lie within
+``CTS_JOIN_RADIUS_UM`` (500 um) of the buffer. The port's clock leaves the
+buffer a cell delay and a wire after the joined net's driver, and the join
+lengthens that net, so since the eighth pass the nets are ranked on their
+arrival against the mean less ``CTS_JOIN_DELAY_NS`` (0.11 ns), with
+``CTS_JOIN_NS_PER_UM`` (0.00025 ns) for each micron of distance, and the
+first ``CTS_JOIN_TRIALS`` (4) are joined in turn and timed on fresh wire
+estimates. Arrivals and the mean carry the branches' measured differences,
+as in the padding. On the eighth pass's tree every leaf within 400 um of
+``ser_clk``'s buffer came 0.14 ns or more after the mean, and a level-1 net
+of slice 3's free tree 459 um away put it at +0.07 ns. From the fifth to the
+seventh pass each buffer joined the best net first, the stage measured the
+delay from that net's driver to the buffer's output, and the buffer then
+joined the net closest to the mean less that delay, without estimating the
+join's wire. With the mean itself as the
 target, fe_clk read +0.318 ns from the mean on the fifth pass's repaired tree
 (limit 0.3 ns) and +0.242 ns this way; the measured delay (0.12 ns) is
 estimated without the port's wire and so falls short of the report's

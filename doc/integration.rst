@@ -616,6 +616,45 @@ signoff/pending:
 What changes with the next layout
 ---------------------------------
 
+The next release has the eighth pass's layout (runs/eighth_pass.rst),
+whose clock multiplexer is two NAND stages and whose tree is padded on the
+measured extraction differences. On that layout clk_core reaches the
+registers about 0.36 ns sooner after the source pin, and the figures that a
+neighbour uses move as follows (slow corner, then fast corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Eighth pass
+   * - Mean register arrival, ``func_fast`` (ns)
+     - 2.632, 1.226
+     - 2.271, 1.088
+   * - Latest sink, ``func_fast`` / ``func_slow`` (ns)
+     - 2.800 / 2.804, 1.375 / 1.376
+     - 2.389 / 2.415, 1.150 / 1.158
+   * - Skew (ns)
+     - 0.494, 0.408
+     - 0.383, 0.240
+   * - ``fe_clk`` from the mean (ns)
+     - -0.035, -0.125
+     - +0.185, -0.025
+   * - ``ser_clk`` from the mean (ns)
+     - +0.122, +0.060
+     - +0.061, +0.021
+   * - ``fe_thermo`` hold slack, fast corner (ns)
+     - 0.043
+     - 0.036
+
+``fe_clk`` leaves 0.185 ns after the mean at the slow corner, so the front
+end has 3.0 - 0.185 = 2.815 ns for its clock-to-output and wire into
+``fe_thermo`` in fast mode, 0.22 ns less than with release 1.1. At the fast
+corner it leaves 0.025 ns before the mean, which the 0.036 ns of hold slack
+covers without a minimum clock-to-output. ``ser_clk`` is earlier at both
+corners, which gives the serializer more hold on ``ser_data`` and
+``ser_valid`` and 3.4 - 0.061 = 3.339 ns for ``ser_ready``.
+
 Every figure measured on the layout will change with the next pass. These
 are the clock arrivals, skew and forwarded-clock offsets, the slack at the
 ports and the margins derived from them, the power and drop figures, the

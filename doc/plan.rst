@@ -583,6 +583,164 @@ skew over register and SRAM clock pins at each corner in func_fast and
 func_slow, and the offset of ``fe_clk`` and ``ser_clk`` from the mean register
 arrival. Hold must close at the fast corner in each mode.
 
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Release 1.1 missed the insertion limit by 0.10 ns. Its latest path ran
+through slice 5's bank, and the clock multiplexer was its largest share. The
+kit and sign-off hold clock nets to a fanout of 8, so the four cells under a
+branch (gate, gate buffer and two levels) are already the fewest for a bank's
+411 sinks, and the saving has to come from the multiplexer, the distance
+stages and the padding. The eighth pass takes it from the multiplexer, which is
+now two NAND stages (Multiplexer and hand-over, above), and puts the first
+trunk buffer beside it, where the NAND3 drives only that buffer's input.
+
+We budget for the latest flip-flop or SRAM clock pin at the slow corner after
+extraction and aim at 2.55 ns, which leaves 0.15 ns to the limit. The tree is
+built on estimated wires, and on release 1.1 extraction put each branch 0.03
+to 0.14 ns later than the tree stage's estimate (the west end's 0.13 ns
+earlier). The tree stage therefore judges every branch on its estimate plus
+that branch's measured difference (``flow/clock_correlation.csv``, from
+release 1.1), and a tree is routed only when that sum stays under the aim.
+Stages in the table run from a cell's input to the next cell's input, wire
+included (``make clock-path``, ``func_fast``).
+
+.. list-table:: clk_core insertion, slow corner, extracted (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1, slice 5's bank
+     - Budget
+     - Eighth pass, slice 1's bank
+   * - ``clk_bp`` pin
+     - 0.043
+     - 0.05
+     - 0.034
+   * - Multiplexer
+     - 0.565 (AND, OR, MUX2)
+     - 0.25
+     - 0.224 (NAND2, NAND3)
+   * - First trunk buffer
+     - 0.190
+     - 0.22
+     - 0.206
+   * - Centre buffer with the 2.1 mm trunk
+     - 0.530
+     - 0.55
+     - 0.558
+   * - Branch buffer
+     - 0.322
+     - 0.33
+     - 0.337
+   * - Padding buffer
+     - 0.221
+     - none on the latest branch
+     - 0.207
+   * - Clock gate
+     - 0.209
+     - 0.21
+     - 0.208
+   * - Gate buffer, level 1, leaf and pin
+     - 0.719
+     - 0.73
+     - 0.576
+   * - Total
+     - 2.800
+     - 2.34
+     - 2.351
+
+On the eighth pass the latest sink is not in a slice. The west end's branch hangs
+one stage ahead of the slices' branches, so the servo's gate and the west
+end's free group carry seven and more padding buffers of about 0.10 ns each,
+and they end at 2.389 ns (servo) and 2.378 ns against 2.351 ns for the latest
+slice. The padding aimed them at 2.341 ns with the west end's measured
+difference of release 1.1 (-0.13 ns), which did not hold once the first
+trunk buffer moved beside the multiplexer. That is 0.04 ns of padding on the
+latest branch, inside the aim.
+
+Before routing, the tree stage read 2.444 ns on its estimate and 2.34 ns
+with the measured differences. The insertion delay in ``func_slow`` is
+0.026 ns longer, because ``clk_loc``'s pin and NAND gate are slower.
+
+The shortest clk_core phase is the low phase, and each cell whose fall is
+slower than its rise shortens it. From the kit's tables, the NAND2 and NAND3
+chain falls 0.118 ns after it rises into the first trunk buffer's 0.020 pF
+at the slow corner, against 0.112 ns for the AND, OR and MUX2 chain into its
+0.036 pF, so the budget moved the low phase at the root by about -0.006 ns.
+The timed switch on the final netlist with SDF (Liardel-TRG verification,
+Timed clock switch) measured more at the slow corner:
+
+.. list-table:: Shortest low phase of clk_core, slow corner (ns, limit 3.4)
+   :header-rows: 1
+
+   * - Where
+     - Release 1.1
+     - Eighth pass
+   * - Root
+     - 3.650
+     - 3.624
+   * - Leaves of the slices
+     - 3.616 to 3.633
+     - 3.526 to 3.553
+   * - ``fe_clk``
+     - 3.528
+     - 3.429
+
+The root lost 0.026 ns, and the leaves and ``fe_clk`` about 0.1 ns. The
+padding buffers of the west end's branch, where ``fe_clk`` is taken, each
+fall a little later than they rise, and the branch now carries seven and
+more of them. At the fast corner the shortest low phase is 3.620 ns at
+``fe_clk`` (3.658 ns on release 1.1). The 29 ps left at ``fe_clk`` at the
+slow corner is the smallest margin of the pass.
+
+Fast-corner offsets
+~~~~~~~~~~~~~~~~~~~
+
+Hold at the ports and at the SRAM inputs depends on offsets that no
+slow-corner aim bounds. Port budgets count from the mean register arrival,
+so a capture register that arrives after the mean loses input hold, and an
+SRAM clock pin that arrives after the flip-flops that launch into it loses
+hold at the SRAM. ``make clock-offsets`` reads both at each corner.
+
+.. list-table:: Fast corner, func_fast, extracted, offsets from the mean (ns)
+   :header-rows: 1
+
+   * - Registers
+     - Release 1.1
+     - Eighth pass
+   * - Capture of ``fe_thermo`` (512)
+     - -0.026 to +0.055
+     - -0.030 to +0.039
+   * - Capture of ``ser_ready`` (60)
+     - -0.014 to +0.020
+     - -0.036 to +0.025
+   * - Launch of ``fe_dac_*`` (15)
+     - -0.188 to -0.180
+     - -0.090 to -0.080
+   * - Launch of ``ser_valid``
+     - +0.020
+     - +0.025
+   * - Launch of ``ser_data`` (56)
+     - -0.014 to +0.019
+     - -0.036 to +0.024
+   * - SRAM clock pins after their bank's earliest launching flip-flop
+     - 0.000 to 0.165
+     - 0.000 to 0.024
+   * - ``fe_clk``
+     - -0.125
+     - -0.025
+   * - ``ser_clk``
+     - +0.060
+     - +0.021
+
+Two offsets moved the wrong way. The latest ``ser_ready`` capture register
+is 0.005 ns later, which sign-off's hold check on that input covers. The
+earliest ``ser_data`` launch is 0.022 ns earlier, but ``ser_clk`` moved
+0.039 ns earlier too, so the serializer's hold gains 0.017 ns. At the slow
+corner ``fe_clk`` reads +0.185 ns and ``ser_clk`` +0.061 ns, against -0.035
+and +0.122 ns on release 1.1. Both forwarded clocks are chosen on the slow
+corner's estimate only.
+
 Power grid
 ----------
 

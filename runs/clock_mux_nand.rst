@@ -47,13 +47,16 @@ and the root net's load, no derate::
 
 The NAND3's pull-down is three transistors in series, so its fall and the
 low phase that follows depend on its load. Into the 0.036 pF of release
-1.1's root net (150 um to the first trunk buffer) the low phase at the root
-would shrink by 0.094 ns, from 3.528 ns towards the 3.4 ns limit. The tree
+1.1's root net (150 um to the first trunk buffer) the low phase would
+shrink by 0.094 ns, and on release 1.1 the shortest low phase was 3.528 ns
+(at ``fe_clk``, slow corner) against the 3.4 ns limit. The tree
 therefore puts the first trunk buffer beside the multiplexer (flow/cts.tcl,
 ``CTS_ROOT_OFFSET_UM``), which leaves the root net about the buffer's own
 0.016 pF. There the chain rises in 0.200 ns against 0.476 ns for the old one
 into its load, and its fall is 0.006 ns slower against its rise than the old
-chain's, so the shortest phase moves by about -0.006 ns. The AND-OR-invert
+chain's, so the shortest phase moves by about -0.006 ns (the eighth pass
+measured -0.026 ns at the root and -0.099 ns at ``fe_clk``, where the west
+end's padding adds to it, runs/eighth_pass.rst). The AND-OR-invert
 cells are as fast but the timer infers no clock-gating check on them, and
 sign-off times the source gates' enables by that check, so they were not
 taken.

@@ -17,7 +17,7 @@ capture_hold_trial,trial clock tree (scan capture hold),,,-0.774,,,,capture_hold
 place_servo_region_250,placement (detailed placement failed),,,,,,,place_servo_region_east.rst
 place_servo_region_east,placement,0.074,0.000,-0.268,,,2234216,place_servo_region_east.rst
 cts_servo_region_east,trial clock tree,-0.348,,-2.900,,,,place_servo_region_east.rst
-ci_clean_113dbbc,placement and scan (clean checkout, servo region),0.074,0.000,,,,,place_timing_repair.rst
+ci_clean_113dbbc,placement and scan (clean checkout; servo region),0.074,0.000,,,,,place_timing_repair.rst
 cts_two_stage_trunk_6bab584,clock tree (previous placement),-0.167,,,,,,cts_two_stage_trunk.rst
 place_freeze_04d1f43,placement and scan,0.101,0.000,-0.263,,,2230607,rtl_freeze.rst
 cts_two_stage_trunk,clock tree,-0.188,,-2.669,,,,cts_two_stage_trunk.rst
@@ -77,3 +77,10 @@ model_credit_s11,timing models with the reconvergence credit written on release 
 signoff_full_release_1.1,sign-off of 8b0531a in make signoff from a clean checkout (extracted; SIGNOFF PASS 30 passed; layout byte for byte release 1.0's; model-compare PASS),0.350,,0.043,0,0,1552200,release_1.1.rst
 extra_drc_s11,signoff run --only drc with the kit's extra rules on release 1.0's GDS (PASS; 862 rules; 0 markers; 3 h 14 min),,,,,0,,release_1.1.rst
 trunk_width_s12,trunk and branch nets routed again at twice three and four times the minimum width on release 1.1 (4x up to 0.14 ns later at the branches; 3x at most 0.03 ns earlier; width kept at 2),,,,,0,,trunk_width.rst
+clock_mux_trial_s12,clock multiplexer candidates timed from the kit's tables (NAND2 and NAND3 into 0.020 pF 0.200 ns against 0.476 ns for AND OR MUX2 into 0.036 pF at the slow corner),,,,,,,clock_mux_nand.rst
+mutant16_proof_s12,miter of the clock multiplexer against mutant 16 (abc pdr: property proved in 0.7 s; the bit 0 case fails at frame 21),,,,,,,mutant16.rst
+mutant22_bench_s12,test-mode APB accesses on scan_clk at the end of clock_nobp (mutant 22 caught; mutants 29 of 30),,,,,,,mutant22.rst
+cts_nand_s12,tree of the NAND multiplexer on its placement (estimate 2.444 ns; 2.34 ns with the measured extraction differences; fe_clk +0.310 ns on the estimate),,,,,,,eighth_pass.rst
+signoff_full_eighth,make signoff of 7941e03 from a clean checkout (extracted; insertion 2.389 ns; SIGNOFF FAIL on the record alone; floorplan check and switch case failed on their own limits),0.501,,0.036,0,0,1573359,eighth_pass.rst
+signoff_record_eighth,signoff run --record on the same build (SIGNOFF PASS 29 passed; runs/signoff.csv renewed),0.501,,0.036,0,0,1573359,eighth_pass.rst
+signoff_release_bars_eighth,signoff run --release on the same build with the renewed record (SIGNOFF PASS 30 passed; not a release),0.501,,0.036,0,0,1573359,eighth_pass.rst
