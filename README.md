@@ -108,15 +108,18 @@ placed database, and the floorplan and scan target check (`make
 check-floorplan`) with its two failing cases (a turned SRAM, an untied spare
 input). CI places without the timing-driven mode and without repair
 (`PLACE_TIMING=0`), since none of these checks depends on them (doc/flow.rst,
-CI). On this machine `.ci/run` passed in a clean clone of commit 8b0531a, with
-an empty HOME, in 4 minutes 53 seconds (293 s), 8 passed and 0 failed, beside
-a `make signoff` of the same commit.
+CI). On this machine `.ci/run` passed in a clean clone of commit c98f190,
+with an empty HOME, in 9 minutes 10 seconds (550 s), 10 passed and 0 failed;
+it now also runs the clock multiplexer proof and its bad-input case.
 
 | Command | What it does |
 |---|---|
 | `make synth` | Yosys synthesis to `build/trg/1_synth.v` |
 | `make floorplan pdn place scan` | floorplan, power grid, placement and scan chains, a database each |
 | `make cts clock-report` | clock tree and the insertion and skew report |
+| `make clock-path clock-offsets` | the latest sink's clock path stage by stage, and the port registers' and SRAM clock pins' offsets at both corners |
+| `make clock-correlation` | the tree stage's estimate against extraction per branch, for the next layout's padding (flow/clock_correlation.csv) |
+| `make check-clock-mux-equiv` | the proof that mutant 16 changes no output of the clock multiplexer, with its failing case |
 | `make repair grt route finish gds` | repair on the tree, global and detailed routing, final database, GDS |
 | `make views` | LEF, netlists, Liberty per mode and corner, SPEF per corner, SDC per mode |
 | `make eco` | timing ECO on the routed database (`ECO=1 make finish` takes the final database from it) |
@@ -141,7 +144,9 @@ by side with the other checks. The final database is the timing ECO's
 (`ECO=1`, the default) or the routed one (`ECO=0`): the ECO repairs on the
 extracted parasitics and routes the changed nets with every other net held
 as special wires, and it fails when a clock net's wire changed while its
-pins did not. From a clean checkout of commit 8b0531a (release 1.1),
+pins did not. From a clean checkout of commit 7941e03 (the eighth pass),
+`make signoff` ran in 3 hours 12 minutes (runs/eighth_pass.rst). From a
+clean checkout of commit 8b0531a (release 1.1),
 `make signoff` ran in one go in 2 hours 41 minutes (runs/release_1.1.rst),
 and every database up to the final one was byte for byte that of release
 1.0 (3 hours 25 minutes, runs/release_1.0.rst) and of the seventh pass,
