@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint rtl-lint-case synth floorplan pdn place scan cts repair grt route eco finish clock-report check-floorplan check-floorplan-case check-floorplan-spare-case \
+.PHONY: all exception-endpoints exception-endpoints-case rtl-lint rtl-lint-case synth floorplan pdn place scan cts repair grt route eco finish clock-report check-floorplan check-floorplan-case check-floorplan-spare-case \
         check-scan check-scan-case check-capture-hold place-timing \
         ci ci-function ci-place ci-early FORCE
 
@@ -246,6 +246,28 @@ clock-offsets:
 	done > $(REPORT_DIR)/clock_offsets.txt; \
 	cat $(REPORT_DIR)/clock_offsets.txt; \
 	! grep -q -e '^FAIL' -e 'ERROR' $(REPORT_DIR)/clock_offsets.txt
+
+# Endpoints that each exception with a maximum delay reaches, in each signed-off mode (a census,
+# not a check; it fails only when an exception reaches nothing or the session stops)
+EXC_DB ?= $(BUILD)/8_final.odb
+EXC_MODES := func_fast:$(SDC_FAST) func_slow:$(SDC_SLOW) scan_shift:constraints/scan_shift.sdc
+exception-endpoints:
+	@for item in $(EXC_MODES); do \
+	  mode=$${item%%:*}; sdc=$${item#*:}; \
+	  EXC_DB=$(EXC_DB) MODE_SDC=$$sdc EXC_OUT=$(REPORT_DIR)/exception_endpoints.$$mode.txt \
+	    openroad -no_init -no_splash -exit scripts/exception_endpoints.tcl > $(BUILD)/exception_endpoints.$$mode.log 2>&1 \
+	    || echo "FAIL $$mode: scripts/exception_endpoints.tcl stopped"; \
+	  grep -e '^ERROR' -e 'endpoints' $(BUILD)/exception_endpoints.$$mode.log | sed "s/^/$$mode: /"; \
+	done > $(REPORT_DIR)/exception_endpoints.txt; \
+	cat $(REPORT_DIR)/exception_endpoints.txt; \
+	! grep -q -e '^FAIL' -e 'ERROR' $(REPORT_DIR)/exception_endpoints.txt
+
+# and on an exception that reaches nothing
+exception-endpoints-case: $(BUILD)/4_place.odb
+	! $(MAKE) --no-print-directory exception-endpoints EXC_DB=$(BUILD)/4_place.odb \
+	  EXC_MODES=func_fast:tests/cases/exception_unreached.sdc > $(BUILD)/exception_case.log 2>&1
+	while read -r line; do grep -qF "$$line" $(BUILD)/exception_case.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/exception_unreached.expect
 
 # Timing repair on the tree, then hold in scan capture
 export SETUP_MARGIN_NS := 0.05
@@ -525,7 +547,7 @@ ci-place: $(BUILD)/4_place.odb
 ci-early: $(BUILD)/4_place.odb
 	signoff run signoff/trg.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_early
 
-CI_CHECKS := rtl-lint rtl-lint-case check-clock-mux-equiv check-clock-mux-equiv-case ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case
+CI_CHECKS := rtl-lint rtl-lint-case check-clock-mux-equiv check-clock-mux-equiv-case ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case exception-endpoints-case
 
 # The RTL checks share no file with the flow, so they run beside it and their log follows. The flow
 # runs in a folder of its own and places without timing (PLACE_TIMING=0), which none of the CI

@@ -212,7 +212,9 @@ The two record items that failed::
 
 The exceptions are the same 36, and the categories that the timing check's
 audit lists are the same in number as on release 1.1 in every mode. Which
-eight endpoints were added was not traced. The slack check has 66 items
+eight endpoints were added was not traced in this run; they were traced
+afterwards to four more scan links between ``pclk`` and ``clk_core``
+flip-flops (runs/exception_endpoints.rst). The slack check has 66 items
 against 72, because in ``scan_shift`` ``test_mode`` now holds both source
 enables low ahead of their gates and no gating check is left there
 (Liardel-TRG timing constraints, Modes and case analysis). The mutants check
