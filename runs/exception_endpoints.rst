@@ -74,10 +74,15 @@ chain passes from a ``pclk`` flip-flop to a ``clk_core`` one, or back, the
 link's ``Q`` to ``SCD`` path crosses between the two clocks in the functional
 modes and falls under their ``set_max_delay``; ``scan_en`` is held at 0 there,
 so the path carries no function. Release 1.1 has two such links in each
-functional mode and the eighth pass four; the placement, and with it the
-stitching order, differs between the two layouts. Where those flip-flops stand
-was not read. In scan_shift every chain runs on ``scan_clk`` and the census is
-the same in both builds.
+functional mode and the eighth pass four. The scan chain lists of the two
+builds (``build/trg/scan_chains.txt``, written by ``make scan``) say why: in
+release 1.1 the 169 flip-flops of the APB domain lie in one run on chain 0,
+between two lockup latches, so the chain passes into and out of that domain
+once; in the eighth pass they lie in two runs, 154 on chain 0 and 15 on
+chain 1, each between two lockup latches, so the chains pass into and out of
+it twice. The placement, and with it the stitching order, differs between
+the two layouts. In scan_shift every chain runs on ``scan_clk`` and the
+census is the same in both builds.
 
 The rise from 670 to 678 is therefore traced in full: four more scan links
 between ``pclk`` and ``clk_core`` flip-flops, counted in two modes, and no
