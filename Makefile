@@ -398,7 +398,16 @@ check-scan-case: $(BUILD)/4_scan.odb
 CLOCK_SPEF ?=
 
 check-capture-hold: $(CLOCK_DB)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/capture_hold.tcl 2>&1 | tee $(REPORT_DIR)/capture_hold.txt
+	@for corner in slow fast; do \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CORNER=$$corner \
+	    openroad -no_init -no_splash -exit scripts/capture_hold.tcl > $(BUILD)/capture_hold.$$corner.log 2>&1 \
+	    || echo "FAIL $$corner: scripts/capture_hold.tcl failed or stopped"; \
+	  grep -e '^PASS' -e '^FAIL' -e '^capture_hold' -e 'ERROR' -e '^Error' $(BUILD)/capture_hold.$$corner.log || true; \
+	  spef=$$(grep -c -e 'STA-1650' -e 'STA-1651' -e 'STA-1652' $(BUILD)/capture_hold.$$corner.log || true); \
+	  if [ "$$spef" != 0 ]; then echo "FAIL $$corner: $$spef SPEF lines name a net or pin that the database does not have"; fi; \
+	done > $(REPORT_DIR)/capture_hold.txt; \
+	cat $(REPORT_DIR)/capture_hold.txt; \
+	! grep -q -e '^FAIL' -e 'ERROR' -e '^Error' $(REPORT_DIR)/capture_hold.txt
 
 # Setup at placement with the sign-off constraints of each functional mode
 place-timing: $(BUILD)/4_place.odb

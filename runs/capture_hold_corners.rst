@@ -1,0 +1,85 @@
+Hold in scan capture, one corner a session
+==========================================
+
+``make check-capture-hold`` (scripts/capture_hold.tcl) read both corners'
+Liberty into one OpenSTA session and timed the slow and fast corner there.
+The signoff command reads one corner a session, and its notes on closing say
+that with several corners loaded a generated clock's latency mixes them.
+clk_core is a generated clock (on the multiplexer's last gate), and the
+check times paths between it and ``scan_clk``, so its figures were open to
+that.
+
+Trial
+-----
+
+A session with one corner loaded (the checkout's scripts/clock_session.tcl
+with ``constraints/scan_capture.sdc``, the final database and the views'
+SPEF of that corner), run by hand on the final databases of release 1.1 (in
+a copy of release 1.1's constraints) and of the eighth pass, against the
+two-corner figures of their ``make signoff`` runs (worst hold slack, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, paths
+     - Release 1.1, both corners
+     - Release 1.1, one corner
+     - Eighth pass, both corners
+     - Eighth pass, one corner
+   * - slow, scan_clk to clk_core
+     - 0.997
+     - 1.010
+     - 0.828
+     - 0.841
+   * - slow, clk_core to scan_clk
+     - 1.324
+     - 1.542
+     - 1.340
+     - 1.551
+   * - fast, scan_clk to clk_core
+     - 0.151
+     - 0.383
+     - 0.072
+     - 0.297
+   * - fast, clk_core to scan_clk
+     - 0.691
+     - 0.696
+     - 0.692
+     - 0.697
+
+With both corners loaded the fast corner's worst hold read 0.232 ns
+(release 1.1) and 0.225 ns (eighth pass) less than with the fast corner
+alone. The one-corner path of the eighth pass runs from
+``u_system.held_wdata[18]`` (launched on the APB tree, 0.380 ns) through
+three hold buffers to ``bus_wdata[18]``, clocked at 1.067 ns behind the west
+end's padded branch, with 0.297 ns to spare. The two-corner figure was the
+pessimistic one on both layouts, so no hold miss was hidden; but the margin
+that the eighth pass was said to give away is 0.086 ns (0.383 to 0.297), not
+0.079 ns of 0.151.
+
+Fix
+---
+
+scripts/capture_hold.tcl now times one corner a session through
+scripts/clock_session.tcl, and ``make check-capture-hold`` runs it once for
+each corner. The target also fails when the SPEF names nets or pins that the
+database does not have (OpenSTA's STA-1650 to STA-1652 warnings), which the
+old check would have passed over. Seen on the eighth pass's database:
+
+- with the views' SPEF of the same build: PASS, the one-corner figures
+  above;
+- with the SPEF of an earlier layout (a stale ``views/`` folder of the dev
+  build): ``FAIL slow: 3003 SPEF lines name a net or pin that the database
+  does not have``, the same at fast, and the target failed.
+
+Release 1.2 was built by ``make signoff`` of commit 883b4ce, which still had
+the two-corner check; its figures are given both ways in Release 1.2.
+
+Not changed
+-----------
+
+The flow's own hold repair in scan capture (flow/capture_hold.tcl, stage 5)
+also loads both corners in one session. It repaired from a worst of
+-1.000 ns and inserted 175 hold buffers on the eighth pass; how many of them
+the mixed latency asked for was not measured. Changing it changes the
+layout, so it waits for the next pass.
