@@ -13,12 +13,12 @@ phases as ours when the clock is switched.
 
 The port behaviour is specified in Liardel-TRG interface, and the
 constraints are explained in Liardel-TRG timing constraints. Every measured
-figure here comes from release 1.1, commit 8b0531a (RTL of commit a6a7297,
+figure here comes from release 1.2, commit 883b4ce (RTL of commit 90f5658,
 final database from the timing ECO), built by ``make signoff`` from a clean
 checkout, and its sign-off run (``build/signoff/trg`` of that checkout), as
-recorded in Release 1.1; its layout is byte for byte that of release 1.1
-and of the seventh pass, and it differs from release 1.1 only in the timing
-models. The block is not signed off in full (What is open, below).
+recorded in Release 1.2. Its layout is byte for byte that of the eighth
+pass. What changed for the chip since release 1.1 is listed under Changes
+from release 1.1, and what stays open under What is open.
 
 Clocks
 ------
@@ -55,15 +55,15 @@ Clocks
      - as clk_core
      - forwarded clk_core for the serializer's port registers
 
-The core registers see clk_core about 2.6 ns after the edge at the source
-pin at the slow corner and 1.2 ns after it at the fast corner. Every core
+The core registers see clk_core about 2.3 ns after the edge at the source
+pin at the slow corner and 1.1 ns after it at the fast corner. Every core
 port budget counts from the mean of those register arrivals, not from the
 source pin. ``fe_clk`` and ``ser_clk`` each have a buffer that hangs on the
 leaf net of the tree whose arrival, with the buffer's own delay added, comes
 closest to that mean (``fe_clk`` on a leaf of the west end, ``ser_clk`` on one
 of slice 3). They are held within 0.3 ns of the mean, so a neighbour that
 launches and captures on them sees the budgets as written. The table gives
-the arrivals that ``make clock-report`` measured on release 1.1's final
+the arrivals that ``make clock-report`` measured on release 1.2's final
 database with the extracted SPEF of each corner. The offsets are read at the
 output of each forwarded clock's buffer, which stands in the row beside its
 pin.
@@ -80,38 +80,39 @@ pin.
      - ``ser_clk`` from the mean (ns)
    * - ``func_fast``
      - slow
-     - 2.632
-     - 2.800
-     - 0.494
-     - -0.035
-     - +0.122
+     - 2.271
+     - 2.389
+     - 0.383
+     - +0.185
+     - +0.061
    * - ``func_fast``
      - fast
-     - 1.226
-     - 1.375
-     - 0.408
-     - -0.125
-     - +0.060
+     - 1.088
+     - 1.150
+     - 0.240
+     - -0.025
+     - +0.021
    * - ``func_slow``
      - slow
-     - 2.636
-     - 2.804
-     - 0.494
-     - -0.035
-     - +0.122
+     - 2.297
+     - 2.415
+     - 0.383
+     - +0.185
+     - +0.061
    * - ``func_slow``
      - fast
-     - 1.227
-     - 1.376
-     - 0.408
-     - -0.125
-     - +0.060
+     - 1.095
+     - 1.158
+     - 0.240
+     - -0.025
+     - +0.021
 
-The latest sink at the slow corner is a flip-flop of slice 5's histogram
-bank (``g_slice[5].u_slice.u_bank.skipped_count[27]``), 100 ps over the
-2.7 ns insertion limit of the specification in ``func_fast`` and 104 ps over
-it in ``func_slow``. Skew and both forwarded clocks are inside their limits
-in every mode and corner.
+The latest sink at the slow corner is a flip-flop of the servo
+(``u_servo.codes[19][3]``), behind the west end's branch, 0.311 ns under the
+2.7 ns insertion limit of the specification in ``func_fast`` and 0.285 ns
+under it in ``func_slow``; at the fast corner it is a flip-flop of slice 1's
+histogram bank. Skew and both forwarded clocks are inside their limits in
+every mode and corner.
 
 Port timing
 -----------
@@ -167,9 +168,9 @@ and need no timing at the pin.
 
 The slack left inside the block at each interface shows how much of the
 budget the neighbours may really use. It is the flat column of ``make
-model-compare`` on release 1.1's final database (flat timing of the
+model-compare`` on release 1.2's final database (flat timing of the
 final netlist with the extracted SPEF and the port constraints of the
-mode), whose worst hold agrees with the sign-off run's (+0.043 ns at
+mode), whose worst hold agrees with the sign-off run's (+0.036 ns at
 ``fe_thermo``, fast corner). Setup slack is taken at the slow corner and hold
 slack at the fast corner, where each is worst. The table gives the worst port
 of each group.
@@ -182,48 +183,49 @@ of each group.
      - Setup slack, ``func_slow`` (ns)
      - Hold slack, both modes (ns)
    * - ``fe_thermo`` in
-     - 2.507
-     - 3.932
-     - 0.043
+     - 2.427
+     - 3.852
+     - 0.036
    * - ``fe_dac_*`` out
-     - 2.063
-     - 3.388
-     - 0.109
+     - 1.887
+     - 3.212
+     - 0.389
    * - ``ser_valid``, ``ser_data`` out
-     - 2.918
-     - 4.243
-     - 0.162
+     - 2.666
+     - 3.991
+     - 0.150
    * - ``ser_ready`` in
-     - 0.928
-     - 2.253
-     - 0.136
+     - 1.300
+     - 2.625
+     - 0.114
    * - APB in
-     - 4.844
-     - 4.844
-     - 0.076
+     - 4.804
+     - 4.804
+     - 0.201
    * - APB out
-     - 7.958
-     - 7.958
-     - 0.137
+     - 7.848
+     - 7.848
+     - 0.081
 
 Because the neighbours run on the forwarded clocks, their offsets from the
-mean move the budgets a little. The worst cases in release 1.1, from the
+mean move the budgets a little. The worst cases in release 1.2, from the
 offsets in the clock table and the slacks above, are these:
 
-- The front end launches ``fe_thermo`` on ``fe_clk``, which leaves up to
-  0.125 ns before the mean at the fast corner. Its shortest clock-to-output
-  and wire must therefore be at least 0.125 - 0.043 = 0.082 ns, or the
-  first input registers lose hold. Against the 0.3 ns limit on the offset
-  this would be 0.257 ns.
-- The front end captures ``fe_dac_*`` on the same early ``fe_clk``, so it gets
-  3.4 - 0.125 = 3.275 ns of the fast-mode output budget for its wire and
-  setup.
+- The front end launches ``fe_thermo`` on ``fe_clk``, which leaves 0.185 ns
+  after the mean at the slow corner, so it has 3.0 - 0.185 = 2.815 ns for
+  its clock-to-output and wire in fast mode (3.035 ns with release 1.1). At
+  the fast corner ``fe_clk`` leaves 0.025 ns before the mean, which the
+  0.036 ns of hold slack covers, so no minimum clock-to-output is needed.
+  Against the 0.3 ns limit on the offset the front end would need 0.264 ns.
+- The front end captures ``fe_dac_*`` on ``fe_clk``, 0.025 ns early at the
+  fast corner, so it gets 3.4 - 0.025 = 3.375 ns of the fast-mode output
+  budget for its wire and setup.
 - The serializer captures ``ser_valid`` and ``ser_data`` on ``ser_clk``, which
-  leaves 0.060 ns after the mean at the fast corner. Our outputs change at
-  the earliest 0.05 + 0.162 = 0.212 ns after the mean, so the serializer's
-  hold time plus its wire skew must stay under 0.152 ns.
-- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.122 ns late at
-  the slow corner, so it has 3.4 - 0.122 = 3.278 ns for its clock-to-output
+  leaves 0.021 ns after the mean at the fast corner. Our outputs change at
+  the earliest 0.05 + 0.150 = 0.200 ns after the mean, so the serializer's
+  hold time plus its wire skew must stay under 0.179 ns.
+- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.061 ns late at
+  the slow corner, so it has 3.4 - 0.061 = 3.339 ns for its clock-to-output
   and wire in fast mode.
 
 Resets
@@ -322,17 +324,20 @@ The neighbours see the following during a switch:
        which happens when the new source stops during a switch.
 
 The timed switch simulation checks this on the RTL with 20 switches each way
-under sustained hits. In the clean-checkout run of release 1.1 it passed
+under sustained hits. In the clean-checkout run of release 1.2 it passed
 with a shortest phase of 3.750 ns on ``fe_clk`` against the 3.4 ns limit, and
 nothing lost or skipped outside a drain window. It runs at zero delay, so
 duty-cycle distortion in the multiplexer and tree is not in that figure. The
-plan keeps 0.35 ns for it. On release 1.1's final netlist with SDF from
+plan keeps 0.35 ns for it. On release 1.2's final netlist with SDF from
 the extracted layout, in the same ``make signoff``, the same 20 switches each
-way gave a shortest phase of 3.528 ns at the slow corner and 3.658 ns at the
-fast corner, at the tree's root and at a leaf in each slice, no count lost,
-and a longest drain window of 60 clk_core cycles from the ``CLK_SELECT``
-write. The simulator takes no conditional delay paths and no timing checks
-from the SDF, and each run lists what it left out.
+way gave a shortest phase of 3.429 ns at the slow corner (a low phase at
+``fe_clk``; 3.526 ns at the slices' leaves and 3.624 ns at the root) and
+3.620 ns at the fast corner, no count lost, and a longest drain window of
+60 clk_core cycles from the ``CLK_SELECT`` write. ``fe_clk``'s low phase meets
+the limit with 29 ps to spare: the padding buffers of the west end's branch,
+where ``fe_clk`` is taken, each fall a little later than they rise. The
+simulator takes no conditional delay paths and no timing checks from the
+SDF, and each run lists what it left out.
 
 Supply and power grid
 ---------------------
@@ -389,16 +394,16 @@ VDD and VSS straps alternate 45.5 um apart. No TopMetal2 line of the block
 is wider than 5 um, so the kit's TM2.bR spacing rule applies only where the
 chip runs its own wider TopMetal2 beside the straps for more than 50 um
 (``make check-tm2`` found no violation over the block's 23 TopMetal2 polygons
-in release 1.1). The chip connects the straps where they end at the west
+in release 1.2). The chip connects the straps where they end at the west
 and east edges, or lays its own TopMetal2 of the same net exactly over them.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run of release 1.1 computed power from the workload test
+The sign-off run of release 1.2 computed power from the workload test
 (``test=workload``, a sustained hit load that saturates every histogram
 bank) in ``func_fast`` at 7.5 ns, on the typical corner (1.2 V, 25 C), over
-85.4 us of activity, with all 319,724 pins annotated. The activity comes from
+85.4 us of activity, with all 320,515 pins annotated. The activity comes from
 a simulation without cell delays, so glitch power is not included.
 
 .. list-table::
@@ -409,13 +414,13 @@ a simulation without cell delays, so glitch power is not included.
    * - Flip-flops and latches
      - 36.76
    * - Clock network
-     - 21.71
+     - 21.37
    * - Combinational logic
-     - 2.44
+     - 2.54
    * - SRAM macros, all eight
      - 0.93
    * - Total
-     - 61.84
+     - 61.60
 
 Leakage is 0.02 mW of the total. The SRAM figure rests on the power tables
 of the kit's SRAM Liberty and is far below the plan's estimate from the
@@ -430,22 +435,22 @@ until it is.
      - Worst static drop
      - Where
    * - ``VDD``
-     - 1.29 mV (0.108%)
-     - ``clock_tap_4_free_0_root_level1_3`` at (2432.4, 605.3) um
+     - 1.98 mV (0.165%)
+     - ``input13135`` at (15.8, 779.2) um, the west edge's input buffers
    * - ``VSS``
-     - 2.44 mV (0.203%)
-     - at (932.5, 540.6) um, beside slice 1's SRAM
+     - 1.60 mV (0.134%)
+     - ``clock_tap_west_free_0_root`` at (76.6, 782.1) um, the west end
 
 The drop was computed at 1.2 V with the same workload power and with ideal
 supplies on every TopMetal2 pin shape, so it covers the grid below TopMetal2
 only. The straps themselves add drop when they are fed at their ends. A strap
 is 4223.52 / 4.0 = 1,056 squares of TopMetal2 at 0.0145 ohm per square (the
-platform's technology LEF), which is 15.3 ohm. The 51.5 mA of the workload
-(61.84 mW at 1.2 V) spread evenly over 11 VDD straps gives 4.7 mA per strap.
-Fed from both ends, a strap with evenly spread load drops I R / 8 = 9.0 mV
-in its middle (0.75%), and fed from one end I R / 2 = 36 mV (3.0%). The
-drops add, so with both ends fed the block's VDD sees about 10 mV (0.85%) at
-the workload. Fed from one end alone it would see about 37 mV (3.1%), over
+platform's technology LEF), which is 15.3 ohm. The 51.3 mA of the workload
+(61.60 mW at 1.2 V) spread evenly over 11 VDD straps gives 4.7 mA per strap.
+Fed from both ends, a strap with evenly spread load drops I R / 8 = 8.9 mV
+in its middle (0.74%), and fed from one end I R / 2 = 36 mV (3.0%). The
+drops add, so with both ends fed the block's VDD sees about 11 mV (0.91%) at
+the workload. Fed from one end alone it would see about 38 mV (3.1%), over
 the 3% limit of the specification, so the chip must feed both ends
 (estimate).
 
@@ -533,9 +538,9 @@ final database. The GDS goes to ``build/trg/8_final.gds`` and the views to
      - The block's constraints of each mode as read on the final database
      - For flat STA of the block. Each port budget refers to the register
        nearest the mean arrival as it was found when the file was written
-       (in release 1.1
-       ``g_slice[1].u_slice.u_bank.g_queue[2].u_queue.second_bin[0]`` for
-       the core ports in ``func_fast``).
+       (in release 1.2
+       ``g_slice[6].u_slice.u_rate.counters[0][9]`` for the core ports in
+       ``func_fast``).
    * - ``trg_MODE_CORNER.lib``
      - Timing model of each mode at the slow, fast and typical corner,
        nine in all
@@ -556,15 +561,16 @@ early difference of the clock path that the capturing flop shares with the
 register its port budget counts from: the clock port's first cell, the
 multiplexer and the core bypass, down to the root of the tree at least. A
 model's arcs begin at its clock pin, so a top would see none of that path in
-common, and would read those holds about 0.05 ns worse than they are at the
+common, and would read those holds about 0.02 ns worse than they are at the
 slow corner. Each model therefore takes the late and early difference at the
 root, counted from the clock port's first load, off every setup and hold
-value of an input captured below the root: 0.054 ns in ``func_fast`` and
-0.053 ns in ``func_slow`` at the slow corner, 0.022 and 0.021 ns at the fast
-corner (release 1.1; runs/model_credit.rst). With it the models agree with
-flat timing within 0.030 ns at every port (``make model-compare``): hold at
-the credited inputs stays up to 0.030 ns on the pessimistic side, and their
-setup reads up to 0.019 ns optimistic. The credit holds where the chip
+value of an input captured below the root: 0.021 ns in ``func_fast`` and
+0.023 ns in ``func_slow`` at the slow corner, 0.009 ns in both at the fast
+corner (release 1.2; 0.054 and 0.053 ns at the slow corner in release 1.1,
+whose multiplexer was three non-inverting cells; runs/model_credit.rst).
+With it the models agree with flat timing within 0.029 ns at every port
+(``make model-compare``): hold at the credited inputs stays up to 0.029 ns
+on the pessimistic side, and their setup reads up to 0.021 ns optimistic. The credit holds where the chip
 launches ``fe_thermo`` and ``ser_ready`` on ``fe_clk`` and ``ser_clk``, as
 Liardel-TRG interface ("Port timing") plans, because both forwarded clocks
 leave the tree below the root and so share that path with the capturing
@@ -573,61 +579,33 @@ through ``trg``'s multiplexer must add the credit back to those arcs: the
 model would otherwise be optimistic there by that much. The inputs that take
 the credit are listed in the Makefile (``FORWARDED_INPUTS``); no other input
 takes it, ``scan_in`` among them, whose launch clock need not pass the
-multiplexer, although the ``scan_shift`` models would allow 0.036 ns there
+multiplexer, although the ``scan_shift`` models would allow 0.035 ns there
 at the slow corner. Each model session prints its credit and the inputs that
 took it in ``build/trg/views/model_MODE_CORNER.log``.
 
 The scan chain order is written to ``build/trg/scan_chains.txt`` by
-``make scan``. Release 1.1 has 8 chains of 1,313 to 1,314 flip-flops, each
+``make scan``. Release 1.2 has 8 chains of 1,313 to 1,314 flip-flops, each
 starting and ending on a clk_core flip-flop at ``scan_in[i]`` and
-``scan_out[i]``. Chain 0 also carries the 169 flip-flops of the APB domain
-between 2 lockup latches. In scan capture the worst hold slack on the final
-layout is +0.151 ns, at the fast corner from ``scan_clk`` to clk_core.
+``scan_out[i]``. The 169 flip-flops of the APB domain lie in two runs, 154
+on chain 0 and 15 on chain 1, each between 2 lockup latches. In scan capture
+the worst hold slack on the final layout is +0.072 ns, at the fast corner
+from ``scan_clk`` to clk_core.
 
-What is open
-------------
+Changes from release 1.1
+------------------------
 
-Release 1.1 passes the signoff command: its ``make signoff`` ended SIGNOFF
-PASS with 30 checks passed and the record compared, and ``signoff run
---release`` on the same build ended SIGNOFF PASS. It is not signed off in
-full, since one target of our own is missed, with its row in
-signoff/pending:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.1
-     - What it means for the chip
-   * - Insertion delay
-     - 2.800 ns in ``func_fast`` and 2.804 ns in ``func_slow`` against
-       2.7 ns at the slow corner (1.375 and 1.376 ns at the fast corner)
-     - The port registers stand about 2.6 ns after ``clk_core``'s pin. Skew
-       (0.494 ns) and both forwarded clocks (-0.035 and +0.122 ns from the
-       mean) are within their limits, and setup and hold are met at every
-       port and inside (worst setup +0.350 ns, worst hold +0.043 ns).
-   * - Extra DRC rules of the kit
-     - left out of sign-off, the main deck passes; run once on the same
-       layout by the signoff command's drc check with the extra rules
-       switched on in a copy of the configuration: 862 rules, no marker
-       (runs/release_1.1.rst)
-     - Density was not checked and the SRAMs were black boxes.
-
-What changes with the next layout
----------------------------------
-
-The next release has the eighth pass's layout (runs/eighth_pass.rst),
-whose clock multiplexer is two NAND stages and whose tree is padded on the
-measured extraction differences. On that layout clk_core reaches the
-registers about 0.36 ns sooner after the source pin, and the figures that a
-neighbour uses move as follows (slow corner, then fast corner):
+Release 1.2's clock multiplexer is two NAND stages, and its tree is padded
+on the measured extraction differences (runs/eighth_pass.rst, the same
+layout). clk_core reaches the registers about 0.36 ns sooner after the
+source pin, and the figures that a neighbour uses moved as follows (slow
+corner, then fast corner):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Eighth pass
+     - Release 1.2
    * - Mean register arrival, ``func_fast`` (ns)
      - 2.632, 1.226
      - 2.271, 1.088
@@ -643,24 +621,54 @@ neighbour uses move as follows (slow corner, then fast corner):
    * - ``ser_clk`` from the mean (ns)
      - +0.122, +0.060
      - +0.061, +0.021
-   * - ``fe_thermo`` hold slack, fast corner (ns)
-     - 0.043
-     - 0.036
+   * - Hold slack at the ports, fast corner: ``fe_thermo``, ``ser_ready``,
+       ``ser_data`` and ``ser_valid``, APB out (ns)
+     - 0.043, 0.136, 0.162, 0.137
+     - 0.036, 0.114, 0.150, 0.081
+   * - Front end's time for clock-to-output and wire into ``fe_thermo``,
+       fast mode (ns)
+     - 3.035
+     - 2.815
+   * - Clock reconvergence credit in the models, slow corner,
+       ``func_fast`` / ``func_slow`` (ns)
+     - 0.054 / 0.053
+     - 0.021 / 0.023
+   * - Power, ``test=workload`` (mW)
+     - 61.84
+     - 61.60
 
-``fe_clk`` leaves 0.185 ns after the mean at the slow corner, so the front
-end has 3.0 - 0.185 = 2.815 ns for its clock-to-output and wire into
-``fe_thermo`` in fast mode, 0.22 ns less than with release 1.1. At the fast
-corner it leaves 0.025 ns before the mean, which the 0.036 ns of hold slack
-covers without a minimum clock-to-output. ``ser_clk`` is earlier at both
-corners, which gives the serializer more hold on ``ser_data`` and
-``ser_valid`` and 3.4 - 0.061 = 3.339 ns for ``ser_ready``.
+The outline, the pin positions, the supply straps, the port budgets, the
+reset rules and the switch procedure did not change. The views, SPEF and
+timing models of release 1.1 do not fit release 1.2's layout: take every
+view from the release 1.2 build.
 
-Every figure measured on the layout will change with the next pass. These
-are the clock arrivals, skew and forwarded-clock offsets, the slack at the
-ports and the margins derived from them, the power and drop figures, the
-reference register of the written SDC, the scan chain lengths, and the
-timing models and SPEF. They must be taken again from the next pass before
-they are used at the top. The outline, the pin positions, the supply straps,
-the port budgets, the reset rules and the switch procedure are set by the
-floorplan settings, the constraints and the specification, and will stay as
-they are.
+What is open
+------------
+
+Release 1.2 passes the signoff command (Release 1.2 says how). What a chip
+should know that is not a miss of a limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - What it means for the chip
+   * - Shortest clk_core phase at ``fe_clk``
+     - 3.429 ns at the slow corner in the timed switch on the final netlist,
+       29 ps above the 3.4 ns limit (3.528 ns in release 1.1)
+     - The front end's port registers see a low phase of at least 3.429 ns
+       at a switch; the margin is small, and comes from the padding on the
+       west end's branch.
+   * - Front end's clock-to-output budget
+     - ``fe_clk`` leaves 0.185 ns after the mean at the slow corner
+     - 2.815 ns for clock-to-output and wire into ``fe_thermo`` in fast
+       mode, 0.22 ns less than with release 1.1.
+   * - Extra DRC rules of the kit
+     - left out of sign-off, the main deck passes; run once on release
+       1.0's layout (the same as release 1.1's, not release 1.2's) by the
+       signoff command's drc check with the extra rules switched on in a
+       copy of the configuration: 862 rules, no marker
+       (runs/release_1.1.rst)
+     - Not run on release 1.2's layout. Density was not checked and the
+       SRAMs were black boxes.

@@ -53,9 +53,10 @@ alone. The one-corner path of the eighth pass runs from
 ``u_system.held_wdata[18]`` (launched on the APB tree, 0.380 ns) through
 three hold buffers to ``bus_wdata[18]``, clocked at 1.067 ns behind the west
 end's padded branch, with 0.297 ns to spare. The two-corner figure was the
-pessimistic one on both layouts, so no hold miss was hidden; but the margin
-that the eighth pass was said to give away is 0.086 ns (0.383 to 0.297), not
-0.079 ns of 0.151.
+pessimistic one on both layouts, so no hold miss was hidden. The capture
+hold that the eighth pass gives away against release 1.1 is 0.086 ns (0.383
+to 0.297 ns), where the two-corner figures said 0.079 ns (0.151 to
+0.072 ns).
 
 Fix
 ---
