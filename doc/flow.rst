@@ -77,7 +77,8 @@ own target.
      - Setup at placement with each functional mode's sign-off constraints
    * - ``make check-capture-hold``
      -
-     - Hold in scan capture between the APB domain and the core, on the tree
+     - Hold in scan capture between the APB domain and the core, on the tree,
+       one corner a session
    * - ``make check-reset-x``, ``make check-switch``
      -
      - Four-state reset and timed clock-switch simulations (tests/checks.mk)
@@ -816,7 +817,12 @@ their loads, they took setup at the tree from -0.048 to -1.007 ns, and the
 In scan capture the APB domain and the core both run on ``scan_clk``, so the
 bridge's held address and data reach the core over short same-clock paths
 that no functional mode times. ``flow/capture_hold.tcl`` repairs their hold in
-a session of its own with ``constraints/scan_capture.sdc``.
+a session of its own with ``constraints/scan_capture.sdc``. That session loads
+both corners, and with both loaded the generated clk_core takes latencies
+that mix them: the check (``make check-capture-hold``), which now times one
+corner a session, read the fast corner 0.225 ns more pessimistic that way
+(runs/capture_hold_corners.rst). The repair thus works against a pessimistic
+figure; how many of its hold buffers that costs was not measured.
 
 Routing
 -------
