@@ -273,7 +273,11 @@ has not run yet says so.
        (runs/second_pass.rst), +0.058 ns on the third
        (runs/third_pass.rst), +0.063 ns on the fourth
        (runs/fourth_pass.rst) and +0.009 ns on the fifth
-       (runs/fifth_pass.rst).
+       (runs/fifth_pass.rst). Those figures came from a session with both
+       corners loaded, which mixes the generated clk_core's latencies; with
+       one corner a session, as the check now runs, the fast corner reads
+       +0.383 ns on release 1.1's layout and +0.297 ns on the eighth pass's
+       (0.151 and 0.072 ns the old way; runs/capture_hold_corners.rst).
    * - S6
      - Histogram reads take arbiter slots, so a pixel with one event every
        8 cycles loses events while reads run.
