@@ -937,7 +937,15 @@ optimistic. The global-route repair therefore works to a setup margin of
 the servo's cells now stand together, which shortens the long nets behind the
 worst optimism, and a larger margin would repair hundreds of paths of short
 nets that the estimate reads pessimistic. ``make rc-compare`` repeats the
-measurement on each pass and is one of ``make signoff``'s checks.
+measurement on each pass and is one of ``make signoff``'s checks. Up to
+release 1.2 its script read the mode's SDC before the parasitics and without
+the tree flag, so the port budgets counted from the ideal clock edge and port
+paths read as setup misses that sign-off does not have (-0.127 ns at
+``fe_dac_pixel[4]`` on release 1.2, whose worst setup is +0.501 ns). It now
+reads the SDC after the parasitics with the tree flag set, and on release
+1.2's build its worst extracted slack is sign-off's +0.501 ns
+(runs/release_1.2.rst). The pass records before that hold the old reading,
+and the table above was not computed again.
 
 Timing ECO
 ----------

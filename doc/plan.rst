@@ -591,7 +591,7 @@ through slice 5's bank, and the clock multiplexer was its largest share. The
 kit and sign-off hold clock nets to a fanout of 8, so the four cells under a
 branch (gate, gate buffer and two levels) are already the fewest for a bank's
 411 sinks, and the saving has to come from the multiplexer, the distance
-stages and the padding. The eighth pass takes it from the multiplexer, which is
+stages and the padding. The eighth pass (release 1.2's layout) takes it from the multiplexer, which is
 now two NAND stages (Multiplexer and hand-over, above), and puts the first
 trunk buffer beside it, where the NAND3 drives only that buffer's input.
 
@@ -798,43 +798,47 @@ overview, Budgets) was the estimate made before the first synthesis, for
 eight window positions, and the floorplan estimates above rest on it. The
 frozen design has four positions and is more than three times as large.
 ``make cell-census`` counts the cells of the final database by kind and by
-region with ``scripts/cell_census.py``. On the seventh pass's final database
-(RTL of commit a6a7297, flow of commit be0eb04, built from a clean checkout
-with the timing ECO, runs/seventh_pass.rst) it printed::
+region with ``scripts/cell_census.py``. On release 1.2's final database
+(RTL of commit 90f5658, commit 883b4ce, built from a clean checkout with the
+timing ECO, runs/release_1.2.rst; the eighth pass's layout) it printed::
 
    kind                                  cells     mm2  west end    bands  channels  strips
-   logic                                 62903   0.578      2288    25827     34788       0
-   flip-flops                            10625   0.675      1042     3797      5786       0
-   scan lockup latches                       2   0.000         2        0         0       0
-   clock gates                              17   0.001         1        7         9       0
-   clock tree buffers                     1760   0.047       179      630       951       0
-   clock multiplexer and forwarding          9   0.000         8        0         1       0
-   port buffers                            687   0.010       107      522        58       0
-   repair buffers                        13622   0.128       939     4717      7966       0
-   hold buffers                           1270   0.021       110      344       816       0
-   ties                                  12829   0.093       802     4144      7883       0
-   antenna diodes                          227   0.001        54       41       132       0
-   fillers                              522503   1.834     42836   204753    274914       0
+   logic                                 63287   0.602      2294    26799     34194       0
+   flip-flops                            10625   0.674      1007     3715      5903       0
+   scan lockup latches                       4   0.000         2        0         2       0
+   clock gates                              17   0.001         1        6        10       0
+   clock tree buffers                     1724   0.046       175      602       947       0
+   clock multiplexer and forwarding          8   0.000         7        0         1       0
+   port buffers                            687   0.010       105      524        58       0
+   repair buffers                        13613   0.128       938     4750      7925       0
+   hold buffers                           1158   0.019       120      205       833       0
+   ties                                  12831   0.093       768     4068      7995       0
+   antenna diodes                          179   0.001        32       64        83       0
+   fillers                              516556   1.813     43523   201180    271853       0
    macros                                    8   0.770         0        0         0       8
-   placed cells (no fillers, macros)    103951   1.552      5532    40029     58390       0
+   placed cells (no fillers, macros)    104133   1.573      5449    40733     57951       0
 
-So 103,951 cells with 1.552 mm2 are placed, against the estimate of 32,000
-cells and 0.84 mm2. Logic, flip-flops, clock gates and the wrapped clock
-cells make 73,554 of them, which synthesis gave except for the spare cells:
-the 792 spares are counted by their kind (flip-flops, logic gates and
-buffers), and the repair buffers' row also holds the 256 buffers at the SRAM
-outputs. The flow adds the other 30,400 or so, most of them repair buffers
-and ties. Each flip-flop
+So 104,133 cells with 1.573 mm2 are placed, against the estimate of 32,000
+cells and 0.84 mm2. Logic, flip-flops, clock gates and the clock
+multiplexer's cells make 73,937 of them, which synthesis gave except for the
+spare cells: the 792 spares are counted by their kind (flip-flops, logic
+gates and buffers), and the repair buffers' row also holds the 256 buffers
+at the SRAM outputs. The flow adds the other 30,200 or so, most of them
+repair buffers and ties. Each flip-flop
 without a reset gets a tie-high on its reset pin, and the SRAMs' constant
 pins and the spares' inputs take the rest of the ties. The flow places no tap
 cells and no decap cells. The clock tree cells are those that the clock tree
 script builds (trunk, branches, taps, pads, the fanout-8 levels, the SRAM
 leaves and the APB clock's tree), and the repair buffers are those of
 placement, repair and global route. Cells are counted in the region that
-holds their centre, and nothing stands over a strip.
+holds their centre, and nothing stands over a strip. Against the seventh
+pass (release 1.0 and 1.1's layout) the NAND multiplexer has one cell less
+(8 with the forwarding buffers, 9 before), the tree 36 buffers fewer, and
+the chains 2 more lockup latches, since the APB flip-flops now lie in two
+runs (runs/exception_endpoints.rst).
 
 The same run gave the cell area of each region over the region's own area.
-The west end holds 5,532 cells, 42.0% of its area.
+The west end holds 5,449 cells, 41.0% of its area.
 
 .. list-table::
    :header-rows: 1
@@ -845,51 +849,51 @@ The west end holds 5,532 cells, 42.0% of its area.
      - Channel cells
      - Channel area used
    * - 0
-     - 5,281
-     - 41.9%
-     - 7,255
-     - 41.9%
+     - 5,097
+     - 40.5%
+     - 7,358
+     - 44.3%
    * - 1
-     - 4,883
-     - 44.5%
-     - 7,052
-     - 48.1%
+     - 4,999
+     - 46.2%
+     - 6,860
+     - 49.3%
    * - 2
-     - 5,221
-     - 47.0%
-     - 7,438
-     - 51.8%
-   * - 3
-     - 5,421
-     - 48.5%
-     - 8,025
-     - 49.0%
-   * - 4
-     - 5,464
-     - 47.8%
-     - 8,091
-     - 48.5%
-   * - 5
-     - 5,196
-     - 48.5%
-     - 7,557
+     - 5,532
+     - 49.3%
+     - 7,411
      - 51.0%
+   * - 3
+     - 5,347
+     - 48.1%
+     - 7,873
+     - 49.6%
+   * - 4
+     - 5,455
+     - 48.2%
+     - 8,134
+     - 48.2%
+   * - 5
+     - 5,405
+     - 48.9%
+     - 7,520
+     - 51.5%
    * - 6
-     - 5,308
-     - 47.6%
-     - 7,148
+     - 5,109
      - 47.4%
+     - 6,926
+     - 47.2%
    * - 7
-     - 3,255
-     - 29.4%
-     - 5,824
-     - 40.1%
+     - 3,789
+     - 34.7%
+     - 5,869
+     - 41.2%
 
 Against the estimates of the Floorplan section, the bands are a little
 emptier (up to 49% against about 55%) and the channels far fuller (up to 52%
 against about 20%), because the channels take most of the repair buffers
-and ties. The west end, widened to 250 um, is at 42.0% against the 70%
+and ties. The west end, widened to 250 um, is at 41.0% against the 70%
 estimated for 150 um. Channels 0 and 7 and band 7 are the emptiest, since
 patch row r sits in the channel of sensor row r + 1 and those two channels
-hold none. Every figure in this section is the seventh pass's and will change
+hold none. Every figure in this section is release 1.2's and will change
 with the next layout.

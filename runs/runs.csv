@@ -84,3 +84,6 @@ cts_nand_s12,tree of the NAND multiplexer on its placement (estimate 2.444 ns; 2
 signoff_full_eighth,make signoff of 7941e03 from a clean checkout (extracted; insertion 2.389 ns; SIGNOFF FAIL on the record alone; floorplan check and switch case failed on their own limits),0.501,,0.036,0,0,1573359,eighth_pass.rst
 signoff_record_eighth,signoff run --record on the same build (SIGNOFF PASS 29 passed; runs/signoff.csv renewed),0.501,,0.036,0,0,1573359,eighth_pass.rst
 signoff_release_bars_eighth,signoff run --release on the same build with the renewed record (SIGNOFF PASS 30 passed; not a release),0.501,,0.036,0,0,1573359,eighth_pass.rst
+signoff_full_release_1.2,sign-off of 883b4ce in make signoff from a clean checkout (extracted; SIGNOFF PASS 30 passed; exit code 0; layout byte for byte the eighth pass's; insertion 2.389 ns),0.501,,0.036,0,0,1573359,release_1.2.rst
+signoff_release_1.2,signoff run --release on the same build (SIGNOFF PASS 30 passed; 18 min),0.501,,0.036,0,0,1573359,release_1.2.rst
+rc_compare_release_1.2,make rc-compare on release 1.2's build with the SDC read after the parasitics and the tree flag (worst extracted +0.501 ns as at sign-off; layer RC at global route +0.201 ns),0.501,,,,,,release_1.2.rst

@@ -24,8 +24,6 @@ set path_count [setting RC_PATHS 200]
 read_liberty [check_file $::env(LIB_SLOW)]
 read_liberty [check_file $::env(SRAM_LIB_SLOW)]
 read_db [check_file [setting RC_DB]]
-read_sdc [check_file [setting RC_SDC constraints/func_fast.sdc]]
-set_propagated_clock [all_clocks]
 
 # Parasitics
 #
@@ -43,6 +41,14 @@ if { $view eq "extracted" } {
 } else {
   error "rc_compare: RC_VIEW must be extracted or estimated, not $view"
 }
+
+# Constraints, after the parasitics: the port budgets count from the mean register arrival that
+# the SDC measures as it is read, which needs the built tree (clock_tree_built) and its wires.
+# Read before them, the budgets counted from the ideal edge, and port paths read as setup misses
+# that sign-off does not have.
+set ::clock_tree_built 1
+read_sdc [check_file [setting RC_SDC constraints/func_fast.sdc]]
+set_propagated_clock [all_clocks]
 
 # Net loads
 set scene [sta::cmd_scene]

@@ -15,38 +15,35 @@ and one clock tree behind a glitch-free clock multiplexer.
 
 ![Final layout of trg](runs/layout.png)
 
-The picture is the final layout of release 1.1, the same layout as release
-1.0's and the seventh pass's (`make layout-picture`).
+The picture is the final layout of release 1.2, the same layout as the
+eighth pass's (`make layout-picture`).
 
-**Release 1.1 is commit 8b0531a** (runs/release_1.1.rst): one `make signoff`
+**Release 1.2 is commit 883b4ce** (runs/release_1.2.rst): one `make signoff`
 from a clean checkout of it, beside the locked limits, built the block from
-synthesis to GDS and the views in 2 hours 41 minutes, and its signoff
-command ended **SIGNOFF PASS** with 30 checks passed, the record compared;
-`signoff run --release` on that build then ended **SIGNOFF PASS** as well.
-Setup (+0.350 ns) and hold (+0.043 ns) are met in every mode and corner, and
-the outline frozen at RTL freeze, the clock slew, DRC (the kit's main deck),
-LVS, IR and the electrical limits all pass. Release 1.1 has release 1.0's
-layout byte for byte; its timing models carry the clock reconvergence
-credit at the tree root on `fe_thermo` and `ser_ready`
-(runs/model_credit.rst), and they now agree with flat timing within 30 ps.
+synthesis to GDS and the views in 3 hours 40 minutes, and its signoff command ended
+**SIGNOFF PASS** with 30 checks passed, the record compared; `signoff run
+--release` on that build then ended **SIGNOFF PASS** as well. `make signoff`
+ended with exit code 0: every own check passed and every bad-input case
+failed as it must.
+clk_core's insertion delay is 2.389 ns in func_fast and 2.415 ns in
+func_slow at the slow corner (limit 2.7, aim 2.55; 2.800 ns in release 1.1),
+with skew at 0.383 ns, after the clock multiplexer went from three
+non-inverting cells to two NAND stages and the tree was padded on the
+measured extraction differences. Setup (+0.501 ns) and hold (+0.036 ns) are
+met in every mode and corner, and the outline frozen at RTL freeze, the
+clock slew, DRC (the kit's main deck), LVS, IR and the electrical limits all
+pass. Its layout is the eighth pass's byte for byte (runs/eighth_pass.rst).
 
-Release 1.1 misses one target of the specification: clk_core's insertion
-delay is 2.800 ns against 2.7. The eighth pass (commit 7941e03,
-runs/eighth_pass.rst), with the clock multiplexer in two NAND stages and the
-tree padded on the measured extraction differences, brings it to 2.389 ns
-in func_fast and 2.415 ns in func_slow, with skew at 0.383 ns, setup
-+0.501 ns and hold +0.036 ns. Its `make signoff` from a clean checkout
-ended with every own check passing but two: the floorplan check, which
-stopped following a scan wire after four buffers (fixed in 7ca1161, 62 of 62
-on the same database), and the netlist switch's bad-input case, whose
-expected text held an earlier layout's figure. Its signoff command ended
-**SIGNOFF FAIL** on the record alone, since setup moved by 0.151 ns against
-the 0.15 ns allowed.
-`signoff run --record` on that build renewed runs/signoff.csv, and
-`signoff run --release` on it with the renewed record ended **SIGNOFF
-PASS**, 30 passed. The eighth pass is nevertheless not a release, and the block is **not signed off**:
-release 1.2 needs one more `make signoff` from a clean checkout of a commit
-that holds the renewed record and the fixed check (see "Closed and open").
+| Release | Commit | Record | What it brought |
+|---|---|---|---|
+| 1.2 | 883b4ce | runs/release_1.2.rst | clk_core insertion under 2.7 ns (NAND multiplexer, padding on measured differences) |
+| 1.1 | 8b0531a | runs/release_1.1.rst | timing models with the clock reconvergence credit; release 1.0's layout |
+| 1.0 | 308b977 | runs/release_1.0.rst | first release from a clean checkout |
+
+Each release builds from its commit with `make signoff` in a clean checkout
+beside the locked limits. Commits after 883b4ce change checks, records and
+documents, not the flow's inputs (see "Closed and open").
+
 RTL freeze is declared at commit 04d1f43 (runs/rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review finding or a failing
 test. Three such changes followed: the keep on `core_in_reset` (commit
@@ -57,36 +54,36 @@ report's latest path, runs/clock_mux_nand.rst).
 
 ## Targets and results
 
-Figures from the final layout come from the eighth pass
-(runs/eighth_pass.rst): commit 7941e03 (RTL of 90f5658), `ECO=1`, built by
-`make signoff` from a clean checkout. It is not a release; release 1.1's
-figures are in runs/release_1.1.rst.
+Figures from the final layout come from release 1.2
+(runs/release_1.2.rst): commit 883b4ce (RTL of 90f5658), `ECO=1`, built by
+`make signoff` from a clean checkout; release 1.1's figures are in
+runs/release_1.1.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, a6a7297 |
 | Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, a6a7297 |
-| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass; 99.2 % lines, 98.5 % branches; 28 of 30 and 20 of 20 mutants killed (16 proved equivalent, runs/mutant16.rst; 22 caught by the test-mode check that came after, runs/mutant22.rst) | `signoff run`, runs/eighth_pass.rst |
-| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | `signoff run`, runs/eighth_pass.rst |
-| Synthesized cells | at most 96,000 (1.5 x 64,000) | 73,223 buffers and ties aside (size check passes); 149,567 in Yosys's count, buffers and ties included | `signoff run`, runs/eighth_pass.rst |
-| Outline | the die frozen at RTL freeze, 4223.52 x 1073.52 um | 4223.52 x 1073.52 um (met) | `signoff run` (goals), runs/eighth_pass.rst |
-| clk_core insertion, both functional modes | under 2.7 ns (aim 2.55) | 2.389 ns in func_fast and 2.415 ns in func_slow at the slow corner, 1.150 and 1.158 ns at the fast corner, routed and extracted (met; 2.800 ns in release 1.1) | `make clock-report`, runs/eighth_pass.rst |
-| clk_core skew, both functional modes | under 0.6 ns (aim 0.50) | 0.383 ns slow corner, 0.240 ns fast corner (met) | `make clock-report`, runs/eighth_pass.rst |
-| fe_clk and ser_clk against the mean register arrival | within 0.3 ns | +0.185 and +0.061 ns slow corner, -0.025 and +0.021 ns fast corner (met) | `make clock-report`, runs/eighth_pass.rst |
-| Clock slew at every clock pin | at most 150 ps (typical corner) | 46.0 ps worst over 10,541 clock pins (met) | `signoff run` (clocks), runs/eighth_pass.rst |
-| Setup, every mode and corner | met | +0.501 ns worst, slow corner (met) | `signoff run`, runs/eighth_pass.rst |
-| Hold, every mode and corner | met | +0.036 ns worst, fast corner (met; +0.043 ns in release 1.1) | `signoff run`, runs/eighth_pass.rst |
-| SRAM output load | at most 64 fF | 9.19 fF worst (slice 0, A_DOUT[21]) | `signoff run` (electrical), runs/eighth_pass.rst |
-| Static IR drop | at most 3 % per rail | 1.98 mV VDD, 1.60 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/eighth_pass.rst |
-| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules, which sign-off leaves out, found no marker in a trial run on release 1.0's layout (862 rules, see below) | `signoff run`, runs/eighth_pass.rst |
-| Full `signoff run` | SIGNOFF PASS | in `make signoff` of 7941e03 from a clean checkout: **SIGNOFF FAIL** on the record alone (setup +0.501 against +0.350 recorded, excepted endpoints 678 against 670); `signoff run --record` on the same build: **SIGNOFF PASS**, 29 passed; `signoff run --release` on it with the renewed record: **SIGNOFF PASS**, 30 passed | `make signoff`, runs/eighth_pass.rst |
-| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.429 ns (slow, at fe_clk) and 3.620 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met with 29 ps to spare; 3.528 ns in release 1.1) | `make check-switch`, `make check-switch-netlist`, runs/eighth_pass.rst |
-| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/eighth_pass.rst |
-| Scan shift through every chain | pass on the final netlist | 8 chains of 1,313 to 1,314 flops pass | `make check-scan`, runs/eighth_pass.rst |
-| Hold in scan capture, APB to core | met | +0.072 ns worst, fast corner (met; +0.151 ns in release 1.1) | `make check-capture-hold`, runs/eighth_pass.rst |
-| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/eighth_pass.rst |
-| Timing models against flat timing | port slacks within 50 ps | 0 misses, worst difference 0.029 ns (met) | `make model-compare`, runs/eighth_pass.rst |
-| Floorplan and scan targets | every item | 59 of 62 in `make signoff` (the check stopped after four buffers on the scan_in[7] wire); 62 of 62 on the same database with the check of 7ca1161 | `make check-floorplan`, runs/eighth_pass.rst |
+| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass; 99.2 % lines, 98.5 % branches; mutants 29 of 30 and 20 of 20 control (the survivor, mutant 16, changes no output of the clock multiplexer by the project's proof) | `signoff run`, runs/release_1.2.rst |
+| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | `signoff run`, runs/release_1.2.rst |
+| Synthesized cells | at most 96,000 (1.5 x 64,000) | 73,223 buffers and ties aside (size check passes); 149,567 in Yosys's count, buffers and ties included | `signoff run`, runs/release_1.2.rst |
+| Outline | the die frozen at RTL freeze, 4223.52 x 1073.52 um | 4223.52 x 1073.52 um (met) | `signoff run` (goals), runs/release_1.2.rst |
+| clk_core insertion, both functional modes | under 2.7 ns (aim 2.55) | 2.389 ns in func_fast and 2.415 ns in func_slow at the slow corner, 1.150 and 1.158 ns at the fast corner, routed and extracted (met; 2.800 ns in release 1.1) | `make clock-report`, runs/release_1.2.rst |
+| clk_core skew, both functional modes | under 0.6 ns (aim 0.50) | 0.383 ns slow corner, 0.240 ns fast corner (met) | `make clock-report`, runs/release_1.2.rst |
+| fe_clk and ser_clk against the mean register arrival | within 0.3 ns | +0.185 and +0.061 ns slow corner, -0.025 and +0.021 ns fast corner (met) | `make clock-report`, runs/release_1.2.rst |
+| Clock slew at every clock pin | at most 150 ps (typical corner) | 46.0 ps worst over 10,541 clock pins (met) | `signoff run` (clocks), runs/release_1.2.rst |
+| Setup, every mode and corner | met | +0.501 ns worst, slow corner (met) | `signoff run`, runs/release_1.2.rst |
+| Hold, every mode and corner | met | +0.036 ns worst, fast corner (met; +0.043 ns in release 1.1) | `signoff run`, runs/release_1.2.rst |
+| SRAM output load | at most 64 fF | 9.19 fF worst (slice 0, A_DOUT[21]) | `signoff run` (electrical), runs/release_1.2.rst |
+| Static IR drop | at most 3 % per rail | 1.98 mV VDD, 1.60 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.2.rst |
+| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules, which sign-off leaves out, found no marker in a trial run on release 1.0's layout (862 rules, see below) | `signoff run`, runs/release_1.2.rst |
+| Full `signoff run` | SIGNOFF PASS | in `make signoff` of 883b4ce from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS**, 30 passed | `make signoff`, runs/release_1.2.rst |
+| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.429 ns (slow, at fe_clk) and 3.620 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met with 29 ps to spare; 3.528 ns in release 1.1) | `make check-switch`, `make check-switch-netlist`, runs/release_1.2.rst |
+| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/release_1.2.rst |
+| Scan shift through every chain | pass on the final netlist | 8 chains of 1,313 to 1,314 flops pass | `make check-scan`, runs/release_1.2.rst |
+| Hold in scan capture, APB to core | met | +0.297 ns worst, fast corner, one corner a session (met; +0.383 ns on release 1.1's layout); +0.072 ns in `make signoff`, whose check still loaded both corners in one session | `make check-capture-hold`, runs/capture_hold_corners.rst, runs/release_1.2.rst |
+| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/release_1.2.rst |
+| Timing models against flat timing | port slacks within 50 ps | 0 misses, worst difference 0.029 ns (met) | `make model-compare`, runs/release_1.2.rst |
+| Floorplan and scan targets | every item | 62 of 62 | `make check-floorplan`, runs/release_1.2.rst |
 
 ## Using the repository
 
@@ -106,11 +103,12 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), then `signoff run signoff/trg.toml --early` on the
 placed database, and the floorplan and scan target check (`make
 check-floorplan`) with its two failing cases (a turned SRAM, an untied spare
-input). CI places without the timing-driven mode and without repair
-(`PLACE_TIMING=0`), since none of these checks depends on them (doc/flow.rst,
-CI). On this machine `.ci/run` passed in a clean clone of commit c98f190,
-with an empty HOME, in 9 minutes 10 seconds (550 s), 10 passed and 0 failed;
-it now also runs the clock multiplexer proof and its bad-input case.
+input), the clock multiplexer proof with its bad-input case, and the
+exception census's bad-input case. CI places without the timing-driven mode
+and without repair (`PLACE_TIMING=0`), since none of these checks depends on
+them (doc/flow.rst, CI). On this machine `.ci/run` passed in a clean clone
+of commit d1cb3d0, with an empty HOME, in 11 minutes 11 seconds (671 s,
+beside a `make signoff`), 11 passed and 0 failed.
 
 | Command | What it does |
 |---|---|
@@ -130,6 +128,8 @@ it now also runs the clock multiplexer proof and its bad-input case.
 | `make cell-census layout-picture` | cells by kind and region, and the layout picture |
 | `make signoff` | everything to GDS, then `signoff run` and every own check on the final layout |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
+| `make exception-endpoints` | the endpoints that each exception with a maximum delay reaches, in each signed-off mode (a census; its case, `make exception-endpoints-case`, runs in CI) |
+| `make check-capture-hold` | hold in scan capture between the APB domain and the core, one corner a session |
 
 `make signoff` runs outside CI. It builds everything to GDS and the views, then
 runs the signoff command and every own check on the final layout, each even
@@ -144,8 +144,11 @@ by side with the other checks. The final database is the timing ECO's
 (`ECO=1`, the default) or the routed one (`ECO=0`): the ECO repairs on the
 extracted parasitics and routes the changed nets with every other net held
 as special wires, and it fails when a clock net's wire changed while its
-pins did not. From a clean checkout of commit 7941e03 (the eighth pass),
-`make signoff` ran in 3 hours 12 minutes (runs/eighth_pass.rst). From a
+pins did not. From a clean checkout of commit 883b4ce (release 1.2),
+`make signoff` ran in 3 hours 40 minutes, with other runs beside it
+(runs/release_1.2.rst), and every
+database up to the final one was byte for byte that of the eighth pass,
+built from 7941e03 in 3 hours 12 minutes (runs/eighth_pass.rst). From a
 clean checkout of commit 8b0531a (release 1.1),
 `make signoff` ran in one go in 2 hours 41 minutes (runs/release_1.1.rst),
 and every database up to the final one was byte for byte that of release
@@ -155,7 +158,7 @@ built from be0eb04.
 The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules =
 false` in signoff/trg.toml), as a release run leaves them out over 10,000
 cells; every run prints so. The main deck runs whole. They were run once on
-release 1.0's GDS, the same layout as release 1.1's, by the signoff
+release 1.0's GDS, the same layout as release 1.1's (not release 1.2's), by the signoff
 command's drc check alone with a copy of the configuration that sets
 `extra_rules = true` and `patience = 4`: PASS, 862 rules, no marker, in
 3 hours 14 minutes (runs/release_1.1.rst). On the first pass's layout two
@@ -171,7 +174,7 @@ to a cache folder.
 | doc/plan.rst | the plan: pipeline, clocks, resets, crossings, floorplan and budgets |
 | doc/constraints.rst | constraints by mode, with every exception's reason |
 | doc/flow.rst | the flow, stage by stage |
-| doc/integration.rst | for the chip: clocks, port timing, resets, the clock switch, supplies, pins and views (figures of release 1.1, and what the eighth pass changes) |
+| doc/integration.rst | for the chip: clocks, port timing, resets, the clock switch, supplies, pins and views (figures of release 1.2, and what changed since release 1.1) |
 | doc/north_pins.csv | north pin order, generated by `make pin-order` from the final database |
 | doc/verification.rst | the bench's runs and what they cover |
 | doc/design_review.rst | the review's findings and what covers each |
@@ -179,39 +182,47 @@ to a cache folder.
 
 ## Closed and open
 
-From the eighth pass, commit 7941e03 (runs/eighth_pass.rst), and release
-1.1, commit 8b0531a (runs/release_1.1.rst).
+From release 1.2, commit 883b4ce (runs/release_1.2.rst), and release 1.1,
+commit 8b0531a (runs/release_1.1.rst).
 
-Closed by the eighth pass: clock_insertion_ns, the one own target that
-release 1.1 missed. clk_core insertion is 2.389 ns in func_fast and 2.415 ns
-in func_slow at the slow corner (limit 2.7, aim 2.55), after the clock
+Closed by release 1.2: clock_insertion_ns, the one own target that release
+1.1 missed. clk_core insertion is 2.389 ns in func_fast and 2.415 ns in
+func_slow at the slow corner (limit 2.7, aim 2.55), after the clock
 multiplexer went from three non-inverting cells (0.565 ns) to two NAND
 stages (0.224 ns), the first trunk buffer moved beside it, and the padding
 and the forwarded-clock joins were judged on the tree stage's estimate plus
 each branch's measured extraction difference (Liardel-TRG plan, Insertion
-budget). Its row has left signoff/pending, which is empty.
+budget). signoff/pending is empty. Also closed since the eighth pass: the
+rise of the signoff command's excepted endpoints from 670 to 678 is traced
+to four more scan links between `pclk` and `clk_core` flip-flops
+(runs/exception_endpoints.rst, `make exception-endpoints`), and the capture
+hold check now times one corner a session (runs/capture_hold_corners.rst),
+and the parasitic comparison (`make rc-compare`) reads the port budgets as
+sign-off does: on release 1.2's build its worst extracted slack is
+sign-off's +0.501 ns, where the old reading gave -0.127 ns at a port.
 
-Open, so the block is **not signed off** in full:
+Open, each a weakness and not a missed limit:
 
-- Release 1.2. The eighth pass's signoff command failed its record (setup
-  +0.501 ns against +0.350 recorded, beyond the 0.15 ns allowed; excepted
-  endpoints 678 against 670, not traced), its floorplan check failed on
-  its own four-buffer limit, and the netlist switch's bad-input case failed
-  as it must but on another figure than its expected text held. All three
-  are fixed in later commits (the renewed runs/signoff.csv, 7ca1161 and
-  5356b36), which do not change the layout, so release 1.2 needs one more
-  `make signoff` from a clean checkout of such a commit and then `signoff
-  run --release`.
 - The shortest low phase at `fe_clk` is 3.429 ns at the slow corner, 29 ps
   above the 3.4 ns limit (3.528 ns in release 1.1), because the west end's
-  branch carries seven and more padding buffers.
-- Margins that the eighth pass gives away against release 1.1: hold at the
-  fast corner +0.036 ns (+0.043), capture hold in scan +0.072 ns (+0.151),
-  and the front end's clock-to-output budget into `fe_thermo`, since
-  `fe_clk` leaves 0.185 ns after the mean at the slow corner (-0.035 ns).
-  The latest sinks are behind the west end's padded branch (0.04 ns of
-  padding on the latest branch). The forwarded-clock joins are chosen at the
-  slow corner only.
+  branch carries a chain of padding buffers that each fall a little later
+  than they rise.
+- Margins that release 1.2 gives away against release 1.1: hold at the fast
+  corner +0.036 ns (+0.043), capture hold in scan +0.297 ns (+0.383, both
+  one corner a session), and the front end's clock-to-output budget into
+  `fe_thermo`, since `fe_clk` leaves 0.185 ns after the mean at the slow
+  corner (-0.035 ns). The latest sinks are behind the west end's padded
+  branch (0.04 ns of padding on the latest branch). The forwarded-clock
+  joins are chosen at the slow corner only.
+- The flow's capture-hold repair (flow/capture_hold.tcl) still loads both
+  corners in one session, and so repairs against a figure about 0.2 ns
+  pessimistic; what that costs in hold buffers was not measured. Changing it
+  changes the layout.
+- The kit's extraction rules hold one width per layer, so the 2x trunk is
+  charged at minimum-width resistance (runs/trunk_width.rst).
+- `flow/eco_route.py` maps a non-default rule's layers by index and would
+  stop on a timing ECO that touches a trunk or branch net; no ECO has
+  touched one (runs/trunk_width.rst).
 
 Closed by release 1.1: the timing models against flat timing (0 misses,
 worst 0.030 ns; 83 ps in release 1.0), with the clock reconvergence credit
@@ -229,9 +240,9 @@ final netlist with SDF at both corners; LEF and north pin order; the timing
 ECO (one hold buffer, two antenna diodes, no clock wire changed).
 
 Left out, with the reason: the kit's extra DRC rules in sign-off (above,
-run once as a trial); in the
+run once as a trial on release 1.0's layout, not on release 1.2's); in the
 netlist switch runs, what the simulator cannot take from the SDF
-(runs/release_1.0.rst, the same in release 1.1).
+(runs/release_1.0.rst, the same in releases 1.1 and 1.2).
 
 Waived: `make rtl-lint` (Verilator -Wall on the RTL) passes with eight
 warnings waived in rtl/lint_waivers.vlt, each by rule, file and signal with
@@ -241,5 +252,5 @@ histogram word holds ToT 2a and 2a+1), address bits 1:0 and write data bits
 31:1 of the bank's bus; the SRAMs' unread port B output `B_DOUT`. These are
 waivers, not fixes; the RTL is frozen. CI runs the lint and its bad-input
 case (`make rtl-lint-case`, an unused signal added to a file that the
-waivers name, must fail). The lint and its waivers came after the release
-commit and do not change its inputs.
+waivers name, must fail). The lint and its waivers came after release
+1.0's commit and do not change the flow's inputs.
