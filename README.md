@@ -107,8 +107,8 @@ input), the clock multiplexer proof with its bad-input case, and the
 exception census's bad-input case. CI places without the timing-driven mode
 and without repair (`PLACE_TIMING=0`), since none of these checks depends on
 them (doc/flow.rst, CI). On this machine `.ci/run` passed in a clean clone
-of commit d1cb3d0, with an empty HOME, in 11 minutes 11 seconds (671 s,
-beside a `make signoff`), 11 passed and 0 failed.
+of commit 2ec371f, with an empty HOME, in 6 minutes 5 seconds (365 s),
+11 passed and 0 failed.
 
 | Command | What it does |
 |---|---|
