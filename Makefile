@@ -272,6 +272,8 @@ exception-endpoints-case: $(BUILD)/4_place.odb
 # Timing repair on the tree, then hold in scan capture
 export SETUP_MARGIN_NS := 0.05
 export HOLD_MARGIN_NS := 0.05
+# Hold floor of the capture repair, timed at the fast corner alone (flow/capture_hold.tcl)
+export CAPTURE_HOLD_MARGIN_NS := 0.10
 # The hold uncertainty that the constraints set, and what the global-route repair adds at the SRAM
 # clock pins (flow/grt.tcl)
 export HOLD_UNCERTAINTY_NS := 0.05
@@ -284,7 +286,7 @@ export REPAIR_CAP_MARGIN := 25
 
 $(BUILD)/5_repair.hash: $(BUILD)/5.hash flow/repair.tcl flow/capture_hold.tcl flow/clock_rc.tcl flow/common.tcl \
   flow/port_buffers.tcl flow/west_end.tcl flow/moves.tcl $(wildcard constraints/*) FORCE
-	$(call stamp,SETUP_MARGIN_NS HOLD_MARGIN_NS THREADS)
+	$(call stamp,SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_UNCERTAINTY_NS CAPTURE_HOLD_MARGIN_NS THREADS)
 
 $(BUILD)/5_capture.odb: $(BUILD)/5_repair.hash | $(BUILD)/5_cts.odb
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/5_repair.log
