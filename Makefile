@@ -75,6 +75,10 @@ export SRAM_OUTPUT_BUFFER := sg13g2_buf_2
 export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 \
   sg13g2_mux2_1 sg13g2_and2_1 sg13g2_buf_4
 export SPARE_GROUPS := 1,8,3,2,1,4
+# Shared ties: loads per tie (the kit's default_max_fanout) and the largest half-perimeter of the
+# box round a tie's pins
+export TIE_MAX_FANOUT := 8
+export TIE_SPAN_UM := 80
 export FORWARDED_CLOCKS := fe_clk ser_clk
 # Inputs that the neighbours launch on the forwarded clocks. Their model arcs take the clock
 # reconvergence credit at the tree root (flow/views.tcl).
@@ -172,9 +176,10 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3.hash | $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 
 # Placement
-$(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/sram_outputs.tcl flow/spares.tcl flow/moves.tcl flow/common.tcl \
-  $(wildcard constraints/*) FORCE
-	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING THREADS SRAM_OUTPUT_BUFFER SPARE_CELLS SPARE_GROUPS)
+$(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/sram_outputs.tcl flow/ties.tcl flow/spares.tcl flow/moves.tcl \
+  flow/common.tcl $(wildcard constraints/*) FORCE
+	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING THREADS SRAM_OUTPUT_BUFFER TIE_MAX_FANOUT TIE_SPAN_UM \
+	  SPARE_CELLS SPARE_GROUPS)
 
 $(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log \

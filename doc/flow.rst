@@ -212,7 +212,8 @@ Floorplan
    which are held with ``dont_touch`` for that step.
 3. Ties are added, one for each load. Every flop of the kit has a reset pin,
    so each flop without a reset gets a tie of its own (about 11,000 here), and
-   they are counted before the core is sized.
+   they are counted in the utilization at the floorplan. Placement shares them
+   later (see Placement).
 4. The core is set to the outline frozen at RTL freeze, 4203.36 x 1050.84 um.
 5. The eight SRAMs, the pins, the clock multiplexer's cells and the
    forwarded-clock buffers are placed.
@@ -414,6 +415,34 @@ SRAM; ``B_DOUT`` is unused) gets a ``sg13g2_buf_2`` at its pin
 of them open), so that the SRAM drives only a short net. The output pins may
 drive 64 fF, and on the fourth layout one read data net that ran to a
 capture flop read 66.67 fF after extraction.
+
+The ties are shared after the electrical repair (``flow/ties.tcl``). Up to
+then every tied pin has a tie of its own, so global placement sees only
+two-pin tie nets and does not pull the tied flops together. The script sweeps
+the tied pins of each kind from west to east. The first free pin starts a
+cluster, and the free pin that grows the cluster's box least joins it, until
+the cluster holds ``TIE_MAX_FANOUT`` = 8 pins (the kit's
+``default_max_fanout``) or no pin fits within a half-perimeter of
+``TIE_SPAN_UM`` = 80 um. Each cluster gets a new tie at the median of its pins,
+named ``tie_high_<n>`` or ``tie_low_<n>``, with a ``_net`` suffix on its net.
+An SRAM pin counts from the outer edge of the 20 um halo, because its tie
+cannot stand nearer. The servo's held registers get ties of their own, which
+join the west-end group, because no other cell may stand in its region.
+Spare ties and the ties on the scan outputs are left alone.
+
+The span follows from the density of the tied flops. Eight neighbouring ones
+lie in a box of about 60 um half-perimeter (61 um for the median tie net with
+eight loads on release 1.2's netlist), so a span of 80 um lets most clusters
+fill up while every tie stays next to its loads. With release 1.2's netlist
+the 12,563 tied pins (10,531 flop pins and 2,032 SRAM pins) hang on 1,740
+ties instead of 12,563, and 1,221 of these serve eight pins. Legalization
+moves a tie a little, and the widest tie net after detailed placement is
+85 um. The heaviest tie net carries eight SRAM pins and 73 fF (slow corner,
+placement estimate), far below the 0.3 pF of the kit's
+``default_max_capacitance``, which the global-route repair holds to 0.225 pF
+with its 25% margin. So the span, not the capacitance, limits a cluster. In
+all, 10,823 fewer ties are placed, and the tie nets' total half-perimeter
+fell from 167 mm to 113 mm.
 
 Spare cells for metal-only changes are added after the electrical repair
 (``flow/spares.tcl``), in 88 groups of nine: a ``sg13g2_dfrbpq_1``, two

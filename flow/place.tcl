@@ -41,8 +41,7 @@ estimate_parasitics -placement
 if { $::env(PLACE_TIMING) } {
   repair_design
 }
-repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
-repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+source flow/ties.tcl
 source flow/spares.tcl
 
 # Setup repair on the placed netlist
