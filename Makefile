@@ -595,5 +595,49 @@ include tests/rc.mk
 
 FORCE:
 
+# Workload power by unit and cell group, and the histogram SRAMs' accesses
+
+POWER_DIR ?= $(dir $(BUILD))signoff/$(DESIGN_TOP)/power
+POWER_DB ?= $(BUILD)/8_final.odb
+POWER_GROUPS_DIR ?= $(BUILD)/power_groups
+SRAM_ACTIVITY_DIR ?= $(BUILD)/sram_activity
+
+.PHONY: power-groups power-groups-case sram-activity sram-activity-case
+
+power-groups:
+	@mkdir -p $(POWER_GROUPS_DIR)
+	$(OPENROAD_PYTHON) scripts/power_groups.py $(POWER_DIR) $(POWER_DB) --activity $(POWER_DIR)/../activity/activity.tcl \
+	  --liberty $(LIB_TYPICAL) --work $(POWER_GROUPS_DIR) > $(POWER_GROUPS_DIR)/report.txt 2>&1 \
+	  || { tail -n 5 $(POWER_GROUPS_DIR)/report.txt; exit 1; }
+	grep -v '^\[INFO\|^swig/python detected' $(POWER_GROUPS_DIR)/report.txt
+
+# A table cut off inside a row must stop the run before the database is read
+POWER_CASE_DIR := $(POWER_GROUPS_DIR)/cases
+
+power-groups-case:
+	@rm -rf $(POWER_CASE_DIR) && mkdir -p $(POWER_CASE_DIR)
+	python3 tests/cases/power_groups_truncated_table.py $(POWER_CASE_DIR)/power
+	! $(OPENROAD_PYTHON) scripts/power_groups.py $(POWER_CASE_DIR)/power $(POWER_CASE_DIR)/absent.odb \
+	  > $(POWER_CASE_DIR)/case.log 2>&1
+	while read -r line; do grep -qF "$$line" $(POWER_CASE_DIR)/case.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/power_groups_truncated_table.expect
+
+sram-activity:
+	@mkdir -p $(SRAM_ACTIVITY_DIR)
+	python3 scripts/sram_activity.py --out $(SRAM_ACTIVITY_DIR) --liberty $(SRAM_LIB_TYPICAL) --power $(POWER_DIR) \
+	  > $(SRAM_ACTIVITY_DIR)/report.txt 2>&1 || { tail -n 5 $(SRAM_ACTIVITY_DIR)/report.txt; exit 1; }
+	cat $(SRAM_ACTIVITY_DIR)/report.txt
+
+# A workload log in which one port never clocks must not give a figure
+SRAM_CASE_DIR := $(SRAM_ACTIVITY_DIR)/cases
+
+sram-activity-case:
+	@rm -rf $(SRAM_CASE_DIR) && mkdir -p $(SRAM_CASE_DIR)
+	! python3 scripts/sram_activity.py --out $(SRAM_CASE_DIR) --log tests/cases/sram_activity_lost_port.log \
+	  --liberty $(SRAM_LIB_TYPICAL) > $(SRAM_CASE_DIR)/case.log 2>&1
+	while read -r line; do grep -qF "$$line" $(SRAM_CASE_DIR)/case.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/sram_activity_lost_port.expect
+	! grep -q '^bank' $(SRAM_CASE_DIR)/case.log
+
 print-%:
 	@echo '$($*)'
