@@ -8,8 +8,10 @@ review of the corrected plan found S1 to S6. A1 is the later change that added
 the forwarded clocks ``fe_clk`` and ``ser_clk``, put through the same
 questions. C1 to C3 were found by a reading of the clock-tree change for
 insertion delay after release 1.1, aimed at what breaks at the limits, the
-corners and the mode changes when the tree gets shallower and earlier. The fixes below are part of the plan and of Liardel-TRG
-interface.
+corners and the mode changes when the tree gets shallower and earlier. P1 to
+P5 were found by the same kind of reading of the power and area recovery plan
+after release 1.2, across ordinary operation, mode changes and the budgets.
+The fixes below are part of the plan and of Liardel-TRG interface.
 
 The last column names the bench run (by its plusargs), script or sign-off
 check that covers each finding. Every bench run named here passes on the RTL
@@ -335,3 +337,67 @@ has not run yet says so.
      - ``make clock-report`` forwarded-clock lines at both corners in
        the eighth pass, and the neighbours' figures in Liardel-TRG integration
        notes
+   * - P1
+     - A clock gate in series with a leaf puts the servo's load-enabled code
+       bytes, which hold the latest sink (2.415 ns in ``func_slow``), near
+       2.70 ns at the slow corner. The tree's latest-sink search stops at
+       any cell that is not a tree level, the servo's padding is shared at
+       the branch entry, and a gate hung on a branch net would exceed its
+       fanout of 8.
+     - serious
+     - A gate is a leaf, in place of a leaf buffer, and costs its branch
+       about 0.14 ns in the budget. The servo's and slice 1's bank branches
+       get none. The latest-sink search and the padding walk through gates.
+     - clock report at the tree stage and after extraction, sign-off
+       electrical check; not run yet on a gated tree
+   * - P2
+     - Choosing gated groups by enable activity alone picks port registers
+       (``fe_dac_pixel``, ``fe_dac_code``, ``ser_data``). A gate moves them
+       late against the mean, ``ser_data`` to between +0.2 and +0.35 ns at
+       the slow corner, at the 300 ps window, and in ``scan_shift`` each hop
+       from an ungated flip-flop into a gated group needs shift hold.
+     - serious
+     - No port register is gated (``fe_thermo`` and ``ser_ready`` capture,
+       ``ser_data``, ``ser_valid`` and ``fe_dac`` launch). Shift hold is
+       checked at each hop into a gated group and its buffers are counted in
+       the cell aim.
+     - sign-off clocks check (port-register window) in every mode and
+       corner, sign-off hold in ``scan_shift``; not run yet on a gated tree
+   * - P3
+     - Smaller leaves are about 0.1 ns slower at the slow corner, which alone
+       takes ``func_slow`` from 2.415 toward 2.52 ns, and the padding would
+       be aimed with per-branch differences measured on ``buf_8`` and
+       ``buf_16`` stages. Only insertion and skew bounded the tree, while
+       fast-corner hold is +0.036 ns at ``fe_thermo``.
+     - serious
+     - Each leaf is sized for its load and the latest branches keep their
+       drive. The per-branch differences are measured again on a routed,
+       extracted trial of the resized tree before padding is aimed with
+       them. The tree is accepted only with the port registers' and SRAM
+       clock pins' fast-corner offsets no worse than release 1.2's.
+     - ``make clock-offsets`` and ``make clock-correlation`` on the trial,
+       sign-off hold; not run yet
+   * - P4
+     - The worst capture-hold path (``held_wdata[18]`` to ``bus_wdata[18]``,
+       three hold buffers) was repaired from -1.000 ns against a figure
+       about 0.225 ns pessimistic. Removing buffers that only the pessimism
+       asked for lowers capture hold below release 1.2's +0.297 ns by
+       construction, and the tree and pad changes move the west end's
+       arrival.
+     - minor
+     - The repair times the fast corner in a session of its own after the
+       tree and pads are final, with a floor of +0.10 ns. The saving is
+       budgeted as at most the 175 buffers of release 1.2's repair.
+     - ``make check-capture-hold``
+   * - P5
+     - Sign-off's 61.6 mW holds 0.93 mW for eight SRAMs, where the kit's
+       typical SRAM Liberty charges about 26 pJ a read and 33 pJ a write at
+       the clock pin, near 8 mW a bank at one of each per cycle. The
+       recovery aim and the statement that nearly all of the power is clock
+       would rest on a total that leaves most of the SRAM power out.
+     - serious
+     - The SRAM figure is traced first and reported on its own. The aim is
+       at least 6 mW saved in the flip-flop, clock network and logic groups
+       at the same workload, corner, activity and SRAM model.
+     - sign-off power check's groups before and after, Liardel-TRG
+       integration notes (power table)

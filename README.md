@@ -41,8 +41,15 @@ pass. Its layout is the eighth pass's byte for byte (runs/eighth_pass.rst).
 | 1.0 | 308b977 | runs/release_1.0.rst | first release from a clean checkout |
 
 Each release builds from its commit with `make signoff` in a clean checkout
-beside the locked limits. Commits after 883b4ce change checks, records and
-documents, not the flow's inputs (see "Closed and open").
+beside the locked limits. Since release 1.2 the testbench is locked too
+(`tb/trg_tb.sv`, `tb/trg_tb_pkg.sv`, the SRAM model in `tb/models/` and the
+bench data `tests/cases/trigger_directed.*`), and `signoff lock` compares it
+at release 1.2's content. A checkout of release 1.1 or 1.0 therefore fails
+only the lock's file comparison (`tb/trg_tb.sv` differs), because its bench
+predates the lock; run there, `signoff lock` ends LOCK FAIL on that one file
+and everything else builds and checks as it did. Release 1.2 passes the lock
+unchanged. Work towards release 1.3 (power and area recovery, see "Closed and
+open") changes the flow's inputs after 883b4ce.
 
 RTL freeze is declared at commit 04d1f43 (runs/rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review finding or a failing
