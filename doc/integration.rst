@@ -422,11 +422,31 @@ a simulation without cell delays, so glitch power is not included.
    * - Total
      - 61.60
 
-Leakage is 0.02 mW of the total. The SRAM figure rests on the power tables
-of the kit's SRAM Liberty and is far below the plan's estimate from the
-datasheet (up to 10 mW per bank at full load). We have not traced the
-difference, so the chip budget should keep the plan's figure for the SRAMs
-until it is.
+Leakage is 0.02 mW of the total. The SRAM line is not the SRAMs' power.
+The kit's SRAM Liberty charges a bank's clock pin 26.0 pJ for each rising
+edge that reads and 33.4 pJ for each that writes, and the timer weighs those
+conditions by the enables' duty over time as if the enables were
+independent, which counts about one edge in eighteen on this design. Counted
+edge by edge in the same workload (Liardel-TRG plan, SRAM power), the SRAMs
+take the following, as estimates from the kit's typical model at their
+clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM case
+     - Per bank (mW)
+     - Eight banks (mW)
+   * - Workload as above (2,429 reads and 2,655 writes a bank in 85.4 us)
+     - 1.78
+     - 14.24
+   * - Full rate, a read and a write every cycle at 133.33 MHz
+     - 7.93
+     - 63.4
+
+The chip budget should carry 63.4 mW for the SRAMs at full rate, on top of
+the logic's figure, and 75.0 mW for the workload as a whole in place of
+61.60 mW.
 
 .. list-table::
    :header-rows: 1

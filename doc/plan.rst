@@ -897,3 +897,157 @@ estimated for 150 um. Channels 0 and 7 and band 7 are the emptiest, since
 patch row r sits in the channel of sensor row r + 1 and those two channels
 hold none. Every figure in this section is release 1.2's and will change
 with the next layout.
+
+Power
+-----
+
+Sign-off reads release 1.2 at 61.600 mW on the workload at the typical
+corner (the bench's ``workload`` test on the final netlist, 85,411 ns, of
+which 2,402 cycles at full load). ``make power-groups`` splits the sign-off
+power folder by cell group and by unit, tracing each flip-flop's clock pin
+through the tree to a gate or to the root in the final database. Almost all
+of it is clock: the tree's buffers and the flip-flops' clock pins.
+
+.. list-table:: Release 1.2, workload power by cell group (mW, typical corner)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power
+   * - Free-running leaf buffers (``buf_8``)
+     - 701
+     - 12.00
+   * - Free-running level 1 (``buf_16``)
+     - 95
+     - 3.77
+   * - Gated trees (leaves, level 1, roots)
+     - 787
+     - 2.69
+   * - Roots, taps, trunk, branches, pads, gates, APB and source trees
+     - 165
+     - 2.91
+   * - Flip-flops on free-running ``clk_core``
+     - 5,331
+     - 30.73
+   * - Flip-flops behind a gate
+     - 5,007
+     - 5.41
+   * - Other flip-flops and latches (``pclk``, sources, spares)
+     - 291
+     - 0.61
+   * - Logic
+     - 62,663
+     - 1.41
+   * - Repair, hold and SRAM output buffers
+     - 15,354
+     - 1.13
+   * - SRAMs (as sign-off reads them)
+     - 8
+     - 0.93
+   * - Total
+     -
+     - 61.60
+
+The check's own groups are clock 21.37, sequential 36.76, combinational 2.54
+and macro 0.93 mW. A free-running leaf with its eight flip-flops takes about
+63 uW: 9.7 uW inside the ``buf_8``, 7.4 uW switching its net and 45.9 uW in
+the flip-flops, of which about 34 uW at their clock pins (0.032 pJ a cycle
+from the typical Liberty at 46 ps of slew). So a leaf of eight flip-flops
+that stops for a cycle saves about 0.47 pJ, and the flip-flops are the
+larger share. By unit, the pixel edge encoders take 17.5 mW, the patch sums
+3.8 mW and the banks with their queues and gates 7.4 mW.
+
+SRAM power
+~~~~~~~~~~
+
+The kit's typical SRAM Liberty charges each clock pin's rising edge by the
+state of the enables: 26.006 pJ for a read (``MEN`` and ``REN``) and
+33.450 pJ for a write (``MEN`` and ``WEN``). Every other pin carries well
+under 1 pJ. The timer evaluates such a condition from each pin's duty over
+time as if the pins were independent, so a read counts 0.213 x 0.213 of the
+bank clock's edges where ``MEN`` and ``REN`` are the same net, and the bank
+clock is gated, so it runs mostly while the enables are high (2,428 of its
+2,928 edges read). Both effects together put sign-off's 0.116 mW a bank about
+18 times under the edge count. ``make sram-activity`` counts the edges from
+an RTL run of the same workload with a monitor bound into the SRAM model:
+
+.. list-table:: SRAM clock-pin power, kit's typical model (estimate)
+   :header-rows: 1
+
+   * - Case
+     - Reads a bank
+     - Writes a bank
+     - Per bank
+     - Eight banks
+   * - Sign-off's reading of the workload
+     -
+     -
+     - 0.116 mW
+     - 0.93 mW
+   * - Workload, edge count
+     - 2,428 to 2,430
+     - 2,655
+     - 1.78 mW
+     - 14.24 mW
+   * - Full rate, a read and a write each cycle
+     - every cycle
+     - every cycle
+     - 7.93 mW
+     - 63.4 mW
+
+With the edge count the workload's total comes to about 75.0 mW. The chip
+budget carries 63.4 mW for the SRAMs at full rate on top of the logic. That
+figure is an estimate from the typical model and counts the clock pins only.
+The recovery below is measured in the flip-flop, clock network and logic
+groups at the same workload, corner, activity and SRAM model, so the SRAM
+reading does not enter it.
+
+Recovery budget
+~~~~~~~~~~~~~~~
+
+The aim is 6 mW saved in those groups and fewer than 94,000 placed cells,
+with insertion at or under 2.55 ns after extraction, skew at or under 0.50 ns
+and the fast-corner offsets of release 1.2 kept. Savings are estimated at
+the tree stage with ``scripts/tree_power.tcl`` (typical corner, estimated
+wires, release 1.2's workload activity), which reads release 1.2's tree at
+62.30 mW against sign-off's 61.60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Power
+     - Cells
+     - Insertion cost
+   * - Leaf drive: each leaf the smallest buffer that keeps 0.16 ns of slew
+       at its loads at the slow corner, level 1 from ``buf_4``
+     - -7.0 mW clock network, -0.5 mW flip-flops (first tree, estimate)
+     - none
+     - about 0.1 ns a branch with ``buf_2`` leaves, taken back by padding
+       the other branches
+   * - Clock gating of idle register groups, a gate in a leaf buffer's place
+     - not yet measured (needs each group's enable share)
+     - one gate a group of eight flip-flops
+     - about 0.14 ns on a gated branch, none on the servo's or slice 1's
+       bank branch
+   * - Inverter-pair pads
+     - -0.58 mW (60 ``inv_2`` for 61 ``buf_8``)
+     - +0 to +30
+     - none (shorter pads, more of them)
+   * - Shared ties, eight pins within an 80 um box
+     - none
+     - -10,823 (12,831 to 2,008 after scan)
+     - none
+   * - Capture-hold repair on the fast corner alone
+     - none
+     - -49 (175 to 126 buffers)
+     - none
+
+Ties bring the placed cells to about 93,300, so the new gates, pads and
+shift-hold buffers have about 700 cells. The tree figures are from the first
+resized tree, which is not accepted yet: its skew read 0.792 ns at the tree
+stage because the capture leaves kept their ``buf_8`` while the rest of
+their branches shrank, and its west branches came out 0.15 to 0.21 ns later
+than the padding aimed, after legalization spread the stacked pads. A routed
+trial of that tree measures the new stages' estimate-to-extraction
+differences for ``flow/clock_correlation.csv``.
