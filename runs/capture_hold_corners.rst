@@ -80,7 +80,46 @@ Not changed
 -----------
 
 The flow's own hold repair in scan capture (flow/capture_hold.tcl, stage 5)
-also loads both corners in one session. It repaired from a worst of
--1.000 ns and inserted 175 hold buffers on the eighth pass; how many of them
-the mixed latency asked for was not measured. Changing it changes the
-layout, so it waits for the next pass.
+also loaded both corners in one session. It repaired from a worst of
+-1.000 ns and inserted 175 hold buffers on the eighth pass. Changing it
+changes the layout, so it waited for the work after release 1.2.
+
+Repair on the fast corner alone
+-------------------------------
+
+The repair now loads the fast corner alone and puts a floor of +0.10 ns on
+the crossings (``CAPTURE_HOLD_MARGIN_NS``), by hold uncertainty between
+``scan_clk`` and ``clk_core``; the core's own paths keep the functional
+margin of 0.05 ns. Both versions were run on a copy of release 1.2's
+``5_repair.odb`` (lead build, estimated wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair session
+     - Worst before
+     - Hold buffers
+     - Check, fast, scan_clk to clk_core
+     - Check, slow
+   * - Both corners, 0.05 ns (release 1.2)
+     - -1.000
+     - 175
+     - +0.272
+     - +0.761
+   * - Fast alone, 0.10 ns on every path
+     - -0.475
+     - 404
+     - not run
+     - not run
+   * - Fast alone, 0.05 ns and +0.10 ns on the crossings (the flow)
+     - -0.525
+     - 126
+     - +0.109
+     - +0.545
+
+A floor of 0.10 ns on every path buffered the core's own paths between 0.05
+and 0.10 ns too, mostly the SRAM data inputs (its last endpoint was
+``B_DIN[26]`` of slice 4's SRAM), and more than doubled the count, so the
+floor was kept to the crossings. The check's figures are on estimated wires;
+release 1.2's +0.297 ns was read on the extracted layout. The new layout's
+capture hold will be read after extraction.

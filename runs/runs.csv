@@ -87,3 +87,4 @@ signoff_release_bars_eighth,signoff run --release on the same build with the ren
 signoff_full_release_1.2,sign-off of 883b4ce in make signoff from a clean checkout (extracted; SIGNOFF PASS 30 passed; exit code 0; layout byte for byte the eighth pass's; insertion 2.389 ns),0.501,,0.036,0,0,1573359,release_1.2.rst
 signoff_release_1.2,signoff run --release on the same build (SIGNOFF PASS 30 passed; 18 min),0.501,,0.036,0,0,1573359,release_1.2.rst
 rc_compare_release_1.2,make rc-compare on release 1.2's build with the SDC read after the parasitics and the tree flag (worst extracted +0.501 ns as at sign-off; layer RC at global route +0.201 ns),0.501,,,,,,release_1.2.rst
+capture_hold_fast_alone,hold repair in scan capture on release 1.2's 5_repair.odb with the fast corner alone and +0.10 ns on the crossings (126 hold buffers against 175; check +0.109 ns fast and +0.545 ns slow on estimated wires),,,0.109,,,,capture_hold_corners.rst
