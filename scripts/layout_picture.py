@@ -98,7 +98,7 @@ for box in strips:
 
 # Cells by region, the former's own cells on top
 #
-# Only the former's flip-flops and their ties carry its name, so its gates show as channel cells.
+# Only the former's flip-flops carry its name, so its gates and ties show as channel cells.
 former = []
 for name, _, box in cells:
     centre = box.center()
