@@ -639,5 +639,27 @@ sram-activity-case:
 	  < tests/cases/sram_activity_lost_port.expect
 	! grep -q '^bank' $(SRAM_CASE_DIR)/case.log
 
+# Load-enable activity and clock-gate proof
+GATING_DIR := $(or $(BUILD),build/trg)/gating
+
+.PHONY: enable-activity enable-activity-case gating-savings clock-gate-equiv clock-gate-equiv-case
+
+# Activity of the release and of the current RTL, each on the bench's workload run
+enable-activity:
+	python3 scripts/enable_activity.py --commit 883b4ce --out $(GATING_DIR)/activity_release
+	python3 scripts/enable_activity.py --out $(GATING_DIR)/activity
+
+gating-savings: enable-activity
+	python3 scripts/gating_savings.py $(GATING_DIR)/activity_release/enable_activity.csv \
+	  --out $(GATING_DIR)/activity_release/gating_savings.csv
+
+# A bank that drops increments fails the workload, so no activity may be read from it
+enable-activity-case:
+	@mkdir -p $(GATING_DIR)
+	! python3 scripts/enable_activity.py --out $(GATING_DIR)/activity_case \
+	  --patch tests/cases/activity_lost_increment.patch > $(GATING_DIR)/activity_case.log 2>&1
+	while read -r line; do grep -qF "$$line" $(GATING_DIR)/activity_case.log || { echo "missing: $$line"; exit 1; }; done \
+	  < tests/cases/activity_lost_increment.expect
+
 print-%:
 	@echo '$($*)'

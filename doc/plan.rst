@@ -1026,9 +1026,9 @@ wires, release 1.2's workload activity), which reads release 1.2's tree at
      - about 0.1 ns a branch with ``buf_2`` leaves, taken back by padding
        the other branches
    * - Clock gating of idle register groups, a gate in a leaf buffer's place
-     - not yet measured (needs each group's enable share)
-     - one gate a group of eight flip-flops
-     - about 0.14 ns on a gated branch, none on the servo's or slice 1's
+     - -2.42 mW (estimate from the enable shares, 567 flip-flops)
+     - +69 gates
+     - 0.14 to 0.18 ns on a gated leaf, none on the servo's or slice 1's
        bank branch
    * - Inverter-pair pads
      - -0.58 mW (60 ``inv_2`` for 61 ``buf_8``)
@@ -1042,6 +1042,22 @@ wires, release 1.2's workload activity), which reads release 1.2's tree at
      - none
      - -49 (175 to 126 buffers)
      - none
+
+``make enable-activity`` measures the load-enable share of every register
+group (flip-flops on one clock with one enable, found by Yosys in the RTL) in
+the workload, on a netlist with the enables named, and ``make
+gating-savings`` prices a gate for each eight flip-flops of a group against
+the leaf power above. Of 10,600 flip-flops in 2,682 groups the idle ones on
+free-running ``clk_core`` are the configuration (``delays``, 256 flip-flops,
+loading in 0.38% of cycles), the slices' request fields, the bridge's held
+fields and read data, and the trigger and drop counters. Gates pay 15 uW or
+more on 69 groups of up to eight, 2.42 mW in all. The groups behind the bank
+gates save only 5 to 8 uW a gate, because the bank clock already stops in
+74% of cycles, and the largest idle registers, the slices' copies of the
+configuration (324 flip-flops that change in 0.02% of cycles), have no load
+enable. A gate drives eight flip-flops weakly: into the mean leaf net of
+38.1 fF the ``sg13g2_slgcp_1`` output rises in 164 ps at the typical corner,
+over the 150 ps bar, so a gated group's net must stay under about 33 fF.
 
 Ties bring the placed cells to about 93,300, so the new gates, pads and
 shift-hold buffers have about 700 cells. The tree figures are from the first
