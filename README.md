@@ -221,15 +221,39 @@ Open, each a weakness and not a missed limit:
   corner (-0.035 ns). The latest sinks are behind the west end's padded
   branch (0.04 ns of padding on the latest branch). The forwarded-clock
   joins are chosen at the slow corner only.
-- The flow's capture-hold repair (flow/capture_hold.tcl) still loads both
-  corners in one session, and so repairs against a figure about 0.2 ns
-  pessimistic; what that costs in hold buffers was not measured. Changing it
-  changes the layout.
+- The flow's capture-hold repair in release 1.2 loaded both corners in one
+  session and repaired against a figure about 0.2 ns pessimistic. On the
+  main line it now times the fast corner alone with a +0.10 ns floor on the
+  crossings (126 hold buffers against 175 on release 1.2's tree,
+  runs/capture_hold_corners.rst); no release holds it yet.
 - The kit's extraction rules hold one width per layer, so the 2x trunk is
   charged at minimum-width resistance (runs/trunk_width.rst).
 - `flow/eco_route.py` maps a non-default rule's layers by index and would
   stop on a timing ECO that touches a trunk or branch net; no ECO has
   touched one (runs/trunk_width.rst).
+
+Towards release 1.3 (power and area recovery, Liardel-TRG plan, Power), on
+the main line after 883b4ce and not yet in a release:
+
+- Measured: release 1.2's workload power by cell group and unit, and the
+  SRAM figure. Sign-off's 0.93 mW for the SRAMs is the timer weighing the
+  read and write conditions as independent duties; counted edge by edge the
+  SRAMs take 14.24 mW on the workload and 63.4 mW at full rate, estimates
+  from the kit's typical model that the integration notes carry
+  (runs/power_measure.rst). The load-enable share of every register group is
+  measured too (`make enable-activity`).
+- Ties are shared, eight pins a tie within an 80 um box: 2,008 ties and
+  89,295 cells after scan on release 1.2's floorplan, against 12,831 and
+  100,118 (runs/tie_sharing.rst). The tree and later stages have not run on
+  the main line's flow since.
+- Clock gating of 69 idle register groups (2.42 mW estimated) is on the
+  branch `clock-gating` with its proof, bench, coverage and mutants
+  (runs/clock_gating.rst on that branch). It waits for the tree to take a
+  gate as a leaf and for the gate's slew at eight flip-flops (164 ps into a
+  mean leaf net, over the 150 ps bar) to be settled.
+- Leaf drive and inverter-pair pads are in trial at the tree stage: the
+  first resized tree saved about 7.5 mW in the estimate but read 0.792 ns of
+  skew and 2.618 ns of insertion, so it was not taken.
 
 Closed by release 1.1: the timing models against flat timing (0 misses,
 worst 0.030 ns; 83 ps in release 1.0), with the clock reconvergence credit
