@@ -563,7 +563,8 @@ ci-place: $(BUILD)/4_place.odb
 ci-early: $(BUILD)/4_place.odb
 	signoff run signoff/trg.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_early
 
-CI_CHECKS := rtl-lint rtl-lint-case check-clock-mux-equiv check-clock-mux-equiv-case ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case exception-endpoints-case
+CI_CHECKS := rtl-lint rtl-lint-case check-clock-mux-equiv check-clock-mux-equiv-case check-bank-read-waiting \
+  check-bank-read-waiting-case ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case exception-endpoints-case
 
 # The RTL checks share no file with the flow, so they run beside it and their log follows. The flow
 # runs in a folder of its own and places without timing (PLACE_TIMING=0), which none of the CI

@@ -285,8 +285,17 @@ make target passes only when the check fails on it with the expected lines.
    * - ``check-clock-mux-equiv-case``
      - the same proof with ``tests/cases/clock_mux_count_loc_bit0.patch``,
        which reads ``count_loc[0]`` inverted and so halves the divider's period
+   * - ``check-bank-read-waiting``
+     - ``tests/bank_read_waiting_tb.sv`` in Icarus on the RTL: five short
+       core resets, each with ``clk_bp`` stopped after one of edges 35 to 39,
+       and a write to bank 0's ``BANK_STATUS`` during the stop, which must end
+       with PSLVERR (runs/mutant30.rst)
+   * - ``check-bank-read-waiting-case``
+     - the same with ``tests/cases/bank_read_waiting_reset_value.patch``,
+       which sets slice 1's ``read_waiting`` in reset, so that the bank answers
+       a read nobody asked for and the write ends early without PSLVERR
 
-The two simulation benches use only the ports, the PDK's cell models and the
+The simulation benches use only the ports, the PDK's cell models and the
 SRAM model in ``tb/models/``.
 
 Four-state reset

@@ -9,7 +9,7 @@ from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 MACRO_MODEL = Path("tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v")
-MONITOR = Path("tb/sram_activity_monitor.sv")
+MONITOR = Path("tests/sram_activity_monitor.sv")
 BENCH_FILES = [Path("tb/trg_tb_pkg.sv"), Path("tb/trg_tb.sv")]
 BANKS = 8
 THREADS = 4

@@ -73,3 +73,35 @@ check-clock-mux-equiv-case:
 	! grep -q '^Property proved' $(CLOCK_MUX_PROOF_DIR)/clock_mux_count_loc_bit0/pdr.log
 	while read -r line; do grep -qF "$$line" $(CLOCK_MUX_PROOF_DIR)/clock_mux_count_loc_bit0/pdr.log \
 	  || { echo "missing: $$line"; exit 1; }; done < tests/cases/clock_mux_count_loc_bit0.expect
+
+# Core access in the first cycles after a core reset, with clk_core stopped there. A bank that
+# answers without a request completes the write early and without PSLVERR, which is how mutant 30
+# of the clock-gating draw (read_waiting set by the reset) shows at the ports.
+BANK_READ_WAITING_DIR := $(CHECK_DIR)/bank_read_waiting
+STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: check-bank-read-waiting check-bank-read-waiting-case
+
+define bank_read_waiting_run
+	@rm -rf $(BANK_READ_WAITING_DIR)/$(1) && mkdir -p $(BANK_READ_WAITING_DIR)/$(1)/rtl
+	cp $(RTL_FILES) $(BANK_READ_WAITING_DIR)/$(1)/rtl/
+	$(if $(2),patch -s -d $(BANK_READ_WAITING_DIR)/$(1) -p1 < tests/cases/$(2).patch)
+	iverilog -g2012 -gsupported-assertions -o $(BANK_READ_WAITING_DIR)/$(1)/bench.vvp -s bank_read_waiting_tb \
+	  -l $(STDCELL_VERILOG)/sg13g2_stdcell.v -l $(STDCELL_VERILOG)/sg13g2_udp.v tb/models/$(SRAM_CELL).v \
+	  $(BANK_READ_WAITING_DIR)/$(1)/rtl/*.sv tests/bank_read_waiting_tb.sv > $(BANK_READ_WAITING_DIR)/$(1)/compile.log 2>&1 \
+	  || { grep -E 'error|Error' $(BANK_READ_WAITING_DIR)/$(1)/compile.log | head -n 5; exit 1; }
+	vvp -n $(BANK_READ_WAITING_DIR)/$(1)/bench.vvp > $(BANK_READ_WAITING_DIR)/$(1)/run.log 2>&1 || true
+	grep -E '^(CHECK|ERROR|FATAL)' $(BANK_READ_WAITING_DIR)/$(1)/run.log || true
+endef
+
+check-bank-read-waiting:
+	$(call bank_read_waiting_run,as_written)
+	! grep -qE '^(ERROR|FATAL)' $(BANK_READ_WAITING_DIR)/as_written/run.log
+	test "$$(grep '^CHECK' $(BANK_READ_WAITING_DIR)/as_written/run.log | tail -n 1)" = "CHECK PASS"
+
+# The same run must fail on the mutant, at the three stops that it can reach
+check-bank-read-waiting-case:
+	$(call bank_read_waiting_run,bank_read_waiting_reset_value,bank_read_waiting_reset_value)
+	! grep -q '^CHECK PASS' $(BANK_READ_WAITING_DIR)/bank_read_waiting_reset_value/run.log
+	while read -r line; do grep -qF "$$line" $(BANK_READ_WAITING_DIR)/bank_read_waiting_reset_value/run.log \
+	  || { echo "missing: $$line"; exit 1; }; done < tests/cases/bank_read_waiting_reset_value.expect
