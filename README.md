@@ -110,12 +110,13 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), then `signoff run signoff/trg.toml --early` on the
 placed database, and the floorplan and scan target check (`make
 check-floorplan`) with its two failing cases (a turned SRAM, an untied spare
-input), the clock multiplexer proof with its bad-input case, and the
-exception census's bad-input case. CI places without the timing-driven mode
+input), the clock multiplexer proof with its bad-input case, the check of a
+write right after a core reset with the core clock stopped with its
+bad-input case, and the exception census's bad-input case. CI places without the timing-driven mode
 and without repair (`PLACE_TIMING=0`), since none of these checks depends on
 them (doc/flow.rst, CI). On this machine `.ci/run` passed in a clean clone
-of commit 2ec371f, with an empty HOME, in 6 minutes 5 seconds (365 s),
-11 passed and 0 failed.
+of commit d3adc3c, with an empty HOME, in 6 minutes 10 seconds (370 s),
+13 passed and 0 failed.
 
 | Command | What it does |
 |---|---|
