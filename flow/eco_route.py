@@ -1,5 +1,6 @@
 """Route of the ECO's touched nets, with every other net's wires held as they were routed."""
 import os
+import shutil
 import sys
 
 import odb
@@ -92,6 +93,13 @@ def signature(wire):
 
 with open(f"{build}/7_eco_nets.txt") as names:
     touched = {line.strip() for line in names if line.strip()}
+
+# An ECO that touched no net leaves the routed database as it was. The router stops on an empty
+# set of guides (DRT-0626), as it did on a trial whose extracted timing needed no repair.
+if not touched:
+    shutil.copyfile(f"{build}/7_eco_patch.odb", f"{build}/7_eco_routed.odb")
+    print("eco_route: no touched nets, the patched database is kept as routed")
+    sys.exit(0)
 
 # Scratch design
 tech = Tech()
