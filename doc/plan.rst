@@ -1021,7 +1021,7 @@ wires, release 1.2's workload activity), which reads release 1.2's tree at
      - Insertion cost
    * - Leaf drive: each leaf the smallest buffer that keeps 0.16 ns of slew
        at its loads at the slow corner, level 1 from ``buf_4``
-     - -7.0 mW clock network, -0.5 mW flip-flops (first tree, estimate)
+     - -7.2 mW clock group (tree stage, estimate; runs/leaf_drive_trial.rst)
      - none
      - about 0.1 ns a branch with ``buf_2`` leaves, taken back by padding
        the other branches
@@ -1060,10 +1060,14 @@ enable. A gate drives eight flip-flops weakly: into the mean leaf net of
 over the 150 ps bar, so a gated group's net must stay under about 33 fF.
 
 Ties bring the placed cells to about 93,300, so the new gates, pads and
-shift-hold buffers have about 700 cells. The tree figures are from the first
-resized tree, which is not accepted yet: its skew read 0.792 ns at the tree
-stage because the capture leaves kept their ``buf_8`` while the rest of
-their branches shrank, and its west branches came out 0.15 to 0.21 ns later
-than the padding aimed, after legalization spread the stacked pads. A routed
-trial of that tree measures the new stages' estimate-to-extraction
-differences for ``flow/clock_correlation.csv``.
+shift-hold buffers have about 700 cells. No resized tree is accepted yet
+(runs/leaf_drive_trial.rst). The best one reads 2.317 ns of insertion and
+0.496 ns of skew at the tree stage, 3.579 ns of low phase at ``fe_clk`` and
+7.2 mW less in the clock group, but its launch registers sit earlier
+against the mean at the fast corner than in release 1.2. Its padding was
+aimed with the differences of a routed trial of the first resized tree,
+which put the servo's branches about 0.1 ns later against their estimate
+than release 1.2 did. ``flow/clock_correlation.csv`` still holds release
+1.1's differences, which release 1.2's own extraction does not repeat (west
+free group -0.066 ns against -0.131), so it is renewed from a routed trial
+of the accepted tree before the release.

@@ -252,9 +252,17 @@ the main line after 883b4ce and not yet in a release:
   (runs/clock_gating.rst on that branch). It waits for the tree to take a
   gate as a leaf and for the gate's slew at eight flip-flops (164 ps into a
   mean leaf net, over the 150 ps bar) to be settled.
-- Leaf drive and inverter-pair pads are in trial at the tree stage: the
-  first resized tree saved about 7.5 mW in the estimate but read 0.792 ns of
-  skew and 2.618 ns of insertion, so it was not taken.
+- Leaf drive and inverter-pair pads are on the branch `leaf-drive`, not
+  accepted yet (runs/leaf_drive_trial.rst): the best tree saves 7.2 mW in
+  the clock group at the tree stage with 2.317 ns of insertion, 0.496 ns of
+  skew and 3.579 ns of low phase at `fe_clk`, but its launch registers
+  (`fe_dac`, `ser_valid`, `ser_data`) sit up to 0.077 ns earlier against the
+  mean at the fast corner than in release 1.2. `flow/clock_correlation.csv`
+  still holds release 1.1's per-branch differences; it is renewed from a
+  routed trial of the accepted tree.
+- `flow/eco_route.py` stopped when the timing ECO had nothing to change
+  (DRT-0626 on an empty set of guides, seen on the leaf-drive trial); it now
+  keeps the routed database as it is.
 
 Closed by release 1.1: the timing models against flat timing (0 misses,
 worst 0.030 ns; 83 ps in release 1.0), with the clock reconvergence credit
