@@ -133,6 +133,47 @@ pair. Measured against ``ser_clk``, the serializer's hold is better than in
 release 1.2 (``ser_data`` earliest less ``ser_clk``: -0.018 ns in v8 against
 -0.033 ns), but the bound is on the offsets.
 
+v8 to global route
+------------------
+
+v8's tree was taken on through repair, the capture-hold repair and global
+route by hand (the branch's scripts, ``-threads 8``). Global route ended with
+no overflow on any layer, setup +0.205 ns and hold +0.050 ns on its
+estimate. ``scripts/cell_census.py`` on ``6_grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-routed database
+     - Release 1.2
+     - v8 on shared ties
+   * - Placed cells
+     - 103,886
+     - 93,161
+   * - Ties
+     - 12,831
+     - 2,008
+   * - Clock tree buffers
+     - 1,724
+     - 1,693
+   * - Repair buffers
+     - 13,613
+     - 13,572
+   * - Hold buffers
+     - 1,017
+     - 1,190
+
+Release 1.2 gained 247 cells after global route, so v8 would end near
+93,400, under the 94,000 aim before any clock gate. The hold buffers rose
+because the capture-hold repair, timing the fast corner alone, inserted 406
+buffers where it inserted 126 on release 1.2's tree: its last endpoint was a
+core path (``bin_before[2]`` of an edge encoder), not a crossing. The
+functional repair before it times both corners in one session, where the
+small leaves' latencies mix, and left core paths that the one-corner reading
+finds under its 0.05 ns. The functional repair may then be short of what
+sign-off reads at the fast corner; that is to be checked on the next routed
+trial, and the functional repair is to move to one corner a session too.
+
 Open
 ----
 

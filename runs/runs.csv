@@ -91,3 +91,4 @@ capture_hold_fast_alone,hold repair in scan capture on release 1.2's 5_repair.od
 tie_sharing,placement and scan of release 1.2's floorplan with shared ties (2,008 ties against 12,831; 89,295 placed cells after scan against 100,118; floorplan check 62 of 62),0.110,0.000,,,,2180579,tie_sharing.rst
 power_measure,power by group and unit of release 1.2's sign-off power folder and the SRAM edge count (groups add up to 61.600 mW; SRAMs 14.24 mW over the workload counted edge by edge against 0.93 mW in sign-off),,,,,,,power_measure.rst
 leaf_drive_trial,routed trial of the first resized tree on the tie-sharing placement (tree stage skew 0.792 ns not accepted; route 0 violations; extracted setup +0.242 ns and hold +0.057 ns needed no ECO; eco_route stopped on an empty ECO),0.242,0.000,0.057,,0,,leaf_drive_trial.rst
+leaf_drive_v8_grt,v8 resized tree on shared ties through global route (no overflow; 93,161 placed cells; capture-hold repair 406 buffers),0.205,0.000,0.050,0,,,leaf_drive_trial.rst
