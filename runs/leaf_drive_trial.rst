@@ -8,8 +8,8 @@ corner against the 150 ps bar, and the 701 free-running leaves take
 smallest that keeps 0.16 ns of slew at its loads at the slow corner (about
 0.105 ns typical), and pads with pairs of ``sg13g2_inv_2``, whose rise and
 fall differ by 1.8 ps where release 1.2's ``buf_8`` pads differ by 9.4 ps.
-The code is on the branch ``leaf-drive`` (commit b6828c1), since no version
-has been accepted yet. Every version was built on the tie-sharing placement
+The code is on the branch ``leaf-drive`` (commits b6828c1 and b474b0e),
+since no version has been accepted yet. Every version was built on the tie-sharing placement
 (runs/tie_sharing.rst) and judged at the tree stage on estimated wires with
 the scripts of that branch: ``scripts/clock_report.tcl``,
 ``scripts/clock_offsets.tcl``, ``scripts/clock_phase.tcl`` (low phase from
@@ -132,6 +132,86 @@ fix ``fe_dac`` is refused for passing the target. ``ser_data`` and
 pair. Measured against ``ser_clk``, the serializer's hold is better than in
 release 1.2 (``ser_data`` earliest less ``ser_clk``: -0.018 ns in v8 against
 -0.033 ns), but the bound is on the offsets.
+
+Launch leaves of their own
+--------------------------
+
+The clock paths of the worst launch registers showed two causes. All 56
+``ser_data`` registers and the ``ser_valid`` register also capture
+``ser_ready``, so the capture rule had grown their shared leaves to
+``buf_8`` before the padding, against a mean that then came later. And the
+``fe_dac`` registers hung under the west end's padded spine, whose delay is
+mostly cells and pads that run at about 0.45 of their slow delay at the fast
+corner, where the slices' trunk wire shrinks less, so the west end drifts
+early at the fast corner. v10 (branch ``leaf-drive``, commit b474b0e) gives
+launch registers leaves of their own, sizes them for slew only, leaves them
+out of their branch's latest sink, and pads them up to the insertion aim
+(``CTS_INSERTION_AIM_NS``, 2.55 ns with the differences) while their capture
+registers stay within bounds. Against v7, both with release 1.2's
+differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree stage)
+     - Bound
+     - v7
+     - v10
+   * - Insertion estimate / with the differences (ns)
+     - 2.55 aim
+     - 2.329 / 2.325
+     - 2.329 / 2.322
+   * - Skew, slow / fast (ns)
+     - 0.50 aim
+     - 0.508 / 0.283
+     - 0.508 / 0.283
+   * - ``fe_dac`` launch, fast
+     - -0.049
+     - -0.054
+     - -0.028
+   * - ``ser_valid`` launch, fast
+     - -0.009
+     - -0.037
+     - -0.028
+   * - ``ser_data`` earliest launch, fast
+     - -0.043
+     - -0.072
+     - -0.032
+   * - ``ser_ready`` capture latest, fast
+     - -0.009
+     - -0.037
+     - -0.018
+   * - ``fe_thermo`` capture latest, fast
+     - +0.066
+     - +0.031
+     - +0.031
+   * - SRAM pins after their earliest launch, fast
+     - 0.045
+     - 0.022
+     - 0.022
+   * - ``ser_clk``, slow / fast
+     - +0.122 / +0.060
+     - -0.091 / -0.054
+     - +0.078 / +0.017
+   * - ``ser_data`` earliest less ``ser_clk``, fast
+     - -0.033 in release 1.2
+     - -0.018
+     - -0.049
+   * - Clock group (mW)
+     -
+     - 14.99
+     - 14.91
+
+``ser_valid`` still fails. The one register launches ``ser_valid`` and
+captures ``ser_ready``, so both its fast bounds are -0.009 ns and only that
+value passes, while a pad pair moves it about 0.045 ns at the fast corner.
+The serializer's hold against ``ser_clk`` got worse, because ``ser_clk``
+joined a later net once slice 3's leaves changed. Skew is 0.508 ns against
+the 0.50 aim. The builder still aims the port registers with slow-corner
+stand-in bounds: timing the fast corner inside its two-corner session gives
+wrong fast arrivals, since ``flow/clock_rc.tcl``'s trunk wire models reach
+only the slow corner (``fe_dac_code[0]`` read 1.115 ns there against 0.963 ns
+in a session of the fast corner alone). v10 was not routed.
 
 v8 to global route
 ------------------

@@ -253,11 +253,13 @@ the main line after 883b4ce and not yet in a release:
   gate as a leaf and for the gate's slew at eight flip-flops (164 ps into a
   mean leaf net, over the 150 ps bar) to be settled.
 - Leaf drive and inverter-pair pads are on the branch `leaf-drive`, not
-  accepted yet (runs/leaf_drive_trial.rst): the best tree saves 7.2 mW in
-  the clock group at the tree stage with 2.317 ns of insertion, 0.496 ns of
-  skew and 3.579 ns of low phase at `fe_clk`, but its launch registers
-  (`fe_dac`, `ser_valid`, `ser_data`) sit up to 0.077 ns earlier against the
-  mean at the fast corner than in release 1.2. `flow/clock_correlation.csv`
+  accepted yet (runs/leaf_drive_trial.rst): at the tree stage the latest
+  tree (v10) saves 7.4 mW in the clock group with 2.329 ns of insertion,
+  0.508 ns of skew and 3.582 ns of low phase at `fe_clk`, and keeps the
+  `fe_dac` and `ser_data` launch offsets, but `ser_valid` launches 0.019 ns
+  earlier against the mean at the fast corner than in release 1.2, and the
+  serializer's hold against `ser_clk` is 0.016 ns smaller. An earlier tree
+  (v8) reached global route with no overflow and 93,161 placed cells. `flow/clock_correlation.csv`
   still holds release 1.1's per-branch differences; it is renewed from a
   routed trial of the accepted tree.
 - `flow/eco_route.py` stopped when the timing ECO had nothing to change
