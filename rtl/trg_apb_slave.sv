@@ -7,6 +7,8 @@ module trg_apb_slave (
   input  logic        clk,
   input  logic        reset,
   input  logic        core_pin_reset,
+  // Static: high in scan test, where clk_core runs on scan_clk, the clock of this domain
+  input  logic        test_mode,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -274,11 +276,13 @@ module trg_apb_slave (
   logic       core_clock_settled;
 
   // The answers from clk_core keep their power-up or pre-reset value until clk_core has run with the
-  // request high, so they are ignored until the clock control has held a started source for 8 cycles.
+  // request high, so they are ignored for 8 cycles after the clock control has started a source. In
+  // test mode clk_core runs on scan_clk, this domain's clock, whatever the clock control does, so
+  // the 8 cycles count from the APB reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       settle_count <= '0;
-    end else if (clock_state == CLOCK_IDLE && !core_clock_settled) begin
+    end else if ((clock_state == CLOCK_IDLE || test_mode) && !core_clock_settled) begin
       settle_count <= settle_count + 1'b1;
     end
   end

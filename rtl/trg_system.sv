@@ -107,6 +107,7 @@ module trg_system (
     .clk                  (apb_clock),
     .reset                (apb_reset),
     .core_pin_reset       (core_pin_reset),
+    .test_mode            (test_mode),
     .apb_psel             (apb_psel),
     .apb_penable          (apb_penable),
     .apb_pwrite           (apb_pwrite),
