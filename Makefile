@@ -75,8 +75,10 @@ export SRAM_OUTPUT_BUFFER := sg13g2_buf_2
 export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 \
   sg13g2_mux2_1 sg13g2_and2_1 sg13g2_buf_4
 export SPARE_GROUPS := 1,8,3,2,1,4
-# Shared ties: loads per tie (the kit's default_max_fanout) and the largest half-perimeter of the
-# box round a tie's pins
+# Shared ties (flow/ties.tcl, TIE_SHARING=1): loads per tie (the kit's default_max_fanout) and the
+# largest half-perimeter of the box round a tie's pins. Off in the release layouts so far, which
+# take one tie a pin as repair_tie_fanout gives it.
+export TIE_SHARING ?= 0
 export TIE_MAX_FANOUT := 8
 export TIE_SPAN_UM := 80
 export FORWARDED_CLOCKS := fe_clk ser_clk
@@ -178,7 +180,7 @@ pdn: $(BUILD)/3_pdn.odb
 # Placement
 $(BUILD)/4.hash: $(BUILD)/3.hash flow/place.tcl flow/sram_outputs.tcl flow/ties.tcl flow/spares.tcl flow/moves.tcl \
   flow/common.tcl $(wildcard constraints/*) FORCE
-	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING THREADS SRAM_OUTPUT_BUFFER TIE_MAX_FANOUT TIE_SPAN_UM \
+	$(call stamp,PLACE_DENSITY PLACE_ROUTABILITY PLACE_TIMING THREADS SRAM_OUTPUT_BUFFER TIE_SHARING TIE_MAX_FANOUT TIE_SPAN_UM \
 	  SPARE_CELLS SPARE_GROUPS)
 
 $(BUILD)/4_place.odb: $(BUILD)/4.hash | $(BUILD)/3_pdn.odb
@@ -277,7 +279,10 @@ exception-endpoints-case: $(BUILD)/4_place.odb
 # Timing repair on the tree, then hold in scan capture
 export SETUP_MARGIN_NS := 0.05
 export HOLD_MARGIN_NS := 0.05
-# Hold floor of the capture repair, timed at the fast corner alone (flow/capture_hold.tcl)
+# Capture-hold repair (flow/capture_hold.tcl): both corners in one session, as in the release
+# layouts so far, or the fast corner alone with a hold floor on the crossings
+# (CAPTURE_HOLD_FAST_ONLY=1)
+export CAPTURE_HOLD_FAST_ONLY ?= 0
 export CAPTURE_HOLD_MARGIN_NS := 0.10
 # The hold uncertainty that the constraints set, and what the global-route repair adds at the SRAM
 # clock pins (flow/grt.tcl)
@@ -291,7 +296,7 @@ export REPAIR_CAP_MARGIN := 25
 
 $(BUILD)/5_repair.hash: $(BUILD)/5.hash flow/repair.tcl flow/capture_hold.tcl flow/clock_rc.tcl flow/common.tcl \
   flow/port_buffers.tcl flow/west_end.tcl flow/moves.tcl $(wildcard constraints/*) FORCE
-	$(call stamp,SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_UNCERTAINTY_NS CAPTURE_HOLD_MARGIN_NS THREADS)
+	$(call stamp,SETUP_MARGIN_NS HOLD_MARGIN_NS HOLD_UNCERTAINTY_NS CAPTURE_HOLD_FAST_ONLY CAPTURE_HOLD_MARGIN_NS THREADS)
 
 $(BUILD)/5_capture.odb: $(BUILD)/5_repair.hash | $(BUILD)/5_cts.odb
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/5_repair.log

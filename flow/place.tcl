@@ -41,7 +41,12 @@ estimate_parasitics -placement
 if { $::env(PLACE_TIMING) } {
   repair_design
 }
-source flow/ties.tcl
+if { $::env(TIE_SHARING) } {
+  source flow/ties.tcl
+} else {
+  repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
+  repair_tie_fanout -separation 2 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+}
 source flow/spares.tcl
 
 # Setup repair on the placed netlist
