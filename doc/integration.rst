@@ -245,7 +245,7 @@ core register ends with PSLVERR.
      - Clears
      - Keeps
    * - ``presetn``
-     - 2 ``pclk`` cycles
+     - 3 ``pclk`` cycles
      - APB slave, clock control, both bridge halves
      - everything else in clk_core, SRAM contents
    * - ``core_rst_n``
@@ -295,7 +295,9 @@ window, in which arriving histogram events are counted in ``BANK_SKIPPED``
 instead of being added, lasts from the ``CLK_SELECT`` write until intake
 reopens, 16 to 32 clk_core cycles after the new enable rises. If the old
 source had stopped, the clock control clears its enable asynchronously and
-the window can last up to 48 cycles after the new enable rises.
+the window can last up to 48 cycles after the new enable rises. Intake then
+closes only in the first few cycles on the new clock, and events that arrive
+before that are counted.
 
 The neighbours see the following during a switch:
 

@@ -232,7 +232,8 @@ Switching
 
 A write of ``CLK_SELECT`` that names the other source starts a switch if that
 source runs. If it does not run, the write completes without error, the
-select is unchanged and ``CLK_STATUS.refused`` is set. A switch goes through
+select is unchanged and ``CLK_STATUS.refused`` is set. A write that names the
+active source has no effect and does not set refused. A switch goes through
 these steps:
 
 1. Histogram intake closes (the drain window opens) and the banks finish their
@@ -255,9 +256,11 @@ If the old source has stopped, step 2 cannot finish on its clock. The clock
 control then clears the old source's enable and its select synchronizer
 asynchronously and holds both clear until that source is selected again. This
 is the block's only asynchronous control, and it acts only on a source that is
-seen stopped. The banks finish their queued events on the new clock instead,
-so intake reopens later, at most 48 clk_core cycles after the new source's
-enable has risen, and the drain window ends there.
+seen stopped. Intake then closes only in the first few cycles on the new
+clock, and events that arrive before that are counted. The banks finish their
+queued events on the new clock, so intake reopens later, at most 48 clk_core
+cycles after the new source's enable has risen, and the drain window ends
+there.
 
 After ``presetn`` the clock control starts ``clk_bp`` if it runs and
 ``clk_loc`` otherwise, and reports which one in ``CLK_STATUS``. A module without
@@ -267,8 +270,8 @@ for 32 pclk cycles after the APB reset ends, so clk_core pauses for about
 0.7 us. Core state is kept through the pause. If neither source runs, the
 clock control keeps watching. A new source that stops during a switch leaves
 the switch waiting, with clk_core stopped, until it runs again or
-``presetn``. A write of
-``CLK_SELECT`` while a switch is in progress completes without error and has no
+``presetn``. A write of ``CLK_SELECT`` while a switch is in progress, or after
+``presetn`` before a source has started, completes without error and has no
 effect beyond setting ``CLK_STATUS.refused``.
 
 Resets
@@ -295,7 +298,7 @@ when the clock runs again.
    * - ``presetn``
      - APB slave, clock control, both bridge halves
      - everything in clk_core except the bridge's core half
-     - 2 pclk cycles
+     - 3 pclk cycles
 
 Once ``core_rst_n`` is seen high in clk_core, the core stays in reset for
 another 32 clk_core cycles. This clears the trigger pipeline (6 stages), the
@@ -310,9 +313,11 @@ cycles and about 3 cycles of the chosen source later (about 0.74 us with
 
 After ``presetn`` the APB half of the bridge answers PSLVERR to core accesses
 until the started source has run for 8 ``pclk`` cycles and the core half has
-then taken the reset. Until then the answers from clk_core still hold their
-power-up or earlier values and are ignored. ``CLK_STATUS`` shows the core in
-reset for the same time. After a core reset, the servo sends
+then taken the reset. In test mode the 8 cycles count from the end of the APB
+reset, so the bridge answers once the core reset has ended, whether or not
+``clk_bp`` or ``clk_loc`` runs. Until then the answers from clk_core still
+hold their power-up or earlier values and are ignored. ``CLK_STATUS`` shows the
+core in reset for the same time. After a core reset, the servo sends
 all 64 codes at their reset value (0x80) once, pixel 0 to 63, one per cycle,
 so the front end's DACs agree with the block.
 
@@ -322,9 +327,10 @@ Trigger path
 Hit flags and ToT
 ~~~~~~~~~~~~~~~~~
 
-Let w be a pixel's word in cycle n and c bit 7 of its word in cycle n-1 (0
-after reset). Bin k has a hit flag when it is high and the bin before it is
-low, where the bin before bin 0 is c. A word can hold up to four hit flags.
+Let w be a pixel's word in cycle n and c bit 7 of its word in cycle n-1
+(Trigger forming gives the first cycle after a core reset). Bin k has a hit
+flag when it is high and the bin before it is low, where the bin before bin 0
+is c. A word can hold up to four hit flags.
 
 A pulse is a run of high bins. Its ToT is the number of its high bins,
 counted across cycles and saturating at 63. The ToT is reported in the cycle
@@ -408,9 +414,10 @@ Trigger forming
 ~~~~~~~~~~~~~~~
 
 A cycle n gives a trigger candidate when ``TRIG_CTRL.enable`` is set, some
-patch fires at some position, and no trigger was formed in the ``TRIG_HOLDOFF``
-cycles before n. The first firing position i (the lowest i at which any patch
-fires) decides the word:
+patch fires at some position, and no trigger was formed in the h cycles before
+n, where h is the ``TRIG_HOLDOFF`` value when that trigger was formed. A new
+``TRIG_HOLDOFF`` thus applies from the next trigger on. The first firing
+position i (the lowest i at which any patch fires) decides the word:
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +431,12 @@ fires) decides the word:
    * - ``[2:0]``
      - Fine time, e(i)
 
-Cycle numbers count clk_core cycles from the end of the core reset. A
-candidate counts as formed for hold-off whether it is delivered or dropped.
+Cycle numbers count clk_core cycles from the end of the core reset. Cycle 0
+is the cycle whose word is captured on the 36th rising clk_core edge after
+``core_rst_n`` rises (the 37th if the rise comes too close to an edge to be
+captured). The block ignores the word of cycle 0, so the edge encoder starts
+with the word of cycle 1 and c = 0. A candidate counts as formed for hold-off
+whether it is delivered or dropped.
 
 The latency from the ``fe_thermo`` pins to the output register is 6 clock
 edges, counting the edge that captures the word at the input register and the
@@ -477,7 +488,10 @@ request per cycle to the bank's read-modify-write pipeline. The requesters are
 the eight pixel queues and the APB histogram read, nine in all. An event that
 finds its pixel's queue full is lost and counted in ``BANK_LOST``. No event is
 lost while each pixel's ToT events are at least 9 cycles apart (8 while no
-histogram read is issued), and a burst of two per pixel is absorbed.
+histogram read is issued), and a burst of two per pixel is absorbed. Such a
+burst is two events at any spacing, with the pixel's event before the pair at
+least 9 cycles before it and the event after the pair at least 9 cycles after
+it (8 while no histogram read is issued).
 
 SRAM contents are undefined at power-up and are kept through both resets, so
 software clears each bank before it trusts the counts. The SRAM's two ports
@@ -505,7 +519,8 @@ one per cycle, with the arbiter stopped. Intake then reopens. A clear takes 260
 clk_core cycles (2.6 us on clk_loc). Events that arrive while intake is closed
 are counted as skipped, never as lost. A histogram read of the bank issued
 during a clear waits for it and returns 0 plus the increments issued after
-the clear. A clear written during a clear has no further effect.
+the clear. In test mode, where the clear outlasts the 256-cycle timeout, such a
+read can end with PSLVERR. A clear written during a clear has no further effect.
 
 Drain for a clock switch
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -513,7 +528,8 @@ Drain for a clock switch
 A clock switch closes intake in all banks. Queued events and increments in
 flight are still written. Events that arrive while intake is closed are
 counted as skipped. The drain window lasts from the switch command until 16
-cycles after the new clock runs.
+cycles after the new clock runs. If the old source has stopped, intake closes
+only on the new clock, as described under Switching.
 
 Rate counters and servo
 -----------------------
@@ -548,7 +564,8 @@ with pixel and new code. Updates leave in increasing pixel order, at most one
 per cycle, and the walk ends within 200 cycles after the gate. The counters
 then clear and the next gate starts. Hits in the walk are not counted.
 Clearing ``SERVO_CTRL.enable`` lets a walk in progress finish and stops the
-counters. Setting it starts a new gate with cleared counters.
+counters. Clearing it during a gate abandons the gate without a walk. Setting
+it starts a new gate with cleared counters.
 
 The 64 codes can be read over APB at any time. They can be written only while
 the servo is disabled and idle. Such a write sends the four codes of the word
@@ -560,10 +577,10 @@ APB
 ---
 
 APB3, 32 bits, byte addresses. Every access takes at least one wait state.
-Addresses below 0x0010 are served in the APB domain. Every other register is
-in clk_core and is reached through a request and acknowledge handshake across
-the domains. A transfer that gets no acknowledge within 256 pclk cycles ends
-with PSLVERR. After such a timeout the bridge stays busy, holding address and
+Addresses below 0x0010 are served in the APB domain. Every other address,
+mapped or not, is served in clk_core and is reached through a request and
+acknowledge handshake across the domains. A transfer that gets no acknowledge
+within 256 pclk cycles ends with PSLVERR. After such a timeout the bridge stays busy, holding address and
 data, and answers PSLVERR at once to further core accesses until the late
 acknowledge arrives or a reset clears both halves. A write ended by a timeout
 or by a reset may still take effect. A read ended so returns 0.
@@ -604,11 +621,18 @@ APB-domain registers
      - Bit 0 active source, bit 1 switch in progress, bit 2 clk_bp runs, bit 3
        clk_loc runs, bit 4 refused (sticky), bit 5 core in reset, bit 6
        stopped-source clear used (sticky). Writing 1 clears a sticky bit.
+       Bit 1 also reads 1 from ``presetn`` until a source has started. Bit 6
+       is set when the clock control clears a source that it sees stopped (at
+       a start-up the source that is not started, in a switch the old
+       source). A start on clk_loc without clk_bp thus reads 0x49 once the
+       core is out of reset.
    * - 0x000C
      - ``BRIDGE_STATUS``
      - R, W clears
      - 0
-     - Bits ``[15:0]`` timeouts (saturating), bit 16 busy after a timeout.
+     - Bits ``[15:0]`` timeouts (saturating), bit 16 set while the bridge
+       stays busy after a timeout. A write clears bits ``[15:0]``. The count
+       is cleared by ``presetn`` and kept through ``core_rst_n``.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -688,7 +712,8 @@ Core registers
      - RW
      - 0x80808080
      - Pixel 4k+j code on bits ``[8j+7:8j]``. Written only while the servo is
-       disabled and idle.
+       disabled and idle. Any code can be written. ``code_min`` and
+       ``code_max`` bind only the servo's steps.
    * - 0x0400 + 0x10b
      - ``BANK_STATUS`` b
      - R

@@ -171,8 +171,9 @@ slot. A clear closes intake, counts the queued events as skipped, waits 4
 cycles for the pipeline to empty, drops the forwarding entries and writes the
 256 words through port B with the arbiter stopped. It takes 260 cycles, which
 is 2.6 us on clk_loc. The clear write is acknowledged when the clear starts,
-and a read that waits for a clear still ends well inside the bridge timeout
-of 256 pclk cycles (5.12 us).
+and in the functional modes a read that waits for a clear still ends well
+inside the bridge timeout of 256 pclk cycles (5.12 us). In test mode both
+counts are scan_clk cycles, so such a read can time out.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -335,7 +336,7 @@ stopped is held by the capture stage and acts when the clock runs again.
    * - ``presetn``
      - pclk, clk_bp, clk_loc, clk_core (bridge)
      - APB slave, clock control, both bridge halves
-     - 2 pclk cycles
+     - 3 pclk cycles
 
 After ``core_rst_n`` is seen high, the core stays in reset for 32 more clk_core
 cycles. That covers the trigger pipeline (6 stages), the histogram pipeline
