@@ -416,7 +416,10 @@ of them open), so that the SRAM drives only a short net. The output pins may
 drive 64 fF, and on the fourth layout one read data net that ran to a
 capture flop read 66.67 fF after extraction.
 
-The ties are shared after the electrical repair (``flow/ties.tcl``). Up to
+After the electrical repair ``repair_tie_fanout`` gives every tied pin a tie
+of its own, next to the pin. This is what the release layouts carry. With
+``TIE_SHARING=1`` the ties are shared instead (``flow/ties.tcl``), a measure of
+the power and area recovery that no release holds yet. Up to
 then every tied pin has a tie of its own, so global placement sees only
 two-pin tie nets and does not pull the tied flops together. The script sweeps
 the tied pins of each kind from west to east. The first free pin starts a
@@ -851,7 +854,10 @@ both corners, and with both loaded the generated clk_core takes latencies
 that mix them: the check (``make check-capture-hold``), which now times one
 corner a session, read the fast corner 0.225 ns more pessimistic that way
 (runs/capture_hold_corners.rst). The repair thus works against a pessimistic
-figure; how many of its hold buffers that costs was not measured.
+figure. With ``CAPTURE_HOLD_FAST_ONLY=1`` it loads the fast corner alone and
+puts a floor of ``CAPTURE_HOLD_MARGIN_NS`` = 0.10 ns on the crossings as hold
+uncertainty, which took 126 hold buffers on release 1.2's tree against 175.
+The release layouts keep the session with both corners.
 
 Routing
 -------
