@@ -128,7 +128,7 @@ built with 8 window positions (4 by default, as the specification now states).
        codes each time, histograms after a clear.
      - R6, R7
    * - ``reset_apb``
-     - ``presetn`` for 2 cycles in mid-traffic with an access in the first
+     - ``presetn`` for 3 cycles in mid-traffic with an access in the first
        cycle after it, then at each of 7 ``pclk`` offsets into a core write.
      - Core state kept, the write either took effect or not, the bridge
        answers again, no loss.
@@ -156,13 +156,25 @@ built with 8 window positions (4 by default, as the specification now states).
      - Start-up without ``clk_bp``, triggers on ``clk_loc``, ``clk_bp``
        stepped one rising edge at a time, the backplane arriving, a switch to
        it, ``presetn``, then ``test_mode`` with ``scan_clk`` and ``pclk``
-       stopped, and APB accesses on ``scan_clk``.
+       stopped, and APB accesses on ``scan_clk``. Last, a scan test as a
+       tester drives it: ``clk_bp`` and ``clk_loc`` stop too, ``presetn``
+       and ``core_rst_n`` fall together, ``presetn`` is released after 12
+       ``scan_clk`` cycles and ``core_rst_n`` 2 rising edges later, then
+       core register accesses, a ``DAC_CODE`` write, random clusters with
+       back-pressure and a lossless histogram load, all on ``scan_clk``.
      - ``clk_loc`` chosen and reported, refused switch to the absent source,
        exactly every 16th ``clk_bp`` edge changes its divider (``CLK_STATUS``
        bit 2), ``clk_bp`` kept after ``presetn``, ``clk_core`` at 40 ns in
        test mode, ``ID`` read and ``TRIG_HOLDOFF`` written and read back in
-       test mode.
-     - R8, APB in test mode
+       test mode. With ``scan_clk`` alone: ``CLK_STATUS`` shows neither the
+       core in reset nor a running source, ``TRIG_WINDOW`` (4),
+       ``TRIG_THRESHOLD`` and ``SERVO_TARGET`` read at their reset values
+       without ``PSLVERR``, writes read back, a refused window length, the 64
+       codes of the reset and four DAC updates, trigger words cycle by cycle,
+       ``TRIG_COUNT``, exact histogram words in every bank,
+       ``BRIDGE_STATUS`` 0.
+     - R8, APB in test mode, scan test with a tester that drives only
+       ``scan_clk``
 
 The end of ``clock_nobp`` checks the APB bypass of the clock multiplexer.
 With ``pclk`` stopped, the ``ID`` read and the ``TRIG_HOLDOFF`` write and read
@@ -172,6 +184,25 @@ tied to 1 in a copy of the RTL (mutant 22 of the sign-off draw), the run fails
 at the first access::
 
    BENCH FAIL 97880.0 ns: APB access to 0000 never ended
+
+Before its last part ``clock_nobp`` enters test mode with clk_core already
+started from ``clk_loc`` and ``clk_bp``. A tester drives ``scan_clk`` alone,
+and then the clock control never leaves its start-up watch, because neither
+source runs. The last part covers that case. On the RTL before commit 0c40430
+the APB half waited for a started source before it counted the core's 8
+settling cycles, so it never let a core access through. The run fails there
+at the first status read and at every core access after it::
+
+   BENCH FAIL 24321.0 ns: CLK_STATUS 00000022 in test mode with the core ready
+   BENCH FAIL 24481.0 ns: read of 0104 ended with PSLVERR
+   BENCH FAIL 24961.0 ns: write of 00000006 to 0104 ended with PSLVERR
+   BENCH FAIL 762 errors
+
+On the RTL of commit 0c40430 it passes in 281 us of simulated time, with
+``POSITIONS`` at 4 and, in a copy of the RTL built with 8 and run with
+``+positions=8``, at 8. The scan test is a part of ``clock_nobp`` and not a
+run of its own, because the signoff command takes at most twelve runs and the
+bench has twelve.
 
 Figures
 -------
@@ -303,7 +334,7 @@ Four-state reset
 
 Icarus starts every register and SRAM word at X. The bench runs all four
 clocks at their nominal periods for 200 ns, then pulls both reset pins low on
-one ``pclk`` edge. ``presetn`` is released after 40 ns (two ``pclk``
+one ``pclk`` edge. ``presetn`` is released after 60 ns (three ``pclk``
 cycles). ``core_rst_n`` is released 1 ns after the second clean rising edge of
 ``fe_clk``, because clk_core does not run until the clock control has started
 a source. Both are the minimum lengths of the specification. A pin passes a

@@ -9,6 +9,10 @@ module trg_tb;
   localparam int RESET_SETTLE = 40;
   localparam real DRIVE_DELAY = 1.0;
 
+  // Minimum presetn low time. Over only two pclk edges the clock multiplexer can pass one stray
+  // source cycle to clk_core after the release.
+  localparam int APB_RESET_CYCLES = 3;
+
   // run settings
   string test_name;
   int unsigned seed;
@@ -1618,7 +1622,7 @@ module trg_tb;
     @(posedge pclk);
     #(DRIVE_DELAY);
     presetn = 1'b0;
-    pclk_cycles(2);
+    pclk_cycles(APB_RESET_CYCLES);
     #(DRIVE_DELAY);
     presetn = 1'b1;
   endtask
@@ -2093,6 +2097,112 @@ module trg_tb;
     expect_read(ADDR_ID, ID_VALUE);
     write_ok(ADDR_TRIG_HOLDOFF, 32'd77);
     expect_read(ADDR_TRIG_HOLDOFF, 32'd77);
+
+    testmode_scan_phase();
+  endtask
+
+  // Test mode with scan_clk alone, as a tester drives it
+  //
+  // The functional clocks stop and both resets fall together, as at power-up. The clock control
+  // then never starts a source, which the core side must not wait for.
+  task automatic testmode_scan_phase();
+    logic [31:0] status;
+    longint written;
+    longint delivered_before;
+
+    @(posedge scan_clk);
+    #(DRIVE_DELAY);
+    judge = 1'b0;
+    pulse_check = 1'b0;
+    generator = GEN_IDLE;
+    presetn = 1'b0;
+    core_rst_n = 1'b0;
+    core_pin_low = 1'b1;
+    reset_fall_edge = edge_index;
+    dac_flush();
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bp_running = 1'b0;
+    loc_running = 1'b0;
+    pclk_running = 1'b0;
+    scan_running = 1'b1;
+
+    // presetn first
+    repeat (12) @(posedge scan_clk);
+    #(DRIVE_DELAY);
+    presetn = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    #(DRIVE_DELAY);
+    judge = 1'b1;
+    pulse_check = 1'b1;
+    release_core_reset();
+    wait_core_ready();
+    measure_core_period(scan_period);
+    if (pclk !== 1'b0 || clk_bp !== 1'b0 || clk_loc !== 1'b0)
+      fail("pclk, clk_bp or clk_loc moved in test mode");
+
+    // register access on scan_clk
+    expect_read(ADDR_ID, ID_VALUE);
+    read_ok(ADDR_CLK_STATUS, status);
+    if (status[STATUS_IN_RESET] || status[STATUS_BP_RUNS] || status[STATUS_LOC_RUNS])
+      fail($sformatf("CLK_STATUS %h in test mode with the core ready", status));
+    expect_read(ADDR_TRIG_WINDOW, 32'd4);
+    expect_read(ADDR_TRIG_THRESHOLD, 32'd8);
+    expect_read(ADDR_SERVO_TARGET, 32'd100);
+    write_ok(ADDR_TRIG_WINDOW, 32'd6);
+    write_ok(ADDR_TRIG_HOLDOFF, 32'd33);
+    write_ok(ADDR_SERVO_TARGET, 32'd150);
+    expect_read(ADDR_TRIG_WINDOW, 32'd6);
+    expect_read(ADDR_TRIG_HOLDOFF, 32'd33);
+    expect_read(ADDR_SERVO_TARGET, 32'd150);
+    expect_write_error(ADDR_TRIG_WINDOW, 32'd0);
+    expect_read(ADDR_TRIG_WINDOW, 32'd6);
+
+    // DAC codes
+    dac_expect(8, 8'h93, 1'b0, 0);
+    dac_expect(9, 8'h92, 1'b1, 0);
+    dac_expect(10, 8'h91, 1'b1, 0);
+    dac_expect(11, 8'h90, 1'b1, 0);
+    write_ok(14'(ADDR_DAC_CODE + 4 * 2), 32'h90919293);
+    dac_wait_drained(40);
+    expect_read(14'(ADDR_DAC_CODE + 4 * 2), 32'h90919293);
+
+    // triggers
+    delivered_before = delivered;
+    configure_trigger(1, 3, 3, 0);
+    cluster_percent = 30;
+    noise_per_mille = 10;
+    pulse_length_max = 3;
+    ready_low_percent = 10;
+    ready_burst_max = 4;
+    generator = GEN_RANDOM;
+    cycles(300);
+    verify_trigger_counters();
+    if (delivered - delivered_before < 20)
+      fail($sformatf("only %0d triggers delivered in test mode", delivered - delivered_before));
+
+    // histograms under a lossless load
+    clear_banks();
+    lossless_spacing = 9;
+    workload_period = 9;
+    workload_tot = '{2, 7, 20};
+    workload_extra_hits = 1'b0;
+    generator = GEN_WORKLOAD;
+    cycles(200);
+    go_quiet();
+    cycles(20);
+    for (int b = 0; b < bank_total; b++) begin
+      if (!bank_exact[b])
+        fail($sformatf("test mode load offered bank %0d more than the lossless load", b));
+      verify_bank(b, written);
+      if (written == 0)
+        fail($sformatf("bank %0d holds no increment after the test mode load", b));
+    end
+
+    expect_read(ADDR_BRIDGE_STATUS, 32'h0);
+    if (pclk !== 1'b0)
+      fail("pclk moved in test mode");
   endtask
 
   // ---------------------------------------------------------------------

@@ -12,7 +12,7 @@ module bank_read_waiting_tb;
   // The pin is captured and passes two flip-flops, then the core stays in reset for 32 more
   // cycles (Liardel-TRG interface, Resets), so the core leaves reset on the 35th edge.
   localparam int CORE_RESET_CYCLES = 2;
-  localparam int APB_RESET_CYCLES = 2;
+  localparam int APB_RESET_CYCLES = 3;
   localparam int RESET_END_EDGE = 35;
 
   // clk_bp stops after each of edges 35 to 39. With the core clock stopped, the APB half can launch

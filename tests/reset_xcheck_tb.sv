@@ -9,9 +9,9 @@ module reset_xcheck_tb;
   localparam real PCLK_PERIOD = 20.0;
   localparam real SCAN_PERIOD = 40.0;
 
-  // Minimum low times (Liardel-TRG interface, Resets): 2 cycles of a running clk_core, 2 pclk cycles
+  // Minimum low times (Liardel-TRG interface, Resets): 2 cycles of a running clk_core, 3 pclk cycles
   localparam int CORE_RESET_CYCLES = 2;
-  localparam int APB_RESET_CYCLES = 2;
+  localparam int APB_RESET_CYCLES = 3;
 
   // A pin is captured asynchronously and passes two flip-flops (Liardel-TRG interface, Resets), so a
   // register with a synchronous reset is known after the third edge of its clock.
