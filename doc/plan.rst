@@ -1006,6 +1006,14 @@ reading does not enter it.
 Recovery budget
 ~~~~~~~~~~~~~~~
 
+The recovery is deferred to a later release, and the next layout leaves it
+out. Two of its measures are in the flow behind switches that are off by
+default (``TIE_SHARING``, ``CAPTURE_HOLD_FAST_ONLY``). The leaf drive with
+inverter-pair pads, the clock gates and the tree-stage scripts
+(``scripts/tree_power.tcl``, ``scripts/clock_phase.tcl``) were on branches
+that never landed, so they have to be written again from this section and
+runs/leaf_drive_trial.rst.
+
 The aim is 6 mW saved in those groups and fewer than 94,000 placed cells,
 with insertion at or under 2.55 ns after extraction, skew at or under 0.50 ns
 and the fast-corner offsets of release 1.2 kept. Savings are estimated at

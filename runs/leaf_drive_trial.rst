@@ -8,8 +8,9 @@ corner against the 150 ps bar, and the 701 free-running leaves take
 smallest that keeps 0.16 ns of slew at its loads at the slow corner (about
 0.105 ns typical), and pads with pairs of ``sg13g2_inv_2``, whose rise and
 fall differ by 1.8 ps where release 1.2's ``buf_8`` pads differ by 9.4 ps.
-The code is on the branch ``leaf-drive`` (commits b6828c1 and b474b0e),
-since no version has been accepted yet. Every version was built on the tie-sharing placement
+The code was on the branch ``leaf-drive`` (commits b6828c1 and b474b0e),
+since no version had been accepted. The branch never landed and is not in
+the repository, so the code has to be written again from this record. Every version was built on the tie-sharing placement
 (runs/tie_sharing.rst) and judged at the tree stage on estimated wires with
 the scripts of that branch: ``scripts/clock_report.tcl``,
 ``scripts/clock_offsets.tcl``, ``scripts/clock_phase.tcl`` (low phase from

@@ -2,7 +2,9 @@ Mutant 30 of the clock-gating draw
 ==================================
 
 Mutant 30 survived the mutants check on the clock-gating RTL (28 of 30
-caught). It sets ``read_waiting`` of slice 1's histogram bank to 1 instead of
+caught). That RTL was on the branch ``clock-gating`` (commit 2189684), which
+never landed and is not in the repository; the check that catches the mutant
+is on the main line. It sets ``read_waiting`` of slice 1's histogram bank to 1 instead of
 0 in reset (``rtl/trg_hist_bank.sv`` line 200). The bank then comes out of
 every core reset with a histogram read waiting that nobody asked for. The
 bank's clock gate is open during the reset and stays open while the bank is
