@@ -573,6 +573,14 @@ module trg_tb;
     dac_expect_walk.push_back(walk);
   endfunction
 
+  // One DAC_CODE word written with the servo idle: its four codes leave in pixel order
+  task automatic write_dac_word(int word, logic [31:0] codes);
+    for (int j = 0; j < 4; j++)
+      dac_expect(4 * word + j, codes[8 * j +: 8], j > 0, 0);
+    write_ok(14'(ADDR_DAC_CODE + 4 * word), codes);
+    dac_wait_drained(40);
+  endtask
+
   function automatic void dac_flush();
     dac_expect_pixel.delete();
     dac_expect_code.delete();
@@ -1457,12 +1465,7 @@ module trg_tb;
                   {8'(servo_codes[4 * k + 3]), 8'(servo_codes[4 * k + 2]), 8'(servo_codes[4 * k + 1]), 8'(servo_codes[4 * k])});
 
     // code writes while idle
-    dac_expect(20, 8'h44, 1'b0, 0);
-    dac_expect(21, 8'h33, 1'b1, 0);
-    dac_expect(22, 8'h22, 1'b1, 0);
-    dac_expect(23, 8'h11, 1'b1, 0);
-    write_ok(14'(ADDR_DAC_CODE + 4 * 5), 32'h11223344);
-    dac_wait_drained(40);
+    write_dac_word(5, 32'h11223344);
     expect_read(14'(ADDR_DAC_CODE + 4 * 5), 32'h11223344);
     expect_write_error(ADDR_SERVO_LIMITS, 32'h00004050);
     expect_read(ADDR_SERVO_LIMITS, 32'(code_max << 8 | code_min));
@@ -1581,12 +1584,7 @@ module trg_tb;
     write_ok(ADDR_TRIG_CTRL, 32'h0);
 
     // DAC codes: written only while the servo is off and idle
-    dac_expect(60, 8'h04, 1'b0, 0);
-    dac_expect(61, 8'h03, 1'b1, 0);
-    dac_expect(62, 8'h02, 1'b1, 0);
-    dac_expect(63, 8'h01, 1'b1, 0);
-    write_ok(14'(ADDR_DAC_CODE + 4 * 15), 32'h01020304);
-    dac_wait_drained(40);
+    write_dac_word(15, 32'h01020304);
     write_ok(ADDR_SERVO_CTRL, 32'h00000801);
     expect_write_error(14'(ADDR_DAC_CODE + 4 * 15), 32'hAAAAAAAA);
     expect_read(14'(ADDR_DAC_CODE + 4 * 15), 32'h01020304);
@@ -1718,12 +1716,7 @@ module trg_tb;
     ready_burst_max = 3;
     generator = GEN_WORKLOAD;
     cycles(100);
-    dac_expect(8, 8'h93, 1'b0, 0);
-    dac_expect(9, 8'h92, 1'b1, 0);
-    dac_expect(10, 8'h91, 1'b1, 0);
-    dac_expect(11, 8'h90, 1'b1, 0);
-    write_ok(14'(ADDR_DAC_CODE + 4 * 2), 32'h90919293);
-    dac_wait_drained(40);
+    write_dac_word(2, 32'h90919293);
     write_ok(ADDR_SERVO_TARGET, 32'd77);
 
     // the reset at its minimum length in mid-traffic, then an access at once
@@ -2160,12 +2153,7 @@ module trg_tb;
     expect_read(ADDR_TRIG_WINDOW, 32'd6);
 
     // DAC codes
-    dac_expect(8, 8'h93, 1'b0, 0);
-    dac_expect(9, 8'h92, 1'b1, 0);
-    dac_expect(10, 8'h91, 1'b1, 0);
-    dac_expect(11, 8'h90, 1'b1, 0);
-    write_ok(14'(ADDR_DAC_CODE + 4 * 2), 32'h90919293);
-    dac_wait_drained(40);
+    write_dac_word(2, 32'h90919293);
     expect_read(14'(ADDR_DAC_CODE + 4 * 2), 32'h90919293);
 
     // triggers
