@@ -99,11 +99,15 @@ proc west_end_restore { name } {
 # Metal2 carries most pin access and Metal3 the rest, so both lose more of their capacity to the
 # router's estimate than the layers above. With 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, 230
 # gcells still overflowed after 100 rounds, on Metal5 and Metal3 at the servo region's east edge
-# and across the SRAM strips, where only Metal5 runs east to west.
+# and across the SRAM strips, where only Metal5 runs east to west. Metal4 and Metal5 keep their
+# whole capacity: with 0.1 on them two gcells in the core's bottom rows east of the west end
+# (x = 324 to 374 um) stayed one track over after 60 rounds, although both layers are under 20%
+# used.
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.1
 
 global_route -congestion_iterations 60 -congestion_report_file $reports/congestion.rpt -verbose
 
