@@ -490,8 +490,8 @@ finds its pixel's queue full is lost and counted in ``BANK_LOST``. No event is
 lost while each pixel's ToT events are at least 9 cycles apart (8 while no
 histogram read is issued), and a burst of two per pixel is absorbed. Such a
 burst is two events at any spacing, with the pixel's event before the pair at
-least 9 cycles before it and the event after the pair at least 9 cycles after
-it (8 while no histogram read is issued).
+least 9 cycles before it and the event after the pair at least 18 cycles after
+it (8 and 16 while no histogram read is issued).
 
 SRAM contents are undefined at power-up and are kept through both resets, so
 software clears each bank before it trusts the counts. The SRAM's two ports
