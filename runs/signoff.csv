@@ -2,16 +2,16 @@ name,figure,value
 trg,bench_cycles,11265
 trg,bench_hist_updates_per_cycle,8
 trg,bench_trigger_latency_cycles,6
-trg,cell_area_um2,1.57336e+06
+trg,cell_area_um2,1.56058e+06
 trg,core_area_um2,4.41706e+06
 trg,die_area_um2,4.53403e+06
-trg,excepted_endpoints,678
+trg,excepted_endpoints,670
 trg,exceptions,36
-trg,hold_slack_ns,0.035627
+trg,hold_slack_ns,0.040288
 trg,max_delays_ns,17.5
 trg,period_ns,7.5
-trg,power_mw,61.6002
-trg,setup_slack_ns,0.500573
-trg,synth_cells,149567
-trg,timed_endpoints,64773
-trg,wire_length_um,6.37798e+06
+trg,power_mw,62.0302
+trg,setup_slack_ns,0.063763
+trg,synth_cells,150851
+trg,timed_endpoints,64767
+trg,wire_length_um,6.35246e+06
