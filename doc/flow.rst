@@ -865,8 +865,11 @@ Routing
 ``flow/grt.tcl`` routes globally on Metal2 to TopMetal1, with the clock nets
 that drive only buffers on Metal4 and Metal5 (the first full pass allowed
 Metal3 too, and the trunk's centre net went there at single width). Metal2 loses 50% of its capacity to the router's estimate
-and Metal3 30%, because they carry most of the pin access, and the layers above
-10%. With 65%, 50% and 15%, 230 gcells still overflowed after 100 rounds, on
+and Metal3 30%, because they carry most of the pin access, and TopMetal1
+10%. Metal4 and Metal5 keep their whole capacity, because with 10% on them
+a few gcells in the core's bottom rows east of the west end stay one track
+over after 60 rounds while both layers are under 20% used
+(runs/release_1.2.1.rst). With 65%, 50% and 15%, 230 gcells still overflowed after 100 rounds, on
 Metal5 and Metal3 at the east edge of the servo region and across the SRAM
 strips, where Metal5 is the only layer that runs east to west over a macro.
 

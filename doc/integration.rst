@@ -13,12 +13,12 @@ phases as ours when the clock is switched.
 
 The port behaviour is specified in Liardel-TRG interface, and the
 constraints are explained in Liardel-TRG timing constraints. Every measured
-figure here comes from release 1.2, commit 883b4ce (RTL of commit 90f5658,
+figure here comes from release 1.2.1, commit e0050fa (RTL of commit 0c40430, flow of commit f741fe4,
 final database from the timing ECO), built by ``make signoff`` from a clean
 checkout, and its sign-off run (``build/signoff/trg`` of that checkout), as
-recorded in Release 1.2. Its layout is byte for byte that of the eighth
-pass. What changed for the chip since release 1.1 is listed under Changes
-from release 1.1, and what stays open under What is open.
+recorded in Release 1.2.1. What changed for the chip since release 1.2 is
+listed under Changes from release 1.2, and what stays open under What is
+open.
 
 Clocks
 ------
@@ -63,7 +63,7 @@ leaf net of the tree whose arrival, with the buffer's own delay added, comes
 closest to that mean (``fe_clk`` on a leaf of the west end, ``ser_clk`` on one
 of slice 3). They are held within 0.3 ns of the mean, so a neighbour that
 launches and captures on them sees the budgets as written. The table gives
-the arrivals that ``make clock-report`` measured on release 1.2's final
+the arrivals that ``make clock-report`` measured on release 1.2.1's final
 database with the extracted SPEF of each corner. The offsets are read at the
 output of each forwarded clock's buffer, which stands in the row beside its
 pin.
@@ -80,39 +80,41 @@ pin.
      - ``ser_clk`` from the mean (ns)
    * - ``func_fast``
      - slow
-     - 2.271
-     - 2.389
-     - 0.383
-     - +0.185
-     - +0.061
+     - 2.296
+     - 2.501
+     - 0.504
+     - +0.133
+     - +0.064
    * - ``func_fast``
      - fast
      - 1.088
-     - 1.150
-     - 0.240
-     - -0.025
-     - +0.021
+     - 1.174
+     - 0.227
+     - -0.029
+     - +0.026
    * - ``func_slow``
      - slow
-     - 2.297
-     - 2.415
-     - 0.383
-     - +0.185
-     - +0.061
+     - 2.293
+     - 2.498
+     - 0.504
+     - +0.133
+     - +0.064
    * - ``func_slow``
      - fast
-     - 1.095
-     - 1.158
-     - 0.240
-     - -0.025
-     - +0.021
+     - 1.090
+     - 1.176
+     - 0.227
+     - -0.029
+     - +0.026
 
-The latest sink at the slow corner is a flip-flop of the servo
-(``u_servo.codes[19][3]``), behind the west end's branch, 0.311 ns under the
-2.7 ns insertion limit of the specification in ``func_fast`` and 0.285 ns
-under it in ``func_slow``; at the fast corner it is a flip-flop of slice 1's
-histogram bank. Skew and both forwarded clocks are inside their limits in
-every mode and corner.
+The latest sinks at the slow corner are the west end's free group behind
+the padding of the west end's branch (the flip-flop ``bus_wdata[17]`` and
+the lockup latch ``scan_lockup_0_0``, both at 2.501 ns), 0.199 ns under the
+2.7 ns insertion limit of the specification in ``func_fast`` and 0.202 ns
+under it in ``func_slow``; at the fast corner it is a flip-flop of slice 7's
+rate counter. Skew and both forwarded clocks are inside their limits in
+every mode and corner. Skew at the slow corner is 0.504 ns, 4 ps over the
+plan's aim of 0.50 ns and under the 0.6 ns limit.
 
 Port timing
 -----------
@@ -168,10 +170,9 @@ and need no timing at the pin.
 
 The slack left inside the block at each interface shows how much of the
 budget the neighbours may really use. It is the flat column of ``make
-model-compare`` on release 1.2's final database (flat timing of the
+model-compare`` on release 1.2.1's final database (flat timing of the
 final netlist with the extracted SPEF and the port constraints of the
-mode), whose worst hold agrees with the sign-off run's (+0.036 ns at
-``fe_thermo``, fast corner). Setup slack is taken at the slow corner and hold
+mode). Its worst port hold is +0.040 ns at ``fe_thermo``, fast corner. Setup slack is taken at the slow corner and hold
 slack at the fast corner, where each is worst. The table gives the worst port
 of each group.
 
@@ -183,49 +184,50 @@ of each group.
      - Setup slack, ``func_slow`` (ns)
      - Hold slack, both modes (ns)
    * - ``fe_thermo`` in
-     - 2.427
-     - 3.852
-     - 0.036
+     - 2.379
+     - 3.804
+     - 0.040
    * - ``fe_dac_*`` out
-     - 1.887
-     - 3.212
-     - 0.389
+     - 1.873
+     - 3.198
+     - 0.209
    * - ``ser_valid``, ``ser_data`` out
-     - 2.666
-     - 3.991
-     - 0.150
+     - 2.673
+     - 3.998
+     - 0.121
    * - ``ser_ready`` in
-     - 1.300
-     - 2.625
-     - 0.114
+     - 1.062
+     - 2.387
+     - 0.185
    * - APB in
-     - 4.804
-     - 4.804
-     - 0.201
+     - 5.632
+     - 5.632
+     - 0.066
    * - APB out
-     - 7.848
-     - 7.848
-     - 0.081
+     - 8.182
+     - 8.182
+     - 0.137
 
 Because the neighbours run on the forwarded clocks, their offsets from the
-mean move the budgets a little. The worst cases in release 1.2, from the
+mean move the budgets a little. The worst cases in release 1.2.1, from the
 offsets in the clock table and the slacks above, are these:
 
-- The front end launches ``fe_thermo`` on ``fe_clk``, which leaves 0.185 ns
-  after the mean at the slow corner, so it has 3.0 - 0.185 = 2.815 ns for
-  its clock-to-output and wire in fast mode (3.035 ns with release 1.1). At
-  the fast corner ``fe_clk`` leaves 0.025 ns before the mean, which the
-  0.036 ns of hold slack covers, so no minimum clock-to-output is needed.
-  Against the 0.3 ns limit on the offset the front end would need 0.264 ns.
-- The front end captures ``fe_dac_*`` on ``fe_clk``, 0.025 ns early at the
-  fast corner, so it gets 3.4 - 0.025 = 3.375 ns of the fast-mode output
+- The front end launches ``fe_thermo`` on ``fe_clk``, which leaves 0.133 ns
+  after the mean at the slow corner, so it has 3.0 - 0.133 = 2.867 ns for
+  its clock-to-output and wire in fast mode (2.815 ns with release 1.2). At
+  the fast corner ``fe_clk`` leaves 0.029 ns before the mean, which the
+  0.040 ns of hold slack covers, so no minimum clock-to-output is needed.
+  Against the 0.3 ns limit on the offset the front end would need 0.260 ns.
+- The front end captures ``fe_dac_*`` on ``fe_clk``, 0.029 ns early at the
+  fast corner, so it gets 3.4 - 0.029 = 3.371 ns of the fast-mode output
   budget for its wire and setup.
 - The serializer captures ``ser_valid`` and ``ser_data`` on ``ser_clk``, which
-  leaves 0.021 ns after the mean at the fast corner. Our outputs change at
-  the earliest 0.05 + 0.150 = 0.200 ns after the mean, so the serializer's
-  hold time plus its wire skew must stay under 0.179 ns.
-- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.061 ns late at
-  the slow corner, so it has 3.4 - 0.061 = 3.339 ns for its clock-to-output
+  leaves 0.026 ns after the mean at the fast corner. Our outputs change at
+  the earliest 0.05 + 0.121 = 0.171 ns after the mean, so the serializer's
+  hold time plus its wire skew must stay under 0.145 ns (0.179 ns with
+  release 1.2).
+- The serializer launches ``ser_ready`` on ``ser_clk``, up to 0.064 ns late at
+  the slow corner, so it has 3.4 - 0.064 = 3.336 ns for its clock-to-output
   and wire in fast mode.
 
 Resets
@@ -274,6 +276,15 @@ value (0x80) once, pixel 0 to 63, one per cycle, so the front end sees 64
 ``fe_dac_valid`` strobes. A later ``presetn`` alone stops clk_core for about
 0.7 us while the clock control decides again, and the core keeps its state
 through that pause.
+
+In test mode (``test_mode`` high) both domains run on ``scan_clk``, and
+``pclk``, ``clk_bp`` and ``clk_loc`` may stay stopped from power-up on.
+Release ``presetn`` after at least 3 ``scan_clk`` cycles, and ``core_rst_n``
+after 2 more rising edges of ``scan_clk``. The APB half of the bridge counts
+its 8 settling cycles from the end of the APB reset, so core accesses are
+answered once the core reset has ended, 32 ``scan_clk`` cycles after
+``core_rst_n`` is seen high. ``CLK_STATUS`` bit 1 reads 1 throughout, since
+no functional source is started.
 
 Clock switch
 ------------
@@ -326,18 +337,19 @@ The neighbours see the following during a switch:
        which happens when the new source stops during a switch.
 
 The timed switch simulation checks this on the RTL with 20 switches each way
-under sustained hits. In the clean-checkout run of release 1.2 it passed
+under sustained hits. In the clean-checkout run of release 1.2.1 it passed
 with a shortest phase of 3.750 ns on ``fe_clk`` against the 3.4 ns limit, and
 nothing lost or skipped outside a drain window. It runs at zero delay, so
 duty-cycle distortion in the multiplexer and tree is not in that figure. The
-plan keeps 0.35 ns for it. On release 1.2's final netlist with SDF from
+plan keeps 0.35 ns for it. On release 1.2.1's final netlist with SDF from
 the extracted layout, in the same ``make signoff``, the same 20 switches each
-way gave a shortest phase of 3.429 ns at the slow corner (a low phase at
-``fe_clk``; 3.526 ns at the slices' leaves and 3.624 ns at the root) and
-3.620 ns at the fast corner, no count lost, and a longest drain window of
-60 clk_core cycles from the ``CLK_SELECT`` write. ``fe_clk``'s low phase meets
-the limit with 29 ps to spare: the padding buffers of the west end's branch,
-where ``fe_clk`` is taken, each fall a little later than they rise. The
+way gave a shortest phase of 3.454 ns at the slow corner (a low phase at
+``fe_clk``; 3.548 ns at the slices' leaves and 3.644 ns at the root) and
+3.626 ns at the fast corner, no count lost, and a longest drain window of
+62 clk_core cycles from the ``CLK_SELECT`` write. ``fe_clk``'s low phase meets
+the limit with 54 ps to spare: the thirteen padding buffers of the west
+end's branch, where ``fe_clk`` is taken, each fall a little later than they
+rise. The
 simulator takes no conditional delay paths and no timing checks from the
 SDF, and each run lists what it left out.
 
@@ -396,17 +408,19 @@ VDD and VSS straps alternate 45.5 um apart. No TopMetal2 line of the block
 is wider than 5 um, so the kit's TM2.bR spacing rule applies only where the
 chip runs its own wider TopMetal2 beside the straps for more than 50 um
 (``make check-tm2`` found no violation over the block's 23 TopMetal2 polygons
-in release 1.2). The chip connects the straps where they end at the west
+in release 1.2.1). The chip connects the straps where they end at the west
 and east edges, or lays its own TopMetal2 of the same net exactly over them.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run of release 1.2 computed power from the workload test
+The sign-off run of release 1.2.1 computed 62.03 mW from the workload test
 (``test=workload``, a sustained hit load that saturates every histogram
-bank) in ``func_fast`` at 7.5 ns, on the typical corner (1.2 V, 25 C), over
-85.4 us of activity, with all 320,515 pins annotated. The activity comes from
-a simulation without cell delays, so glitch power is not included.
+bank) in ``func_fast`` at 7.5 ns, on the typical corner (1.2 V, 25 C), with
+all 323,122 pins annotated. The activity comes from a simulation without
+cell delays, so glitch power is not included. The split by part below is
+release 1.2's (61.60 mW in all, over 85.4 us of activity and 320,515 pins);
+release 1.2.1's total was not split by part.
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +460,12 @@ clock pins:
      - 7.93
      - 63.4
 
-The chip budget should carry 63.4 mW for the SRAMs at full rate, on top of
-the logic's figure, and 75.0 mW for the workload as a whole in place of
-61.60 mW.
+The SRAM figures are release 1.2's workload counted edge by edge; the RTL
+change of release 1.2.1 does not touch the banks. The chip budget should
+carry 63.4 mW for the SRAMs at full rate, on top of the logic's figure, and
+about 75.3 mW for the workload as a whole (release 1.2.1's 62.03 mW with
+release 1.2's SRAM line of 0.93 mW replaced by 14.24 mW) in place of
+62.03 mW.
 
 .. list-table::
    :header-rows: 1
@@ -457,22 +474,22 @@ the logic's figure, and 75.0 mW for the workload as a whole in place of
      - Worst static drop
      - Where
    * - ``VDD``
-     - 1.98 mV (0.165%)
-     - ``input13135`` at (15.8, 779.2) um, the west edge's input buffers
+     - 1.28 mV (0.107%)
+     - ``clock_tap_west_free_0_root`` at (79.4, 733.8) um, the west end
    * - ``VSS``
-     - 1.60 mV (0.134%)
-     - ``clock_tap_west_free_0_root`` at (76.6, 782.1) um, the west end
+     - 1.19 mV (0.099%)
+     - ``clock_tap_2_free_0_root_level0_31`` at (1724.1, 494.9) um, slice 2
 
 The drop was computed at 1.2 V with the same workload power and with ideal
 supplies on every TopMetal2 pin shape, so it covers the grid below TopMetal2
 only. The straps themselves add drop when they are fed at their ends. A strap
 is 4223.52 / 4.0 = 1,056 squares of TopMetal2 at 0.0145 ohm per square (the
-platform's technology LEF), which is 15.3 ohm. The 51.3 mA of the workload
-(61.60 mW at 1.2 V) spread evenly over 11 VDD straps gives 4.7 mA per strap.
-Fed from both ends, a strap with evenly spread load drops I R / 8 = 8.9 mV
-in its middle (0.74%), and fed from one end I R / 2 = 36 mV (3.0%). The
-drops add, so with both ends fed the block's VDD sees about 11 mV (0.91%) at
-the workload. Fed from one end alone it would see about 38 mV (3.1%), over
+platform's technology LEF), which is 15.3 ohm. The 51.7 mA of the workload
+(62.03 mW at 1.2 V) spread evenly over 11 VDD straps gives 4.7 mA per strap.
+Fed from both ends, a strap with evenly spread load drops I R / 8 = 9.0 mV
+in its middle (0.75%), and fed from one end I R / 2 = 36 mV (3.0%). The
+drops add, so with both ends fed the block's VDD sees about 10 mV (0.86%) at
+the workload. Fed from one end alone it would see about 37 mV (3.1%), over
 the 3% limit of the specification, so the chip must feed both ends
 (estimate).
 
@@ -560,9 +577,9 @@ final database. The GDS goes to ``build/trg/8_final.gds`` and the views to
      - The block's constraints of each mode as read on the final database
      - For flat STA of the block. Each port budget refers to the register
        nearest the mean arrival as it was found when the file was written
-       (in release 1.2
-       ``g_slice[6].u_slice.u_rate.counters[0][9]`` for the core ports in
-       ``func_fast``).
+       (in release 1.2.1
+       ``g_slice[2].u_slice.g_pixel[0].u_encoder.hits[7]`` for the core ports
+       in ``func_fast``).
    * - ``trg_MODE_CORNER.lib``
      - Timing model of each mode at the slow, fast and typical corner,
        nine in all
@@ -586,13 +603,13 @@ model's arcs begin at its clock pin, so a top would see none of that path in
 common, and would read those holds about 0.02 ns worse than they are at the
 slow corner. Each model therefore takes the late and early difference at the
 root, counted from the clock port's first load, off every setup and hold
-value of an input captured below the root: 0.021 ns in ``func_fast`` and
-0.023 ns in ``func_slow`` at the slow corner, 0.009 ns in both at the fast
-corner (release 1.2; 0.054 and 0.053 ns at the slow corner in release 1.1,
+value of an input captured below the root: 0.020 ns in ``func_fast`` and
+0.021 ns in ``func_slow`` at the slow corner, 0.008 and 0.009 ns at the fast
+corner (release 1.2.1; 0.054 and 0.053 ns at the slow corner in release 1.1,
 whose multiplexer was three non-inverting cells; runs/model_credit.rst).
-With it the models agree with flat timing within 0.029 ns at every port
-(``make model-compare``): hold at the credited inputs stays up to 0.029 ns
-on the pessimistic side, and their setup reads up to 0.021 ns optimistic. The credit holds where the chip
+With it the models agree with flat timing within 0.027 ns at every port
+(``make model-compare``): hold at the credited inputs stays up to 0.026 ns
+on the pessimistic side, and their setup reads up to 0.018 ns optimistic. The credit holds where the chip
 launches ``fe_thermo`` and ``ser_ready`` on ``fe_clk`` and ``ser_clk``, as
 Liardel-TRG interface ("Port timing") plans, because both forwarded clocks
 leave the tree below the root and so share that path with the capturing
@@ -601,96 +618,107 @@ through ``trg``'s multiplexer must add the credit back to those arcs: the
 model would otherwise be optimistic there by that much. The inputs that take
 the credit are listed in the Makefile (``FORWARDED_INPUTS``); no other input
 takes it, ``scan_in`` among them, whose launch clock need not pass the
-multiplexer, although the ``scan_shift`` models would allow 0.035 ns there
+multiplexer, although the ``scan_shift`` models would allow 0.034 ns there
 at the slow corner. Each model session prints its credit and the inputs that
 took it in ``build/trg/views/model_MODE_CORNER.log``.
 
 The scan chain order is written to ``build/trg/scan_chains.txt`` by
-``make scan``. Release 1.2 has 8 chains of 1,313 to 1,314 flip-flops, each
+``make scan``. Release 1.2.1 has 8 chains of 1,313 to 1,314 flip-flops, each
 starting and ending on a clk_core flip-flop at ``scan_in[i]`` and
-``scan_out[i]``. The 169 flip-flops of the APB domain lie in two runs, 154
-on chain 0 and 15 on chain 1, each between 2 lockup latches. In scan capture
-the worst hold slack on the final layout is +0.072 ns, at the fast corner
-from ``scan_clk`` to clk_core.
+``scan_out[i]``. The 169 flip-flops of the APB domain lie in one run on
+chain 0, between 2 lockup latches. In scan capture the worst hold slack on
+the final layout is +0.338 ns, at the fast corner from ``scan_clk`` to
+clk_core, timed one corner a session.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-Release 1.2's clock multiplexer is two NAND stages, and its tree is padded
-on the measured extraction differences (runs/eighth_pass.rst, the same
-layout). clk_core reaches the registers about 0.36 ns sooner after the
-source pin, and the figures that a neighbour uses moved as follows (slow
+Release 1.2.1 changes one thing at the ports: in test mode the core
+registers answer on ``scan_clk`` alone (Resets, above); in release 1.2 they
+answered PSLVERR until ``clk_bp`` or ``clk_loc`` had started. The RTL change
+is in the APB half of the bridge, and the block was laid out again from
+synthesis with release 1.2's flow and one global-route setting, so every
+cell position, the tree and its padding are new. The figures that a neighbour uses moved as follows (slow
 corner, then fast corner):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.1
      - Release 1.2
+     - Release 1.2.1
    * - Mean register arrival, ``func_fast`` (ns)
-     - 2.632, 1.226
      - 2.271, 1.088
+     - 2.296, 1.088
    * - Latest sink, ``func_fast`` / ``func_slow`` (ns)
-     - 2.800 / 2.804, 1.375 / 1.376
      - 2.389 / 2.415, 1.150 / 1.158
+     - 2.501 / 2.498, 1.174 / 1.176
    * - Skew (ns)
-     - 0.494, 0.408
      - 0.383, 0.240
+     - 0.504, 0.227
    * - ``fe_clk`` from the mean (ns)
-     - -0.035, -0.125
      - +0.185, -0.025
+     - +0.133, -0.029
    * - ``ser_clk`` from the mean (ns)
-     - +0.122, +0.060
      - +0.061, +0.021
+     - +0.064, +0.026
    * - Hold slack at the ports, fast corner: ``fe_thermo``, ``ser_ready``,
-       ``ser_data`` and ``ser_valid``, APB out (ns)
-     - 0.043, 0.136, 0.162, 0.137
-     - 0.036, 0.114, 0.150, 0.081
+       ``ser_data`` and ``ser_valid``, APB in, APB out (ns)
+     - 0.036, 0.114, 0.150, 0.201, 0.081
+     - 0.040, 0.185, 0.121, 0.066, 0.137
    * - Front end's time for clock-to-output and wire into ``fe_thermo``,
        fast mode (ns)
-     - 3.035
      - 2.815
+     - 2.867
+   * - Shortest clk_core phase at ``fe_clk`` in a switch, final netlist,
+       slow corner (ns)
+     - 3.429
+     - 3.454
    * - Clock reconvergence credit in the models, slow corner,
        ``func_fast`` / ``func_slow`` (ns)
-     - 0.054 / 0.053
      - 0.021 / 0.023
+     - 0.020 / 0.021
    * - Power, ``test=workload`` (mW)
-     - 61.84
      - 61.60
+     - 62.03
 
 The outline, the pin positions, the supply straps, the port budgets, the
-reset rules and the switch procedure did not change. The views, SPEF and
-timing models of release 1.1 do not fit release 1.2's layout: take every
-view from the release 1.2 build.
+reset rules of the functional modes and the switch procedure did not change.
+The views, SPEF and timing models of release 1.2 do not fit release 1.2.1's
+layout: take every view from the release 1.2.1 build.
 
 What is open
 ------------
 
-Release 1.2 passes the signoff command (Release 1.2 says how). What a chip
-should know that is not a miss of a limit:
+Release 1.2.1 passes the signoff command (Release 1.2.1 says how). What a
+chip should know that is not a miss of a limit:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2
+     - Release 1.2.1
      - What it means for the chip
    * - Shortest clk_core phase at ``fe_clk``
-     - 3.429 ns at the slow corner in the timed switch on the final netlist,
-       29 ps above the 3.4 ns limit (3.528 ns in release 1.1)
-     - The front end's port registers see a low phase of at least 3.429 ns
-       at a switch; the margin is small, and comes from the padding on the
-       west end's branch.
-   * - Front end's clock-to-output budget
-     - ``fe_clk`` leaves 0.185 ns after the mean at the slow corner
-     - 2.815 ns for clock-to-output and wire into ``fe_thermo`` in fast
-       mode, 0.22 ns less than with release 1.1.
+     - 3.454 ns at the slow corner in the timed switch on the final
+       netlist, 54 ps above the 3.4 ns limit (3.429 ns in release 1.2)
+     - The front end's port registers see a low phase of at least
+       3.454 ns at a switch; the margin is small, and comes from the
+       padding on the west end's branch.
+   * - Skew at the slow corner
+     - 0.504 ns, 4 ps over the plan's aim of 0.50 ns, under the 0.6 ns limit
+     - Nothing for the chip: the block's own paths carry it, and setup and
+       hold are met.
+   * - Hold at ``ser_data`` and ``ser_valid``
+     - the outputs change at the earliest 0.171 ns after the mean at the
+       fast corner (0.200 ns in release 1.2)
+     - The serializer's hold time plus its wire skew must stay under
+       0.145 ns.
    * - Extra DRC rules of the kit
      - left out of sign-off, the main deck passes; run once on release
-       1.0's layout (the same as release 1.1's, not release 1.2's) by the
+       1.0's layout (the same as release 1.1's, not release 1.2.1's) by the
        signoff command's drc check with the extra rules switched on in a
        copy of the configuration: 862 rules, no marker
        (runs/release_1.1.rst)
-     - Not run on release 1.2's layout. Density was not checked and the
+     - Not run on release 1.2.1's layout. Density was not checked and the
        SRAMs were black boxes.

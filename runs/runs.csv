@@ -92,3 +92,9 @@ tie_sharing,placement and scan of release 1.2's floorplan with shared ties (2,00
 power_measure,power by group and unit of release 1.2's sign-off power folder and the SRAM edge count (groups add up to 61.600 mW; SRAMs 14.24 mW over the workload counted edge by edge against 0.93 mW in sign-off),,,,,,,power_measure.rst
 leaf_drive_trial,routed trial of the first resized tree on the tie-sharing placement (tree stage skew 0.792 ns not accepted; route 0 violations; extracted setup +0.242 ns and hold +0.057 ns needed no ECO; eco_route stopped on an empty ECO),0.242,0.000,0.057,,0,,leaf_drive_trial.rst
 leaf_drive_v8_grt,v8 resized tree on shared ties through global route (no overflow; 93,161 placed cells; capture-hold repair 406 buffers),0.205,0.000,0.050,0,,,leaf_drive_trial.rst
+release_1.2.1_try1,global route of a clean clone of 18d4802 (GRT-0116: 8 gcells one track over on Metal4 and Metal5 after 60 rounds; the release run was started again at f741fe4),,,,8,,,release_1.2.1.rst
+release_1.2.1_grt_trial,global route of the first try's 5_capture.odb with Metal4 and Metal5 at adjustment 0 (no overflow after 13 extra rounds),0.183,,0.050,0,,,release_1.2.1.rst
+record_release_1.2.1,signoff run --record on a second build of f741fe4 whose final database is byte for byte the release's (SIGNOFF PASS 29 passed; runs/signoff.csv renewed in e0050fa),0.064,,0.040,0,0,1560580,release_1.2.1.rst
+signoff_full_release_1.2.1,sign-off of e0050fa in make signoff from clean checkouts (stages built at f741fe4 in the same folder; extracted; SIGNOFF PASS 30 passed; exit code 0; insertion 2.501 ns; skew 0.504 ns),0.064,,0.040,0,0,1560580,release_1.2.1.rst
+signoff_release_1.2.1,signoff run --release on the same build (SIGNOFF PASS 30 passed; 32 min; a first start was ended by the out-of-memory killer beside make signoff's signoff command),0.064,,0.040,0,0,1560580,release_1.2.1.rst
+rc_compare_release_1.2.1,make rc-compare on release 1.2.1's build (worst extracted +0.064 ns; layer RC at global route +0.183 ns; 0.12 ns optimistic at the worst path),0.064,,,,,,release_1.2.1.rst

@@ -15,41 +15,41 @@ and one clock tree behind a glitch-free clock multiplexer.
 
 ![Final layout of trg](runs/layout.png)
 
-The picture is the final layout of release 1.2, the same layout as the
-eighth pass's (`make layout-picture`).
+The picture is the final layout of release 1.2.1 (`make layout-picture`).
 
-**Release 1.2 is commit 883b4ce** (runs/release_1.2.rst): one `make signoff`
-from a clean checkout of it, beside the locked limits, built the block from
-synthesis to GDS and the views in 3 hours 40 minutes, and its signoff command ended
-**SIGNOFF PASS** with 30 checks passed, the record compared; `signoff run
---release` on that build then ended **SIGNOFF PASS** as well. `make signoff`
-ended with exit code 0: every own check passed and every bad-input case
-failed as it must.
-clk_core's insertion delay is 2.389 ns in func_fast and 2.415 ns in
-func_slow at the slow corner (limit 2.7, aim 2.55; 2.800 ns in release 1.1),
-with skew at 0.383 ns, after the clock multiplexer went from three
-non-inverting cells to two NAND stages and the tree was padded on the
-measured extraction differences. Setup (+0.501 ns) and hold (+0.036 ns) are
-met in every mode and corner, and the outline frozen at RTL freeze, the
-clock slew, DRC (the kit's main deck), LVS, IR and the electrical limits all
-pass. Its layout is the eighth pass's byte for byte (runs/eighth_pass.rst).
+**Release 1.2.1 is commit e0050fa** (runs/release_1.2.1.rst): in test mode
+the core registers answer on `scan_clk` alone, with `pclk`, `clk_bp` and
+`clk_loc` stopped (commit 0c40430). It was built from an empty build
+folder by `make signoff` in clean checkouts, beside the locked limits, from
+synthesis to GDS and the views at f741fe4 (its flow) and then at e0050fa,
+which adds the renewed record of sign-off figures. In `make signoff` of
+e0050fa the signoff command ended **SIGNOFF PASS** with 30 checks passed,
+the record compared; `signoff run --release` on that build then ended
+**SIGNOFF PASS** as well. `make signoff` ended with exit
+code 0: every own check passed and every bad-input case failed as it must.
+clk_core's insertion delay is 2.501 ns in func_fast and 2.498 ns in
+func_slow at the slow corner (limit 2.7, aim 2.55), with skew at 0.504 ns
+(limit 0.6, aim 0.50). Setup (+0.064 ns, +0.501 ns in release 1.2) and
+hold (+0.040 ns) are met in
+every mode and corner, and the outline frozen at RTL freeze, the clock
+slew, DRC (the kit's main deck), LVS, IR and the electrical limits all
+pass. The layout is new, from synthesis of the mended RTL with release
+1.2's flow and one global-route setting (runs/release_1.2.1.rst says why
+not an ECO).
 
 | Release | Commit | Record | What it brought |
 |---|---|---|---|
+| 1.2.1 | e0050fa | runs/release_1.2.1.rst | core registers answer in test mode with `scan_clk` alone; `presetn` at its minimum of 3 cycles in every check |
 | 1.2 | 883b4ce | runs/release_1.2.rst | clk_core insertion under 2.7 ns (NAND multiplexer, padding on measured differences) |
 | 1.1 | 8b0531a | runs/release_1.1.rst | timing models with the clock reconvergence credit; release 1.0's layout |
 | 1.0 | 308b977 | runs/release_1.0.rst | first release from a clean checkout |
 
 Each release builds from its commit with `make signoff` in a clean checkout
-beside the locked limits. Since release 1.2 the testbench is locked too
-(`tb/trg_tb.sv`, `tb/trg_tb_pkg.sv`, the SRAM model in `tb/models/` and the
-bench data `tests/cases/trigger_directed.*`), and `signoff lock` compares it
-at release 1.2's content. A checkout of release 1.1 or 1.0 therefore fails
-only the lock's file comparison (`tb/trg_tb.sv` differs), because its bench
-predates the lock; run there, `signoff lock` ends LOCK FAIL on that one file
-and everything else builds and checks as it did. Release 1.2 passes the lock
-unchanged. Work towards release 1.3 (power and area recovery, see "Closed and
-open") changes the flow's inputs after 883b4ce.
+beside the locked limits. The lock holds the limits, the SRAM model in
+`tb/models/`, the bench data `tests/cases/trigger_directed.*` and
+`tb/pending`; the bench files themselves are the project's. `signoff lock`
+passes on the checkouts of releases 1.2.1, 1.2, 1.1 and 1.0 (run on e0050fa,
+883b4ce, 8b0531a and 308b977 against the current lock).
 
 RTL freeze is declared at commit 04d1f43 (runs/rtl_freeze.rst): from there on
 an RTL change needs a reason from a report, a review finding or a failing
@@ -57,40 +57,43 @@ test. Three such changes followed: the keep on `core_in_reset` (commit
 bb91256, from the crossings report), the servo's code read a cycle ahead
 (commit a6a7297, from the placement report, runs/servo_read_ahead.rst) and
 the clock multiplexer in two NAND stages (commit 90f5658, from the clock
-report's latest path, runs/clock_mux_nand.rst).
+report's latest path, runs/clock_mux_nand.rst). A fourth is release 1.2.1's:
+in test mode the core's settling count starts from the APB reset (commit
+0c40430, from a failing bench case, test mode with `scan_clk` alone).
 
 ## Targets and results
 
-Figures from the final layout come from release 1.2
-(runs/release_1.2.rst): commit 883b4ce (RTL of 90f5658), `ECO=1`, built by
-`make signoff` from a clean checkout; release 1.1's figures are in
-runs/release_1.1.rst.
+Figures from the final layout come from release 1.2.1
+(runs/release_1.2.1.rst): commit e0050fa (RTL of 0c40430, flow of f741fe4), `ECO=1`, built
+by `make signoff` from a clean checkout; release 1.2's figures are in
+runs/release_1.2.rst.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, a6a7297 |
-| Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, a6a7297 |
-| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass; 99.2 % lines, 98.5 % branches; mutants 29 of 30 and 20 of 20 control (the survivor, mutant 16, changes no output of the clock multiplexer by the project's proof) | `signoff run`, runs/release_1.2.rst |
-| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | `signoff run`, runs/release_1.2.rst |
-| Synthesized cells | at most 96,000 (1.5 x 64,000) | 73,223 buffers and ties aside (size check passes); 149,567 in Yosys's count, buffers and ties included | `signoff run`, runs/release_1.2.rst |
-| Outline | the die frozen at RTL freeze, 4223.52 x 1073.52 um | 4223.52 x 1073.52 um (met) | `signoff run` (goals), runs/release_1.2.rst |
-| clk_core insertion, both functional modes | under 2.7 ns (aim 2.55) | 2.389 ns in func_fast and 2.415 ns in func_slow at the slow corner, 1.150 and 1.158 ns at the fast corner, routed and extracted (met; 2.800 ns in release 1.1) | `make clock-report`, runs/release_1.2.rst |
-| clk_core skew, both functional modes | under 0.6 ns (aim 0.50) | 0.383 ns slow corner, 0.240 ns fast corner (met) | `make clock-report`, runs/release_1.2.rst |
-| fe_clk and ser_clk against the mean register arrival | within 0.3 ns | +0.185 and +0.061 ns slow corner, -0.025 and +0.021 ns fast corner (met) | `make clock-report`, runs/release_1.2.rst |
-| Clock slew at every clock pin | at most 150 ps (typical corner) | 46.0 ps worst over 10,541 clock pins (met) | `signoff run` (clocks), runs/release_1.2.rst |
-| Setup, every mode and corner | met | +0.501 ns worst, slow corner (met) | `signoff run`, runs/release_1.2.rst |
-| Hold, every mode and corner | met | +0.036 ns worst, fast corner (met; +0.043 ns in release 1.1) | `signoff run`, runs/release_1.2.rst |
-| SRAM output load | at most 64 fF | 9.19 fF worst (slice 0, A_DOUT[21]) | `signoff run` (electrical), runs/release_1.2.rst |
-| Static IR drop | at most 3 % per rail | 1.98 mV VDD, 1.60 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.2.rst |
-| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules, which sign-off leaves out, found no marker in a trial run on release 1.0's layout (862 rules, see below) | `signoff run`, runs/release_1.2.rst |
-| Full `signoff run` | SIGNOFF PASS | in `make signoff` of 883b4ce from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS**, 30 passed | `make signoff`, runs/release_1.2.rst |
-| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.429 ns (slow, at fe_clk) and 3.620 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met with 29 ps to spare; 3.528 ns in release 1.1) | `make check-switch`, `make check-switch-netlist`, runs/release_1.2.rst |
-| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist | `make check-reset-x`, runs/reset_xcheck.rst, runs/release_1.2.rst |
-| Scan shift through every chain | pass on the final netlist | 8 chains of 1,313 to 1,314 flops pass | `make check-scan`, runs/release_1.2.rst |
-| Hold in scan capture, APB to core | met | +0.297 ns worst, fast corner, one corner a session (met; +0.383 ns on release 1.1's layout); +0.072 ns in `make signoff`, whose check still loaded both corners in one session | `make check-capture-hold`, runs/capture_hold_corners.rst, runs/release_1.2.rst |
-| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/release_1.2.rst |
-| Timing models against flat timing | port slacks within 50 ps | 0 misses, worst difference 0.029 ns (met) | `make model-compare`, runs/release_1.2.rst |
-| Floorplan and scan targets | every item | 62 of 62 | `make check-floorplan`, runs/release_1.2.rst |
+| Histogram increments per cycle, all banks | at least 7.8 | 8.000 | bench `test=workload`, runs/release_1.2.1.rst |
+| Trigger latency, pins to output register | at most 7 edges | 6, worst over every delivered trigger | bench `test=workload`, runs/release_1.2.1.rst |
+| Bench, coverage, mutants | pass, 90 % lines and branches, 26 of 30 and 14 of 20 | pass, 18 runs; 99.2 % lines (786 of 792), 98.8 % branches (333 of 337); mutants 29 of 30 and 20 of 20 control (the survivor, mutant 16, changes no output of the clock multiplexer by the project's proof) | `signoff run`, runs/release_1.2.1.rst |
+| Core registers in test mode with `scan_clk` alone | answer as in the functional modes | pass: the last part of the run `clock_nobp` (writes, reads, a histogram read and triggers on `scan_clk`, `pclk`, `clk_bp` and `clk_loc` stopped) fails on release 1.2's RTL and passes on 0c40430 | bench, runs/release_1.2.1.rst |
+| Bench on the synthesized and final netlists | pass | 24 of 24 (gatesim) | `signoff run`, runs/release_1.2.1.rst |
+| Synthesized cells | at most 96,000 (1.5 x 64,000) | 73,915 buffers and ties aside (size check passes); 150,851 in Yosys's count, buffers and ties included | `signoff run`, runs/release_1.2.1.rst |
+| Outline | the die frozen at RTL freeze, 4223.52 x 1073.52 um | 4223.52 x 1073.52 um (met) | `signoff run` (goals), runs/release_1.2.1.rst |
+| clk_core insertion, both functional modes | under 2.7 ns (aim 2.55) | 2.501 ns in func_fast and 2.498 ns in func_slow at the slow corner, 1.174 and 1.176 ns at the fast corner, routed and extracted (met; 2.389 ns in release 1.2) | `make clock-report`, runs/release_1.2.1.rst |
+| clk_core skew, both functional modes | under 0.6 ns (aim 0.50) | 0.504 ns slow corner, 0.227 ns fast corner (limit met, aim missed by 4 ps; 0.383 ns in release 1.2) | `make clock-report`, runs/release_1.2.1.rst |
+| fe_clk and ser_clk against the mean register arrival | within 0.3 ns | +0.133 and +0.064 ns slow corner, -0.029 and +0.026 ns fast corner (met) | `make clock-report`, runs/release_1.2.1.rst |
+| Clock slew at every clock pin | at most 150 ps (typical corner) | 48.7 ps worst over 10,539 clock pins (met) | `signoff run` (clocks), runs/release_1.2.1.rst |
+| Setup, every mode and corner | met | +0.064 ns worst, slow corner (met) | `signoff run`, runs/release_1.2.1.rst |
+| Hold, every mode and corner | met | +0.040 ns worst, fast corner (met; +0.036 ns in release 1.2) | `signoff run`, runs/release_1.2.1.rst |
+| SRAM output load | at most 64 fF | 9.29 fF worst (slice 4, A_DOUT[2]) | `signoff run` (electrical), runs/release_1.2.1.rst |
+| Static IR drop | at most 3 % per rail | 1.28 mV VDD, 1.19 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.2.1.rst |
+| DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules, which sign-off leaves out, found no marker in a trial run on release 1.0's layout (862 rules, see below) | `signoff run`, runs/release_1.2.1.rst |
+| Full `signoff run` | SIGNOFF PASS | in `make signoff` of e0050fa from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS**, 30 passed | `make signoff`, runs/release_1.2.1.rst |
+| Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.454 ns (slow, at fe_clk) and 3.626 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met with 54 ps to spare; 3.429 ns in release 1.2) | `make check-switch`, `make check-switch-netlist`, runs/release_1.2.1.rst |
+| Four-state reset, no control output unknown | pass on RTL and netlists | passes on the RTL and the final netlist, `presetn` low for 3 `pclk` cycles | `make check-reset-x`, runs/reset_xcheck.rst, runs/release_1.2.1.rst |
+| Scan shift through every chain | pass on the final netlist | 8 chains of 1,313 to 1,314 flops pass | `make check-scan`, runs/release_1.2.1.rst |
+| Hold in scan capture, APB to core | met | +0.338 ns worst, fast corner, one corner a session (met; +0.297 ns in release 1.2) | `make check-capture-hold`, runs/release_1.2.1.rst |
+| TopMetal2 spacing of lines over 5 um wide | 5 um where they run side by side over 50 um | no line over 5 um wide, 0 violations | `make check-tm2`, runs/release_1.2.1.rst |
+| Timing models against flat timing | port slacks within 50 ps | 0 misses, worst difference 0.027 ns (met) | `make model-compare`, runs/release_1.2.1.rst |
+| Floorplan and scan targets | every item | 62 of 62 | `make check-floorplan`, runs/release_1.2.1.rst |
 
 ## Using the repository
 
@@ -115,8 +118,8 @@ write right after a core reset with the core clock stopped with its
 bad-input case, and the exception census's bad-input case. CI places without the timing-driven mode
 and without repair (`PLACE_TIMING=0`), since none of these checks depends on
 them (doc/flow.rst, CI). On this machine `.ci/run` passed in a clean clone
-of commit d3adc3c, with an empty HOME, in 6 minutes 10 seconds (370 s),
-13 passed and 0 failed.
+of commit e0050fa, with an empty HOME, in 14 minutes 37 seconds (877 s,
+beside the release run), 13 passed and 0 failed.
 
 | Command | What it does |
 |---|---|
@@ -152,7 +155,14 @@ by side with the other checks. The final database is the timing ECO's
 (`ECO=1`, the default) or the routed one (`ECO=0`): the ECO repairs on the
 extracted parasitics and routes the changed nets with every other net held
 as special wires, and it fails when a clock net's wire changed while its
-pins did not. From a clean checkout of commit 883b4ce (release 1.2),
+pins did not. Release 1.2.1's build folder started empty and was filled by
+`make signoff` in clean checkouts: of f741fe4 from synthesis to the views,
+over two sessions (the first ended during the routing stage, and the second
+went on from the stages that the folder held), then of e0050fa, which
+adds only a sentence of the interface document and the record of sign-off
+figures, and took every stage from
+the folder before it ran the signoff command and the own checks
+(runs/release_1.2.1.rst). From a clean checkout of commit 883b4ce (release 1.2),
 `make signoff` ran in 3 hours 40 minutes, with other runs beside it
 (runs/release_1.2.rst), and every
 database up to the final one was byte for byte that of the eighth pass,
@@ -166,7 +176,7 @@ built from be0eb04.
 The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules =
 false` in signoff/trg.toml), as a release run leaves them out over 10,000
 cells; every run prints so. The main deck runs whole. They were run once on
-release 1.0's GDS, the same layout as release 1.1's (not release 1.2's), by the signoff
+release 1.0's GDS, the same layout as release 1.1's (not release 1.2's or 1.2.1's), by the signoff
 command's drc check alone with a copy of the configuration that sets
 `extra_rules = true` and `patience = 4`: PASS, 862 rules, no marker, in
 3 hours 14 minutes (runs/release_1.1.rst). On the first pass's layout two
@@ -182,7 +192,7 @@ to a cache folder.
 | doc/plan.rst | the plan: pipeline, clocks, resets, crossings, floorplan and budgets |
 | doc/constraints.rst | constraints by mode, with every exception's reason |
 | doc/flow.rst | the flow, stage by stage |
-| doc/integration.rst | for the chip: clocks, port timing, resets, the clock switch, supplies, pins and views (figures of release 1.2, and what changed since release 1.1) |
+| doc/integration.rst | for the chip: clocks, port timing, resets, the clock switch, supplies, pins and views (figures of release 1.2.1, and what changed since release 1.2) |
 | doc/north_pins.csv | north pin order, generated by `make pin-order` from the final database |
 | doc/verification.rst | the bench's runs and what they cover |
 | doc/design_review.rst | the review's findings and what covers each |
@@ -190,81 +200,84 @@ to a cache folder.
 
 ## Closed and open
 
-From release 1.2, commit 883b4ce (runs/release_1.2.rst), and release 1.1,
-commit 8b0531a (runs/release_1.1.rst).
+From release 1.2.1, commit e0050fa (runs/release_1.2.1.rst), and the
+releases before it.
 
-Closed by release 1.2: clock_insertion_ns, the one own target that release
-1.1 missed. clk_core insertion is 2.389 ns in func_fast and 2.415 ns in
-func_slow at the slow corner (limit 2.7, aim 2.55), after the clock
-multiplexer went from three non-inverting cells (0.565 ns) to two NAND
-stages (0.224 ns), the first trunk buffer moved beside it, and the padding
-and the forwarded-clock joins were judged on the tree stage's estimate plus
-each branch's measured extraction difference (Liardel-TRG plan, Insertion
-budget). signoff/pending is empty. Also closed since the eighth pass: the
-rise of the signoff command's excepted endpoints from 670 to 678 is traced
-to four more scan links between `pclk` and `clk_core` flip-flops
-(runs/exception_endpoints.rst, `make exception-endpoints`), and the capture
-hold check now times one corner a session (runs/capture_hold_corners.rst),
-and the parasitic comparison (`make rc-compare`) reads the port budgets as
-sign-off does: on release 1.2's build its worst extracted slack is
-sign-off's +0.501 ns, where the old reading gave -0.127 ns at a port.
+Closed by release 1.2.1: in test mode the core registers, the histogram
+reads and the trigger path answer on `scan_clk` alone, with `pclk`, `clk_bp`
+and `clk_loc` stopped from power-up on. The APB half of the bridge counted
+its settling cycles only once the clock control had started a functional
+source; in test mode it now counts them from the APB reset (commit 0c40430).
+The bench's run `clock_nobp` ends with such a scan-clock-only phase, which
+fails on release 1.2's RTL (762 errors, `CLK_STATUS` 0x22) and passes on
+the mended RTL. Every check that pulses `presetn` holds it low for the
+specified minimum of 3 `pclk` cycles (the bench, `make check-reset-x`, the
+check of a bank read after a core reset). The interface document was
+corrected where it disagreed with the RTL; its burst rule now asks the event
+after a burst of two to come at least 18 cycles after it (16 while no
+histogram read is issued), since a waiting requester can wait nine slots
+for each of the pair's two grants. signoff/pending is empty.
 
 Open, each a weakness and not a missed limit:
 
-- The shortest low phase at `fe_clk` is 3.429 ns at the slow corner, 29 ps
-  above the 3.4 ns limit (3.528 ns in release 1.1), because the west end's
-  branch carries a chain of padding buffers that each fall a little later
-  than they rise.
-- Margins that release 1.2 gives away against release 1.1: hold at the fast
-  corner +0.036 ns (+0.043), capture hold in scan +0.297 ns (+0.383, both
-  one corner a session), and the front end's clock-to-output budget into
-  `fe_thermo`, since `fe_clk` leaves 0.185 ns after the mean at the slow
-  corner (-0.035 ns). The latest sinks are behind the west end's padded
-  branch (0.04 ns of padding on the latest branch). The forwarded-clock
-  joins are chosen at the slow corner only.
-- The flow's capture-hold repair in release 1.2 loaded both corners in one
-  session and repaired against a figure about 0.2 ns pessimistic. On the
-  main line it now times the fast corner alone with a +0.10 ns floor on the
-  crossings (126 hold buffers against 175 on release 1.2's tree,
-  runs/capture_hold_corners.rst); no release holds it yet.
+- Setup is met by +0.064 ns only (+0.501 ns in release 1.2), from the
+  bridge's `bus_address[2]` to the core register read data `regs_rdata[0]`
+  in func_fast at the slow corner. `bus_address` sits in the west end's
+  free group, which the tree stage padded to the latest arrival, 2.501 ns.
+  The global-route estimate read this layout's worst path 0.12 ns
+  optimistic, so its 0.2 ns repair margin did not hold it.
+- Skew at the slow corner is 0.504 ns, 4 ps over the plan's aim of 0.50 ns
+  (limit 0.6). The west end's free group, where `fe_clk` is taken, is
+  padded by thirteen buffers to 2.501 ns, the latest sinks.
+- The shortest low phase at `fe_clk` is 3.454 ns at the slow corner,
+  54 ps above the 3.4 ns limit: the padding buffers of the west end's
+  branch each fall a little later than they rise.
+- Against release 1.2, hold at `ser_data` and `ser_valid` fell from
+  0.150 to 0.121 ns and at the APB inputs from 0.201 to 0.066 ns (fast
+  corner, flat timing of the ports), each met.
+- `make clock-path` on this layout picks the lockup latch
+  `scan_lockup_0_0` as the latest sink and prints its path under a maximum
+  delay, which shows no clock stages; `CLOCK_PATH_SINKS='*/CLK'` gives the
+  latest flip-flop's clock path (runs/release_1.2.1.rst).
+- The flow's capture-hold repair loads both corners in one session, as in
+  release 1.2 (`CAPTURE_HOLD_FAST_ONLY=0`); the fast-corner session with a
+  +0.10 ns floor on the crossings is in the flow behind that switch, for a
+  later release (runs/capture_hold_corners.rst).
 - The kit's extraction rules hold one width per layer, so the 2x trunk is
   charged at minimum-width resistance (runs/trunk_width.rst).
 - `flow/eco_route.py` maps a non-default rule's layers by index and would
   stop on a timing ECO that touches a trunk or branch net; no ECO has
-  touched one (runs/trunk_width.rst).
+  touched one.
 
-Towards release 1.3 (power and area recovery, Liardel-TRG plan, Power), on
-the main line after 883b4ce and not yet in a release:
+Deferred to release 1.3 (power and area recovery, Liardel-TRG plan,
+Recovery budget), none of it in release 1.2.1's layout:
 
-- Measured: release 1.2's workload power by cell group and unit, and the
-  SRAM figure. Sign-off's 0.93 mW for the SRAMs is the timer weighing the
-  read and write conditions as independent duties; counted edge by edge the
-  SRAMs take 14.24 mW on the workload and 63.4 mW at full rate, estimates
-  from the kit's typical model that the integration notes carry
-  (runs/power_measure.rst). The load-enable share of every register group is
-  measured too (`make enable-activity`).
-- Ties are shared, eight pins a tie within an 80 um box: 2,008 ties and
-  89,295 cells after scan on release 1.2's floorplan, against 12,831 and
-  100,118 (runs/tie_sharing.rst). The tree and later stages have not run on
-  the main line's flow since.
-- Clock gating of 69 idle register groups (2.42 mW estimated) is on the
-  branch `clock-gating` with its proof, bench, coverage and mutants
-  (runs/clock_gating.rst on that branch). It waits for the tree to take a
-  gate as a leaf and for the gate's slew at eight flip-flops (164 ps into a
-  mean leaf net, over the 150 ps bar) to be settled.
-- Leaf drive and inverter-pair pads are on the branch `leaf-drive`, not
-  accepted yet (runs/leaf_drive_trial.rst): at the tree stage the latest
-  tree (v10) saves 7.4 mW in the clock group with 2.329 ns of insertion,
-  0.508 ns of skew and 3.582 ns of low phase at `fe_clk`, and keeps the
-  `fe_dac` and `ser_data` launch offsets, but `ser_valid` launches 0.019 ns
-  earlier against the mean at the fast corner than in release 1.2, and the
-  serializer's hold against `ser_clk` is 0.016 ns smaller. An earlier tree
-  (v8) reached global route with no overflow and 93,161 placed cells. `flow/clock_correlation.csv`
-  still holds release 1.1's per-branch differences; it is renewed from a
-  routed trial of the accepted tree.
-- `flow/eco_route.py` stopped when the timing ECO had nothing to change
-  (DRT-0626 on an empty set of guides, seen on the leaf-drive trial); it now
-  keeps the routed database as it is.
+- Shared ties (`TIE_SHARING=1`, runs/tie_sharing.rst) and the fast-corner
+  capture-hold repair (`CAPTURE_HOLD_FAST_ONLY=1`) are in the flow, off by
+  default.
+- Release 1.2's workload power by cell group and unit, and the SRAM power
+  counted edge by edge (14.24 mW on the workload, 63.4 mW at full rate
+  against sign-off's 0.93 mW), are measured (runs/power_measure.rst, `make
+  power-groups sram-activity enable-activity`).
+- Clock gating of idle register groups and the leaf drive with
+  inverter-pair pads were trials on branches that never landed and are not
+  in the repository; their records (runs/leaf_drive_trial.rst, the plan's
+  Recovery budget) say what they measured, and the code has to be written
+  again.
+- `flow/eco_route.py` keeps the routed database when a timing ECO has
+  nothing to change (DRT-0626 on an empty set of guides, seen on a trial).
+
+The scripts of the one metal change tried on a routed layout,
+`scripts/trunk_width_*.tcl` (the trunk routed again at other widths), stay
+in the tree, outside the build and CI; they run on release 1.1's build,
+commit 8b0531a (runs/trunk_width.rst). No release took that change, and no
+ECO patch of an earlier release exists outside the flow: this layout's only
+ECO is the flow's own timing ECO stage.
+
+Closed by release 1.2: clk_core insertion under 2.7 ns (2.389 ns), after the
+clock multiplexer went from three non-inverting cells to two NAND stages and
+the padding was judged on each branch's measured extraction difference
+(runs/release_1.2.rst).
 
 Closed by release 1.1: the timing models against flat timing (0 misses,
 worst 0.030 ns; 83 ps in release 1.0), with the clock reconvergence credit
@@ -282,9 +295,9 @@ final netlist with SDF at both corners; LEF and north pin order; the timing
 ECO (one hold buffer, two antenna diodes, no clock wire changed).
 
 Left out, with the reason: the kit's extra DRC rules in sign-off (above,
-run once as a trial on release 1.0's layout, not on release 1.2's); in the
-netlist switch runs, what the simulator cannot take from the SDF
-(runs/release_1.0.rst, the same in releases 1.1 and 1.2).
+run once as a trial on release 1.0's layout, not on release 1.2.1's); in
+the netlist switch runs, what the simulator cannot take from the SDF
+(runs/release_1.0.rst, the same in every later release).
 
 Waived: `make rtl-lint` (Verilator -Wall on the RTL) passes with eight
 warnings waived in rtl/lint_waivers.vlt, each by rule, file and signal with
