@@ -512,7 +512,8 @@ FINAL_SPEF := $(VIEWS_DIR)/trg_CORNER.spef
 SERIAL_CHECKS := final-clock-report final-capture-hold final-scan final-reset-x final-floorplan \
   final-tm2 check-switch check-scan-case check-reset-x-case check-switch-case check-tm2-case check-floorplan-case \
   check-floorplan-spare-case model-compare check-lef check-pin-order model-compare-case check-lef-case check-pin-order-case \
-  rc-compare rc-compare-case check-eco-case check-switch-netlist-case check-clock-mux-equiv check-clock-mux-equiv-case
+  rc-compare rc-compare-case check-eco-case check-switch-netlist-case check-clock-mux-equiv check-clock-mux-equiv-case \
+  check-antenna-strict check-antenna-strict-case check-drop-reset-case
 FINAL_CHECKS := signoff-command final-switch-netlist-slow final-switch-netlist-fast $(SERIAL_CHECKS)
 
 signoff-command: $(BUILD)/8_final.gds
@@ -569,7 +570,8 @@ ci-early: $(BUILD)/4_place.odb
 	signoff run signoff/trg.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_early
 
 CI_CHECKS := rtl-lint rtl-lint-case check-clock-mux-equiv check-clock-mux-equiv-case check-bank-read-waiting \
-  check-bank-read-waiting-case ci-place ci-early check-floorplan check-floorplan-case check-floorplan-spare-case exception-endpoints-case
+  check-bank-read-waiting-case check-drop-reset-case check-antenna-strict-case ci-place ci-early check-floorplan \
+  check-floorplan-case check-floorplan-spare-case exception-endpoints-case
 
 # The RTL checks share no file with the flow, so they run beside it and their log follows. The flow
 # runs in a folder of its own and places without timing (PLACE_TIMING=0), which none of the CI

@@ -1357,6 +1357,26 @@ settings to the floorplan and scan targets, one line per check.
 off the south edge, and ``make check-floorplan-case`` requires the check to
 fail on exactly those rules.
 
+Strict antenna check
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-antenna-strict`` runs ``scripts/check_antenna_strict.py`` on
+``build/trg/8_final.gds``: the kit's KLayout antenna deck, copied at run time
+into the check's folder with three edits, so that a diode or driver diffusion
+protects a gate only from the metal that joins it (a layer's metal counts
+unless the net, joined up to that layer, reaches a diffusion of over
+0.16 um2, and the limit without a diode then holds for every net). It reads
+the GDS with the metal and gates inside the SRAMs, lists each marker with its
+place and ratio, and passes only with no marker. The check fails when an edit
+matches nothing in the kit's deck, when KLayout stops or the deck does not
+reach its last rule, and when the report has no cumulative metal category.
+It takes about half an hour on the final layout with 4 threads.
+``make check-antenna-strict-case`` runs it on
+``tests/cases/antenna_long_wire.py``'s layout (one SRAM, a 400 um Metal2 wire
+on ``A_ADDR[1]``, no diode), where it must report Ant.b_Metal2 at a ratio of
+574.2. The signoff command's own antenna check reads the database and is not
+replaced by this one.
+
 CI
 --
 
@@ -1371,6 +1391,9 @@ which counts each of these as one check and ends with ``N passed, N failed``.
 3. ``signoff run signoff/trg.toml --early build/ci/4_place.odb``
 4. ``make check-floorplan`` on the scanned database
 5. ``make check-floorplan-case`` and ``make check-floorplan-spare-case``
+6. ``make check-drop-reset-case`` (the bench's run ``test=backpressure`` on
+   a former whose drop strobe is left out of the reset, Liardel-TRG
+   verification, Own simulation checks) and ``make check-antenna-strict-case``
 
 CI places with ``PLACE_TIMING=0``: global placement without its timing-driven
 mode, and no ``repair_design`` or ``repair_timing``. The stage then takes 4.5

@@ -82,9 +82,12 @@ built with 8 window positions (4 by default, as the specification now states).
      - R13, window and patch rules, hold-off, delay correction
    * - ``backpressure``
      - Dense triggers under long stalls (up to 25 cycles), short frequent
-       stalls, and hold-off against the skid entry.
+       stalls, and hold-off against the skid entry; then a core reset while a
+       trigger is dropped on every edge (every pixel hits bin 0 of every
+       cycle, window 8, threshold 1, no hold-off, ``ser_ready`` low).
      - Skid and drop table, ``TRIG_COUNT``, ``TRIG_DROPPED``, latency at
-       most 7.
+       most 7; ``TRIG_DROPPED``, ``TRIG_COUNT`` and ``TRIG_CTRL`` read 0
+       after the reset, and the drop count starts again from 0.
      - R9
    * - ``hist_hazard``
      - Pairs of events of one pixel at gaps 1, 2 and 3 on the same or
@@ -325,6 +328,20 @@ make target passes only when the check fails on it with the expected lines.
      - the same with ``tests/cases/bank_read_waiting_reset_value.patch``,
        which sets slice 1's ``read_waiting`` in reset, so that the bank answers
        a read nobody asked for and the write ends early without PSLVERR
+   * - ``check-drop-reset-case``
+     - the bench's run ``test=backpressure``, built with Verilator as the
+       signoff command builds it, on the RTL with
+       ``tests/cases/former_drop_strobe_reset.patch``, which leaves the
+       former's drop strobe out of its reset; the strobe of the last drop
+       before a core reset then reaches ``TRIG_DROPPED`` when the reset ends,
+       and the run must fail on the read of ``TRIG_DROPPED`` (1 for 0)
+   * - ``check-antenna-strict``
+     - the strict antenna check of the final GDS (Liardel-TRG physical flow,
+       Checks)
+   * - ``check-antenna-strict-case``
+     - the same check on ``tests/cases/antenna_long_wire.py``'s layout, one
+       SRAM with a 400 um Metal2 wire on ``A_ADDR[1]`` and no diode, which it
+       must report under Ant.b_Metal2 at a ratio of 574.2
 
 The simulation benches use only the ports, the PDK's cell models and the
 SRAM model in ``tb/models/``.

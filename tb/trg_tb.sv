@@ -1148,6 +1148,44 @@ module trg_tb;
     expect_read(ADDR_TRIG_COUNT, 32'h0);
     $display("backpressure: %0d formed, %0d delivered, %0d dropped, worst latency %0d",
              candidates_formed, delivered, model_dropped, worst_latency);
+    reset_while_dropping();
+  endtask
+
+  // A core reset while a trigger is dropped on every edge: every pixel hits
+  // bin 0 of every cycle, a window of 8 at threshold 1 and no hold-off form a
+  // trigger each cycle, and ser_ready stays low, so the skid entry is dropped
+  // on each edge up to the reset. After the reset TRIG_DROPPED and TRIG_COUNT
+  // read 0, as at power-up: no drop strobe of before the reset may reach the
+  // counter when the reset ends.
+  task automatic reset_while_dropping();
+    longint dropped_before;
+    go_quiet();
+    configure_trigger(1, 8, 1, 0);
+    ready_low_percent = 100;
+    ready_burst_max = 0;
+    dropped_before = model_dropped;
+    generator = GEN_FLOOD;
+    cycles(LOOKAHEAD + 30);
+    dropped_before = model_dropped - dropped_before;
+    if (dropped_before < 20)
+      fail($sformatf("only %0d triggers dropped in a flood of 30 cycles against a stalled serializer",
+                     dropped_before));
+    pulse_core_reset(2);
+    ready_low_percent = 0;
+    wait_core_ready();
+    expect_read(ADDR_TRIG_DROPPED, 32'h0);
+    expect_read(ADDR_TRIG_COUNT, 32'h0);
+    expect_read(ADDR_TRIG_CTRL, 32'h0);
+    // and the counter counts again from zero
+    configure_trigger(1, 8, 1, 0);
+    ready_low_percent = 100;
+    generator = GEN_FLOOD;
+    cycles(LOOKAHEAD + 10);
+    verify_trigger_counters();
+    if (model_dropped == 0)
+      fail("no trigger was dropped after the core reset");
+    $display("backpressure: %0d triggers dropped before a core reset, TRIG_DROPPED 0 after it, %0d dropped after",
+             dropped_before, model_dropped);
   endtask
 
   // Same-address bursts, the burst of the review and queue-full loss

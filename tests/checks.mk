@@ -105,3 +105,51 @@ check-bank-read-waiting-case:
 	! grep -q '^CHECK PASS' $(BANK_READ_WAITING_DIR)/bank_read_waiting_reset_value/run.log
 	while read -r line; do grep -qF "$$line" $(BANK_READ_WAITING_DIR)/bank_read_waiting_reset_value/run.log \
 	  || { echo "missing: $$line"; exit 1; }; done < tests/cases/bank_read_waiting_reset_value.expect
+
+# The bench's run test=backpressure on a former whose drop strobe keeps its value through a core
+# reset (tests/cases/former_drop_strobe_reset.patch). The strobe of the last drop before the reset
+# then reaches TRIG_DROPPED when the reset ends, which the run's core reset during a flood of
+# drops must show. The bench is built with Verilator, as the signoff command builds it, with the
+# kit's cell models for the cells that the RTL instantiates.
+DROP_RESET_DIR := $(CHECK_DIR)/former_drop_strobe_reset
+
+.PHONY: check-drop-reset-case
+
+check-drop-reset-case:
+	@rm -rf $(DROP_RESET_DIR) && mkdir -p $(DROP_RESET_DIR)/rtl
+	cp $(RTL_FILES) $(DROP_RESET_DIR)/rtl/
+	patch -s -d $(DROP_RESET_DIR) -p1 < tests/cases/former_drop_strobe_reset.patch
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
+	  --Mdir $(DROP_RESET_DIR)/obj --top-module trg_tb -o bench -Itb -I$(DROP_RESET_DIR)/rtl \
+	  -v $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v tb/models/$(SRAM_CELL).v \
+	  $(addprefix $(DROP_RESET_DIR)/rtl/,$(notdir $(RTL_FILES))) tb/trg_tb_pkg.sv tb/trg_tb.sv \
+	  > $(DROP_RESET_DIR)/compile.log 2>&1 || { tail -n 5 $(DROP_RESET_DIR)/compile.log; exit 1; }
+	$(DROP_RESET_DIR)/obj/bench +verilator+seed+1 +test=backpressure +period_ns=7.5 > $(DROP_RESET_DIR)/run.log 2>&1 || true
+	grep -E 'BENCH (PASS|FAIL)' $(DROP_RESET_DIR)/run.log | head -n 3 || true
+	! grep -q 'BENCH PASS' $(DROP_RESET_DIR)/run.log
+	while read -r line; do grep -qF "$$line" $(DROP_RESET_DIR)/run.log || { echo "missing: $$line"; exit 1; }; \
+	  done < tests/cases/former_drop_strobe_reset.expect
+
+# Strict antenna check of the final GDS (scripts/check_antenna_strict.py): the kit's antenna deck,
+# changed at run time so that a diode or driver counts only from the metal that joins it, on the
+# layout with the metal and gates inside the SRAMs. It takes about half an hour on trg.
+ANTENNA_DIR := $(CHECK_DIR)/antenna_strict
+ANTENNA_GDS ?= $(BUILD)/8_final.gds
+ANTENNA_THREADS ?= 4
+
+.PHONY: check-antenna-strict check-antenna-strict-case
+
+check-antenna-strict:
+	python3 scripts/check_antenna_strict.py --gds $(ANTENNA_GDS) --top $(DESIGN_TOP) --out $(ANTENNA_DIR)/final \
+	  --threads $(ANTENNA_THREADS) | tee $(ANTENNA_DIR).txt
+
+# and on one SRAM with a 400 um Metal2 wire on an address pin and no diode
+# (tests/cases/antenna_long_wire.py), which it must report under Ant.b_Metal2
+check-antenna-strict-case:
+	@mkdir -p $(ANTENNA_DIR)/case
+	python3 tests/cases/antenna_long_wire.py $(SRAM_GDS) $(ANTENNA_DIR)/case/antenna_long_wire.gds
+	! python3 scripts/check_antenna_strict.py --gds $(ANTENNA_DIR)/case/antenna_long_wire.gds --top antenna_long_wire \
+	  --out $(ANTENNA_DIR)/case --threads $(ANTENNA_THREADS) > $(ANTENNA_DIR)/case.txt 2>&1
+	while read -r line; do grep -qF "$$line" $(ANTENNA_DIR)/case.txt || { echo "missing: $$line"; exit 1; }; \
+	  done < tests/cases/antenna_long_wire.expect
