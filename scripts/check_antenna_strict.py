@@ -108,18 +108,19 @@ def main():
         fail(f"no layout {args.gds}")
     if not os.path.isfile(args.deck):
         fail(f"no kit deck {args.deck}")
-    os.makedirs(args.out, exist_ok=True)
-    deck = os.path.join(args.out, "strict.drc")
-    report = os.path.join(args.out, "antenna.lyrdb")
-    log = os.path.join(args.out, "klayout.log")
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    deck = os.path.join(out, "strict.drc")
+    report = os.path.join(out, "antenna.lyrdb")
+    log = os.path.join(out, "klayout.log")
     if os.path.exists(report):
         os.remove(report)
     make_deck(args.deck, deck)
 
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
-               "-rd", f"report={os.path.abspath(report)}", "-rd", f"threads={args.threads}"]
+               "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=args.out)
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=out)
     if result.returncode != 0:
         fail(f"klayout ended with exit code {result.returncode} (see {log})")
     text = open(log, errors="replace").read()
