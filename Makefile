@@ -311,7 +311,7 @@ export ROUTE_MIN_LAYER := Metal2
 # extraction, and 0.34 ns pessimistic on paths of short nets (doc/flow.rst, Parasitic estimate).
 export GRT_SETUP_MARGIN_NS := 0.2
 
-$(BUILD)/6.hash: $(BUILD)/5_repair.hash flow/grt.tcl flow/moves.tcl flow/layer_rc.tcl flow/port_buffers.tcl flow/common.tcl flow/west_end.tcl FORCE
+$(BUILD)/6.hash: $(BUILD)/5_repair.hash flow/grt.tcl flow/diodes.tcl flow/moves.tcl flow/layer_rc.tcl flow/port_buffers.tcl flow/common.tcl flow/west_end.tcl FORCE
 	$(call stamp,ROUTE_MIN_LAYER MAX_ROUTING_LAYER THREADS HOLD_UNCERTAINTY_NS SRAM_HOLD_EXTRA_NS REPAIR_SLEW_MARGIN \
 	  REPAIR_CAP_MARGIN GRT_SETUP_MARGIN_NS)
 
@@ -339,7 +339,7 @@ export ECO_SETUP_MARGIN_NS := 0.02
 export ECO_HOLD_MARGIN_NS := 0.05
 
 $(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco_rcx.tcl flow/eco_repair.tcl flow/eco_route.py flow/eco.tcl \
-  flow/clock_wires.tcl flow/common.tcl FORCE
+  flow/diodes.tcl flow/clock_wires.tcl flow/common.tcl FORCE
 	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS RCX_RULES ROUTE_THREADS ROUTE_MIN_LAYER MAX_ROUTING_LAYER \
 	  FILL_CELLS ROUTE_ITERATIONS)
 

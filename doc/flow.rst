@@ -873,6 +873,21 @@ over after 60 rounds while both layers are under 20% used
 Metal5 and Metal3 at the east edge of the servo region and across the SRAM
 strips, where Metal5 is the only layer that runs east to west over a macro.
 
+Before the first global route, ``flow/diodes.tcl`` puts an
+``sg13g2_antennanp`` beside each SRAM input that a signal drives (54 of each
+SRAM's pins, the clocks among them) and beside each gate that an SRAM output
+drives (the 256 output buffers), and legalizes them. ``check_antennas`` and
+``repair_antennas`` see an SRAM only through its LEF, without the metal and
+gates inside it, and count a gate as protected by any diffusion on its net;
+on the GDS a diode or driver protects a gate only from the metal that joins
+it, and an SRAM's own metal takes up to 41% of the limit, so a net into an
+SRAM can break the rule there while ``check_antennas`` passes. After each
+repair round below, and in the timing ECO, a pin whose net lost its diode to
+a new buffer gets it back beside the pin. The 254 tied inputs of each SRAM
+get none: each has a tie cell of its own next to the pin, and the tie's
+diffusion protects the gate from the highest layer of the short route between
+them. ``make check-antenna-strict`` measures every net on the GDS (Checks).
+
 Setup and hold are repaired again on the global routes, in two rounds: one
 before the antenna repair (30% ratio margin) and one after it, for the nets
 that the diodes and the new routes changed. A round repairs slew, capacitance

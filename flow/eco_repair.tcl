@@ -72,17 +72,23 @@ unset_dont_touch $tree_cells
 # Metal4 cumulative ratio of 240.64 against 200 at _231386_/A0). Each net that still breaks the
 # rule gets its diodes here, and is routed again with the other touched nets.
 repair_antennas -ratio_margin 10
+
+# An SRAM input that the hold repair put a buffer in front of gets its diode back beside the pin
+# (flow/diodes.tcl); a diode created or moved here is legalized and routed with the new cells.
+source flow/diodes.tcl
+sram_diodes eco
 puts "after the repair, before routing (new nets without wires)"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# Only new and resized cells move: every other cell is locked while they are legalized.
+# Only new, resized and moved cells (a diode moved back beside its SRAM pin) move: every other
+# cell is locked while they are legalized.
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [info exists before($name)] && [lindex $before($name) 1] == [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] == "PLACED" } {
+       && [lindex $before($name) 0] == [$inst getLocation] && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend was_placed $inst
     incr locked

@@ -94,6 +94,16 @@ proc west_end_restore { name } {
   puts "west end after $name: [llength $moved] cells put back inside the edge"
 }
 
+# Antenna diodes at the SRAMs (flow/diodes.tcl), before the first global route
+source flow/diodes.tcl
+sram_diodes placement
+global_connect
+moves_record
+detailed_placement
+west_end_restore diodes
+moves_report diodes
+check_placement -verbose
+
 # Layers
 #
 # Metal2 carries most pin access and Metal3 the rest, so both lose more of their capacity to the
@@ -161,6 +171,7 @@ proc repair_round { name } {
   repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(SETUP_MARGIN_NS)
   west_end_hold_new
+  sram_diodes $name
   moves_record
   detailed_placement
   west_end_restore $name
