@@ -141,6 +141,7 @@ ANTENNA_THREADS ?= 4
 .PHONY: check-antenna-strict check-antenna-strict-case
 
 check-antenna-strict:
+	@mkdir -p $(ANTENNA_DIR)
 	python3 scripts/check_antenna_strict.py --gds $(ANTENNA_GDS) --top $(DESIGN_TOP) --out $(ANTENNA_DIR)/final \
 	  --threads $(ANTENNA_THREADS) | tee $(ANTENNA_DIR).txt
 
