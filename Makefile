@@ -334,13 +334,23 @@ $(BUILD)/7_route.odb: $(BUILD)/7.hash | $(BUILD)/6_grt.odb
 route: $(BUILD)/7_route.odb
 
 # Timing ECO on the routed database
-export ECO_SETUP_MARGIN_NS := 0.02
-# 0.02 ns left +0.007 ns after the ECO's routing on the second layout
+# 0.02 ns left +0.007 ns after the ECO's routing on the second layout; on the layout with the SRAM
+# diodes the ECO ended at +0.024 ns on its own figures and sign-off read -0.018 ns on the same path
+# (bus_address[3] to regs_rdata[0]), 42 ps worse, so the margin covers that difference.
+export ECO_SETUP_MARGIN_NS := 0.07
 export ECO_HOLD_MARGIN_NS := 0.05
+# Nets that the ECO routes again with their pins unchanged, and the top layer of the ECO's route.
+# On the layout with the SRAM diodes the router left two long nets side by side on TopMetal1 at
+# (1290.37, 133.14) um closer than the kit's TM1.b spacing of 1.64 um, which its own checker did
+# not report and sign-off's DRC and routing checks did; routed again below TopMetal1 they cannot
+# meet there. Net names hold for this flow's inputs only: an ECO with a name that the database
+# lacks stops.
+export ECO_REROUTE_NETS := net39111 net39352
+export ECO_MAX_ROUTING_LAYER := Metal5
 
 $(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco_rcx.tcl flow/eco_repair.tcl flow/eco_route.py flow/eco.tcl \
   flow/diodes.tcl flow/clock_wires.tcl flow/common.tcl FORCE
-	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS RCX_RULES ROUTE_THREADS ROUTE_MIN_LAYER MAX_ROUTING_LAYER \
+	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS ECO_REROUTE_NETS ECO_MAX_ROUTING_LAYER RCX_RULES ROUTE_THREADS ROUTE_MIN_LAYER MAX_ROUTING_LAYER \
 	  FILL_CELLS ROUTE_ITERATIONS)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.hash | $(BUILD)/7_route.odb

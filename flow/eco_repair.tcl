@@ -145,6 +145,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets named in ECO_REROUTE_NETS are routed again though nothing of theirs changed (the Makefile
+# says why); a name that the database lacks stops the stage.
+foreach name $::env(ECO_REROUTE_NETS) {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    error "eco: ECO_REROUTE_NETS names $name, which the routed database lacks"
+  }
+  puts "eco: net $name routed again (ECO_REROUTE_NETS)"
+  dict set touched $name $net
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -156,7 +156,8 @@ print(f"eco_route: {len(open_nets)} other nets without a wire are routed too: {o
 # that an earlier route of this session left routed. The router is cleared first, because it keeps
 # its own copy of the design between calls and would still see released nets as special. Global
 # routing is allowed to overflow, as its guides only steer the detailed router.
-signal_layers = f"{os.environ['ROUTE_MIN_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
+# The ECO's nets stay at or below ECO_MAX_ROUTING_LAYER (the Makefile says why).
+signal_layers = f"{os.environ['ROUTE_MIN_LAYER']}-{os.environ['ECO_MAX_ROUTING_LAYER']}"
 tcl(f"set_routing_layers -signal {signal_layers} -clock Metal4-Metal5")
 
 
