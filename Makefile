@@ -349,7 +349,7 @@ export ECO_REROUTE_NETS := net39111 net39352
 export ECO_MAX_ROUTING_LAYER := Metal5
 
 $(BUILD)/7_eco.hash: $(BUILD)/7.hash flow/eco_rcx.tcl flow/eco_repair.tcl flow/eco_route.py flow/eco.tcl \
-  flow/diodes.tcl flow/clock_wires.tcl flow/common.tcl FORCE
+  flow/diodes.tcl flow/eco_diodes.txt flow/clock_wires.tcl flow/common.tcl FORCE
 	$(call stamp,ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS ECO_REROUTE_NETS ECO_MAX_ROUTING_LAYER RCX_RULES ROUTE_THREADS ROUTE_MIN_LAYER MAX_ROUTING_LAYER \
 	  FILL_CELLS ROUTE_ITERATIONS)
 

@@ -77,6 +77,27 @@ repair_antennas -ratio_margin 10
 # (flow/diodes.tcl); a diode created or moved here is legalized and routed with the new cells.
 source flow/diodes.tcl
 sram_diodes eco
+
+# Diodes beside the gate inputs that flow/eco_diodes.txt names (its header says why)
+set eco_diode_count 0
+set eco_diode_file [open flow/eco_diodes.txt]
+foreach line [split [read $eco_diode_file] "\n"] {
+  set line [string trim $line]
+  if { $line == "" || [string index $line 0] == "#" } {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  lassign $fields inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" || [$inst findITerm $pin_name] == "NULL" } {
+    error "eco: flow/eco_diodes.txt names $inst_name $pin_name, which the routed database lacks"
+  }
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  sram_diode_place eco_diode_[incr eco_diode_count] [$iterm getNet] $x $y
+}
+close $eco_diode_file
+puts "eco: $eco_diode_count diodes from flow/eco_diodes.txt"
 puts "after the repair, before routing (new nets without wires)"
 report_worst_slack -max -digits 3
 report_tns -digits 3
