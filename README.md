@@ -37,6 +37,25 @@ pass. The layout is new, from synthesis of the mended RTL with release
 1.2's flow and one global-route setting (runs/release_1.2.1.rst says why
 not an ECO).
 
+**After release 1.2.1 (not a release): antenna diodes at the SRAMs.**
+The signoff command and `check_antennas` read the database, where an SRAM is
+its LEF, and count a gate as protected by any diffusion on its net. Measured
+on the GDS with the SRAMs' own metal and gates, where a diode or driver
+protects a gate only from the metal that joins it, release 1.2.1 was reported
+with five SRAM input nets over the limit of 200 (222 to 232; that GDS is not
+on this machine and was not measured here). The flow now puts a diode beside
+every SRAM input that a signal drives and every gate that an SRAM output
+drives (commit b47a056, doc/flow.rst, Routing), and `make
+check-antenna-strict` measures the final GDS in that way (make signoff runs
+it). The first layout with the diodes (runs/sram_diodes.rst) has no SRAM
+net over the limit, but two other gates are (201.8 and 200.1), and its
+signoff run failed on setup (-0.018 ns), one TopMetal1 spacing fault and the
+same fault in DRC. The timing ECO answers all three (commits 78e490c and
+85b35bb); runs/sram_diodes.rst records how far that run has come. Until a
+layout of this flow has passed both the signoff command and the strict
+check, release 1.2.1 stays the released layout, with the antenna faults
+above.
+
 | Release | Commit | Record | What it brought |
 |---|---|---|---|
 | 1.2.1 | e0050fa | runs/release_1.2.1.rst | core registers answer in test mode with `scan_clk` alone; `presetn` at its minimum of 3 cycles in every check |
@@ -85,6 +104,8 @@ runs/release_1.2.rst.
 | Hold, every mode and corner | met | +0.040 ns worst, fast corner (met; +0.036 ns in release 1.2) | `signoff run`, runs/release_1.2.1.rst |
 | SRAM output load | at most 64 fF | 9.29 fF worst (slice 4, A_DOUT[2]) | `signoff run` (electrical), runs/release_1.2.1.rst |
 | Static IR drop | at most 3 % per rail | 1.28 mV VDD, 1.19 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.2.1.rst |
+| Antenna ratio on the GDS, a diode or driver counted only from the metal that joins it, SRAM metal included | at most 200 (the technology LEF's limit) | release 1.2.1: not measured here (reported with five SRAM input nets at 222 to 232); first layout with the SRAM diodes: no SRAM net over, two gates at 201.8 and 200.1 (missed) | `make check-antenna-strict`, runs/sram_diodes.rst |
+| Core reset while a trigger is dropped on every edge | `TRIG_DROPPED` reads 0 after the reset | pass; the run fails on a former whose drop strobe is left out of its reset (`make check-drop-reset-case`) | bench `test=backpressure`, runs/sram_diodes.rst |
 | DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules, which sign-off leaves out, found no marker in a trial run on release 1.0's layout (862 rules, see below) | `signoff run`, runs/release_1.2.1.rst |
 | Full `signoff run` | SIGNOFF PASS | in `make signoff` of e0050fa from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS**, 30 passed | `make signoff`, runs/release_1.2.1.rst |
 | Clock switching, 20 switches each way under load | no pulse under 3.4 ns, no count lost outside the drain window | RTL: pass, shortest phase 3.750 ns; final netlist with SDF of the extracted layout: pass at both corners, shortest phase 3.454 ns (slow, at fe_clk) and 3.626 ns (fast), 0 under 3.4 ns, no count lost outside the drain window (met with 54 ps to spare; 3.429 ns in release 1.2) | `make check-switch`, `make check-switch-netlist`, runs/release_1.2.1.rst |
@@ -199,6 +220,18 @@ to a cache folder.
 | runs/ | the run table and a record of each run that decided something |
 
 ## Closed and open
+
+Since release 1.2.1: the bench's run `backpressure` resets the core while a
+trigger is dropped on every edge and requires `TRIG_DROPPED` to read 0
+after it; a former whose drop strobe keeps its value through the reset
+(rtl/trg_former.sv, the strobe's reset removed) passed every earlier test
+and now fails that run, which `make check-drop-reset-case` shows in CI. The
+antenna diodes at the SRAMs and the strict antenna check are in the flow
+(above); the ECO that answers the first diode layout's three sign-off faults
+and two gates over the antenna limit is open until its run has passed
+(runs/sram_diodes.rst). The strict check's deck is the kit's with three
+edits made at run time; its figures are this project's, not the kit's
+sign-off.
 
 From release 1.2.1, commit e0050fa (runs/release_1.2.1.rst), and the
 releases before it.
