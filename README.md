@@ -136,11 +136,14 @@ placed database, and the floorplan and scan target check (`make
 check-floorplan`) with its two failing cases (a turned SRAM, an untied spare
 input), the clock multiplexer proof with its bad-input case, the check of a
 write right after a core reset with the core clock stopped with its
-bad-input case, and the exception census's bad-input case. CI places without the timing-driven mode
+bad-input case, the bench's run `backpressure` on a former whose drop strobe
+is left out of its reset (`make check-drop-reset-case`, which must fail),
+the strict antenna check's bad-input case (`make check-antenna-strict-case`),
+and the exception census's bad-input case. CI places without the timing-driven mode
 and without repair (`PLACE_TIMING=0`), since none of these checks depends on
 them (doc/flow.rst, CI). On this machine `.ci/run` passed in a clean clone
-of commit e0050fa, with an empty HOME, in 14 minutes 37 seconds (877 s,
-beside the release run), 13 passed and 0 failed.
+of commit 07e0a25, with an empty HOME, in 12 minutes 24 seconds (743 s,
+beside a layout run), 15 passed and 0 failed.
 
 | Command | What it does |
 |---|---|
@@ -162,6 +165,7 @@ beside the release run), 13 passed and 0 failed.
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make exception-endpoints` | the endpoints that each exception with a maximum delay reaches, in each signed-off mode (a census; its case, `make exception-endpoints-case`, runs in CI) |
 | `make check-capture-hold` | hold in scan capture between the APB domain and the core, one corner a session |
+| `make check-antenna-strict` | antenna ratios on the final GDS with the SRAMs' metal and gates, a diode or driver counted only from the metal that joins it (about half an hour) |
 
 `make signoff` runs outside CI. It builds everything to GDS and the views, then
 runs the signoff command and every own check on the final layout, each even
