@@ -1028,7 +1028,7 @@ in the same session, and the router then read the reordered wires of 30 nets
 as unsupported non-orthogonal wires (DRT-1010) and, with those nets cleared,
 found 886,071 violations in its first pass.
 
-With the tree's cells ``dont_touch`` the ECO repairs setup with a 0.02 ns
+With the tree's cells ``dont_touch`` the ECO repairs setup with a 0.07 ns
 margin by sizing and pin swaps only, then hold with a 0.05 ns margin by delay
 cells at the loads. It adds no buffer for slew, capacitance, fanout or setup
 and clones no gate: a net that the repair creates has no extracted wire, and
@@ -1042,6 +1042,21 @@ whose pins changed (where a buffer was added or removed), lose their wires.
 The incremental global route and ``detailed_route`` then route only those,
 after the fillers have been put back, and antennas are repaired and routed
 again up to three times, as in the routing stage.
+
+The margin was 0.02 ns up to the first layout with the SRAM diodes, where the
+ECO ended at +0.024 ns on its own figures and sign-off read -0.018 ns on the
+same path (``bus_address[3]`` to ``regs_rdata[0]``); 0.07 ns covers that
+difference (runs/sram_diodes.rst). Three more inputs serve single faults of a
+layout that sign-off or the strict antenna check found, and name that layout's
+nets and cells, so a layout from other inputs stops the stage on a name it
+lacks: ``ECO_REROUTE_NETS`` lists nets that the ECO routes again with their
+pins unchanged (two long nets that the router had put closer than TM1.b's
+1.64 um on TopMetal1, with no violation of its own), ``ECO_MAX_ROUTING_LAYER``
+(Metal5) is the top layer of the ECO's route, so the rerouted nets cannot meet
+on TopMetal1 again, and ``flow/eco_diodes.txt`` names gate inputs that get a
+diode beside them (and ``sram_diodes eco`` in ``flow/diodes.tcl`` moves an SRAM
+pin's diode onto the pin's new net where the repair put a buffer in front of
+the pin).
 
 The router does not keep to those nets. On the third pass's ECO it moved
 ``clock_tap_3``'s connection on ``clock_branch_1_clock`` from Metal5 to
