@@ -99,3 +99,5 @@ signoff_full_release_1.2.1,sign-off of e0050fa in make signoff from clean checko
 signoff_release_1.2.1,signoff run --release on the same build (SIGNOFF PASS 30 passed; 32 min; a first start was ended by the out-of-memory killer beside make signoff's signoff command),0.064,,0.040,0,0,1560580,release_1.2.1.rst
 rc_compare_release_1.2.1,make rc-compare on release 1.2.1's build (worst extracted +0.064 ns; layer RC at global route +0.183 ns; 0.12 ns optimistic at the worst path),0.064,,,,,,release_1.2.1.rst
 sram_diodes_first,layout of b47a056 with a diode at every SRAM input and output load (signoff FAIL 27 passed: setup -0.018 ns; one TM1.b spacing fault in routing and drc; strict antenna check 2 gates at 201.8 and 200.1; no SRAM net over),-0.018,,0.036,0,1,1565100,sram_diodes.rst
+sram_diodes_eco,layout of 61850b7: the ECO on the first diode layout rebuilt from an empty folder (SIGNOFF PASS 30 passed; every own check passed but the strict antenna check: one flop input at 200.1),0.176,,0.036,0,0,1565138,sram_diodes.rst
+sram_diodes_d,layout of 7d814b2: the ECO with a diode at D of u_servo.codes[8][6] (SIGNOFF PASS 30 passed; strict antenna check 0 markers; every own check of make signoff passed),0.168,,0.036,0,0,1565143,sram_diodes.rst

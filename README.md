@@ -47,14 +47,17 @@ on this machine and was not measured here). The flow now puts a diode beside
 every SRAM input that a signal drives and every gate that an SRAM output
 drives (commit b47a056, doc/flow.rst, Routing), and `make
 check-antenna-strict` measures the final GDS in that way (make signoff runs
-it). The first layout with the diodes (runs/sram_diodes.rst) has no SRAM
-net over the limit, but two other gates are (201.8 and 200.1), and its
-signoff run failed on setup (-0.018 ns), one TopMetal1 spacing fault and the
-same fault in DRC. The timing ECO answers all three (commits 78e490c and
-85b35bb); runs/sram_diodes.rst records how far that run has come. Until a
-layout of this flow has passed both the signoff command and the strict
-check, release 1.2.1 stays the released layout, with the antenna faults
-above.
+it). The timing ECO also puts a diode beside the two gate inputs that the strict
+check found over the limit on the first layout with the SRAM diodes
+(`hold58407/A` and `D` of `u_servo.codes[8][6]`) and beside that flop's
+`CLK` and `SCE` (flow/eco_diodes.txt) and routes two nets again
+below TopMetal1 (doc/flow.rst, Timing ECO). The layout of commit 7d814b2
+(runs/sram_diodes.rst, Third layout) passes: `make signoff` ended with every
+check passed, the signoff command with **SIGNOFF PASS** (30 passed; setup
++0.168 ns, hold +0.036 ns) and the strict check with no marker;
+`signoff run --release` on the same build: **SIGNOFF PASS**, 30 passed. It is not a
+numbered release: release 1.2.1 below is the last, and its GDS keeps
+the antenna faults reported above.
 
 | Release | Commit | Record | What it brought |
 |---|---|---|---|
@@ -104,7 +107,7 @@ runs/release_1.2.rst.
 | Hold, every mode and corner | met | +0.040 ns worst, fast corner (met; +0.036 ns in release 1.2) | `signoff run`, runs/release_1.2.1.rst |
 | SRAM output load | at most 64 fF | 9.29 fF worst (slice 4, A_DOUT[2]) | `signoff run` (electrical), runs/release_1.2.1.rst |
 | Static IR drop | at most 3 % per rail | 1.28 mV VDD, 1.19 mV VSS with ideal supplies on the straps (passes) | `signoff run`, runs/release_1.2.1.rst |
-| Antenna ratio on the GDS, a diode or driver counted only from the metal that joins it, SRAM metal included | at most 200 (the technology LEF's limit) | release 1.2.1: not measured here (reported with five SRAM input nets at 222 to 232); first layout with the SRAM diodes: no SRAM net over, two gates at 201.8 and 200.1 (missed) | `make check-antenna-strict`, runs/sram_diodes.rst |
+| Antenna ratio on the GDS, a diode or driver counted only from the metal that joins it, SRAM metal included | at most 200 (the technology LEF's limit) | layout of 7d814b2: no marker (met); release 1.2.1: not measured here (reported with five SRAM input nets at 222 to 232, missed); first layout with the SRAM diodes: no SRAM net over, two gates at 201.8 and 200.1 | `make check-antenna-strict`, runs/sram_diodes.rst |
 | Core reset while a trigger is dropped on every edge | `TRIG_DROPPED` reads 0 after the reset | pass; the run fails on a former whose drop strobe is left out of its reset (`make check-drop-reset-case`) | bench `test=backpressure`, runs/sram_diodes.rst |
 | DRC and LVS | clean | clean: the kit's main deck and LVS pass; the extra rules, which sign-off leaves out, found no marker in a trial run on release 1.0's layout (862 rules, see below) | `signoff run`, runs/release_1.2.1.rst |
 | Full `signoff run` | SIGNOFF PASS | in `make signoff` of e0050fa from a clean checkout: **SIGNOFF PASS**, 30 passed, record compared; `signoff run --release` on the same build: **SIGNOFF PASS**, 30 passed | `make signoff`, runs/release_1.2.1.rst |
@@ -142,8 +145,8 @@ the strict antenna check's bad-input case (`make check-antenna-strict-case`),
 and the exception census's bad-input case. CI places without the timing-driven mode
 and without repair (`PLACE_TIMING=0`), since none of these checks depends on
 them (doc/flow.rst, CI). On this machine `.ci/run` passed in a clean clone
-of commit 07e0a25, with an empty HOME, in 12 minutes 24 seconds (743 s,
-beside a layout run), 15 passed and 0 failed.
+of commit 7d814b2, with an empty HOME, in 7 minutes 49 seconds (beside the
+sign-off run of that commit's layout), 15 passed and 0 failed.
 
 | Command | What it does |
 |---|---|
@@ -230,10 +233,10 @@ trigger is dropped on every edge and requires `TRIG_DROPPED` to read 0
 after it; a former whose drop strobe keeps its value through the reset
 (rtl/trg_former.sv, the strobe's reset removed) passed every earlier test
 and now fails that run, which `make check-drop-reset-case` shows in CI. The
-antenna diodes at the SRAMs and the strict antenna check are in the flow
-(above); the ECO that answers the first diode layout's three sign-off faults
-and two gates over the antenna limit is open until its run has passed
-(runs/sram_diodes.rst). The strict check's deck is the kit's with three
+antenna diodes at the SRAMs, the ECO's diodes and the strict antenna check
+are in the flow (above), and the layout of 7d814b2 passes the strict check
+and the signoff command (runs/sram_diodes.rst). Release 1.2.1's GDS still has
+the antenna faults; no release has been cut with the diodes. The strict check's deck is the kit's with three
 edits made at run time; its figures are this project's, not the kit's
 sign-off.
 
